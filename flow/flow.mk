@@ -64,7 +64,7 @@ $(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/rou
 
 .PHONY: flow_always flow-kit flow-synth flow-floorplan flow-pdn flow-global-place flow-place \
         flow-ci flow-check flow-cts-trial flow-test flow-clean flow-cts flow-scan flow-repair \
-        flow-route flow-final flow-eco flow-signoff-layout
+        flow-route flow-final flow-eco flow-signoff-layout flow-clock-test
 flow_always:
 
 # run-time copies of the SRAM views
@@ -214,6 +214,10 @@ flow-signoff-layout: $(FLOW_BUILD)/final.gds
 # bad input for the floorplan rules
 flow-test:
 	tests/cases/floorplan/run.sh
+
+# bad input for the clock report
+flow-clock-test: $(FLOW_BUILD)/cts.odb
+	TDI_KIT=$(FLOW_KIT) tests/cases/clock_report/run.sh
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/final.* $(FLOW_BUILD)/synth.v $(FLOW_STAMPS) $(FLOW_REPORTS) $(FLOW_LOGS)
