@@ -53,3 +53,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops become scan flops during placement and are stitched after the clock tree; the RTL leaves scan_in unread and ties scan_out low until then."
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "flow/scan.tcl places a lockup latch (dlxtn) wherever a scan chain passes from one clock branch to another. Each latch is transparent while the launching flop's clock is low and drives only the scan input of the next flop."
