@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/settings.tcl
-tdi_open route
+tdi_open antenna
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # take out the decap and fill cells to make room
 set removed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $route_fill_cells} {
+  if {[[$inst getMaster] getName] in [concat $route_fill_cells $route_late_fill_cells]} {
     odb::dbInst_destroy $inst
     incr removed
   }

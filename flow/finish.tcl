@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/settings.tcl
-tdi_open [expr {[info exists ::env(TDI_FINISH_FROM)] ? $::env(TDI_FINISH_FROM) : "route"}]
+tdi_open [expr {[info exists ::env(TDI_FINISH_FROM)] ? $::env(TDI_FINISH_FROM) : "antenna"}]
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -21,7 +21,7 @@ set cells 0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] in $route_fill_cells || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock] || [$master getName] in [concat $route_fill_cells $route_late_fill_cells] || [$master getType] eq "CORE_WELLTAP"} continue
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   incr cells
 }
@@ -39,6 +39,6 @@ close $report
 # router's patches.
 write_db $tdi_build/final.odb
 write_def $tdi_build/final.def
-write_verilog -remove_cells [concat $route_fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] \
+write_verilog -remove_cells [concat $route_fill_cells $route_late_fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] \
   $tdi_build/final.v
 puts "flow: wrote $tdi_build/final.odb, final.def and final.v"

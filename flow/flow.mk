@@ -60,11 +60,12 @@ $(eval $(call flow_stamp,cts,$(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/place.odb
 $(eval $(call flow_stamp,scan,$(FLOW_COMMON) flow/scan.tcl $(FLOW_BUILD)/cts.odb))
 $(eval $(call flow_stamp,repair,$(FLOW_COMMON) flow/repair.tcl $(FLOW_BUILD)/scan.odb))
 $(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/repair.odb))
-$(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/route.odb))
+$(eval $(call flow_stamp,antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/route.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/antenna.odb))
 
 .PHONY: flow_always flow-kit flow-synth flow-floorplan flow-pdn flow-global-place flow-place \
         flow-ci flow-check flow-cts-trial flow-test flow-clean flow-cts flow-scan flow-repair \
-        flow-route flow-final flow-eco flow-signoff-layout flow-clock-test
+        flow-route flow-final flow-eco flow-signoff-layout flow-clock-test flow-antenna
 flow_always:
 
 # run-time copies of the SRAM views
@@ -165,6 +166,10 @@ flow-repair: $(FLOW_BUILD)/repair.odb
 flow-route: $(FLOW_BUILD)/route.odb
 	cat $(FLOW_REPORTS)/global_route_summary.txt
 
+# antenna repair after detailed routing
+flow-antenna: $(FLOW_BUILD)/antenna.odb
+	grep -h "violations" $(FLOW_LOGS)/antenna.log | tail -2
+
 # final views
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/finish.md5
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
@@ -195,7 +200,7 @@ flow-final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	$(call flow_clock_report,$(FLOW_BUILD)/final.odb,clock_final)
 
 # ECO on the routed database with sign-off's parasitics, then the final views again
-flow-eco: $(FLOW_BUILD)/route.odb
+flow-eco: $(FLOW_BUILD)/antenna.odb
 	$(FLOW_ENV) TDI_SPEF_DIR=$(FLOW_BUILD)/signoff_layout/parasitics $(OPENROAD) -exit -no_init \
 	  -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco.log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/eco.log

@@ -1,0 +1,94 @@
+# Mulanje-TDI antenna repair on the routed wires
+
+source flow/load.tcl
+source flow/settings.tcl
+tdi_open route
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set all_fill_cells [concat $route_fill_cells $route_late_fill_cells]
+
+# repair in rounds
+# Detailed routes differ from the global ones, so some nets break the ratio again. The
+# rows are full of decap and fill, which leaves a diode no site, so each round takes the
+# fill out, puts diodes on the failing nets, fills again and lets the router mend the
+# nets and any spacing that the new cells break.
+# A round that leaves as many failing nets as before ends the repair.
+set round 0
+set previous Inf
+set violations [check_antennas -report_file [tdi_report antenna_$round.txt]]
+while {$violations && $violations < $previous && $round < $route_antenna_rounds} {
+  incr round
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $all_fill_cells} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "flow: antenna round $round, $removed decap and fill cells taken out"
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route_antenna_margin} message]} {
+    puts "flow: diode legalization stopped ($message)"
+  }
+
+  # drop diodes left outside the core
+  # The diodes of a net into an SRAM pin can land beyond the die's edge, where the
+  # legalizer finds no row. Those nets stay over the ratio and are reported below.
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![string match ANTENNA_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} continue
+    set net [[$inst findITerm DIODE] getNet]
+    puts "flow: removed [$inst getName] of net [$net getName], outside the core"
+    odb::dbInst_destroy $inst
+  }
+
+  # drop diodes that abut a tie cell
+  # The diode legalizer ignores the tie cells' padding, which keeps npc.2 clean.
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set dropped {}
+  set diodes [lmap inst [$block getInsts] { expr {[string match ANTENNA_* [$inst getName]] ? $inst : [continue]} }]
+  foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set tie_box [$tie getBBox]
+    foreach inst $diodes {
+      if {[dict exists $dropped $inst]} continue
+      set box [$inst getBBox]
+      if {[$box yMin] != [$tie_box yMin]} continue
+      if {[$box xMax] <= [$tie_box xMin] - $site || [$box xMin] >= [$tie_box xMax] + $site} continue
+      set net [[$inst findITerm DIODE] getNet]
+      puts "flow: removed [$inst getName] of net [$net getName], beside tie cell [$tie getName]"
+      dict set dropped $inst 1
+      odb::dbInst_destroy $inst
+    }
+  }
+  check_placement -verbose
+  filler_placement $route_fill_cells
+  global_connect
+  tdi_check_supplies
+  detailed_route -output_drc [tdi_report antenna_drc_$round.rpt] -droute_end_iter $route_end_iteration -verbose 1
+  set previous $violations
+  set violations [check_antennas -report_file [tdi_report antenna_$round.txt]]
+  puts "flow: antenna round $round leaves $violations nets over the ratio"
+}
+
+# fill the sites that the route stage left open
+# The route stage takes out cells that drive nothing after its fill, and the hole of a
+# two-input gate leaves the wells closer than nwell.2a allows. A repair round fills
+# afresh, so only a database without one is filled and routed again here.
+if {$round == 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $all_fill_cells} { odb::dbInst_destroy $inst }
+  }
+  filler_placement $route_fill_cells
+  global_connect
+  tdi_check_supplies
+  detailed_route -output_drc [tdi_report antenna_drc_fill.rpt] -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file [tdi_report antenna.txt]
+
+tdi_save antenna
