@@ -15,47 +15,52 @@ set all_fill_cells [concat $route_fill_cells $route_late_fill_cells]
 # Detailed routes differ from the global ones, so some nets break the ratio again. The
 # rows are full of decap and fill, which leaves a diode no site, so each round takes the
 # fill out, puts diodes on the failing nets, fills again and lets the router mend the
-# nets and any spacing that the new cells break.
-# A round that leaves as many failing nets as before ends the repair.
+# nets and any spacing that the new cells break. A round that leaves as many failing
+# nets as before ends the repair.
 set round 0
 set previous Inf
 set violations [check_antennas -report_file [tdi_report antenna_$round.txt]]
 while {$violations && $violations < $previous && $round < $route_antenna_rounds} {
-  incr round
   set removed 0
+  set diodes {}
   foreach inst [$block getInsts] {
+    set name [$inst getName]
     if {[[$inst getMaster] getName] in $all_fill_cells} {
       odb::dbInst_destroy $inst
       incr removed
+    } elseif {[string match ANTENNA_* $name]} {
+      dict set diodes $name 1
     }
   }
-  puts "flow: antenna round $round, $removed decap and fill cells taken out"
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route_antenna_margin} message]} {
-    puts "flow: diode legalization stopped ($message)"
-  }
+  puts "flow: antenna round [expr {$round + 1}], $removed decap and fill cells taken out"
 
-  # drop diodes left outside the core
-  # The diodes of a net into an SRAM pin can land beyond the die's edge, where the
-  # legalizer finds no row. Those nets stay over the ratio and are reported below.
-  set core [$block getCoreArea]
-  foreach inst [$block getInsts] {
-    if {![string match ANTENNA_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} continue
-    set net [[$inst findITerm DIODE] getNet]
-    puts "flow: removed [$inst getName] of net [$net getName], outside the core"
-    odb::dbInst_destroy $inst
+  # take back a repair that stops in its legalizer
+  # The diodes that it had already connected are never routed, which leaves their
+  # nets open. The diodes of a tied SRAM pin above the macros land beyond the die.
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $route_antenna_margin} message]} {
+    set dropped 0
+    foreach inst [$block getInsts] {
+      if {[string match ANTENNA_* [$inst getName]] && ![dict exists $diodes [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr dropped
+      }
+    }
+    puts "flow: repair_antennas stopped ($message), its $dropped diodes taken out"
+    break
   }
+  incr round
 
   # drop diodes that abut a tie cell
   # The diode legalizer ignores the tie cells' padding, which keeps npc.2 clean.
   set site [[lindex [$block getRows] 0] getSpacing]
   set dropped {}
-  set diodes [lmap inst [$block getInsts] { expr {[string match ANTENNA_* [$inst getName]] ? $inst : [continue]} }]
+  set new_diodes [lmap inst [$block getInsts] {
+    expr {[string match ANTENNA_* [$inst getName]] && ![dict exists $diodes [$inst getName]] ? $inst : [continue]}
+  }]
   foreach tie [$block getInsts] {
     if {[[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
     set tie_box [$tie getBBox]
-    foreach inst $diodes {
+    foreach inst $new_diodes {
       if {[dict exists $dropped $inst]} continue
       set box [$inst getBBox]
       if {[$box yMin] != [$tie_box yMin]} continue
