@@ -11,11 +11,13 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/route_b10ff87.png)
+![Routed layout](runs/route_antenna_b10ff87.png)
 
-The block is **not signed off**. The table below gives each target against the
-latest measured figure, with the run that made it. Runs are recorded in
-[runs/](runs/), and the open items in [signoff/pending](signoff/pending).
+The block is **not signed off**. The latest full `signoff run` (both modes, every
+corner) was made on the second routing of commit b10ff87 and ended in SIGNOFF FAIL.
+The table below gives each target against the latest measured figure, with the run
+that made it. Runs are recorded in [runs/](runs/), and the open items in
+[signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -25,27 +27,29 @@ latest measured figure, with the run that made it. Runs are recorded in
 | Throughput, one real and four virtual FEC blocks | at most 11 | 8.251 and 8.278 | bench fec5, b6f2fca |
 | RTL line and branch coverage | at least 90% | 100% and 100% | signoff coverage, b10ff87 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants, b10ff87 |
-| Placed setup WNS at ss_100C_1v60 | within 5% of 12.5 ns | +0.130 ns | backend run, b10ff87 (runs/cts_own_trunk.rst) |
-| Placed cells (estimate 37,000) | estimate | 52,429 (+42%) | backend run, b10ff87 (runs/rtl_freeze.rst) |
-| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.93% | backend run, b10ff87 (runs/rtl_freeze.rst) |
-| Clock insertion, every flop and SRAM pin, ss and ff | at most 3.0 ns | 2.333 to 2.895 ns at ss, 0.938 to 1.166 ns at ff | tree stage, b10ff87 (placement parasitics) |
-| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.562, clk_eq 0.007, clk_dm 0.081 ns | tree stage, b10ff87 (placement parasitics) |
-| Divided clocks against clk_core at exchange registers, ss | within 0.4 ns | worst 0.299 ns | tree stage, b10ff87 (placement parasitics) |
-| Routed setup slack, worst mode and corner | not negative | +0.398 ns (func, ss) | signoff layout groups on route_b10ff87, b10ff87 |
-| Routed hold slack, worst mode and corner | not negative | +0.096 ns (shift, ff) | signoff layout groups on route_b10ff87, b10ff87 |
-| Router violations | none | 0 | route_b10ff87, b10ff87 |
-| Antenna | none | 41 nets (open) | route_b10ff87, b10ff87 |
-| Port skew at ss | 0.5 ns | 0.835 ns (open, trunk nets unextracted) | route_b10ff87, b10ff87 |
-| Slew at ss | 0.75 ns | 74 pins over, worst 1.013 ns (open) | route_b10ff87, b10ff87 |
-| Static IR drop per rail | at most 3% | not yet run | |
-| LVS | clean | 10 of 10 items pass (SRAMs as the kit's black boxes) | signoff --only lvs on route_b10ff87, b10ff87 |
-| DRC | clean | 5 nwell.2a markers (open) | signoff --only drc on route_b10ff87, b10ff87 |
+| Placed cells (estimate 37,000) | estimate | 52,429 (+42%), 56,873 routed | route_antenna_b10ff87 |
+| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.93%, 48.32% routed | route_antenna_b10ff87 |
+| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.312 to 1.708 ns at ss, 0.511 to 0.673 ns at ff | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
+| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.396, clk_eq 0.003, clk_dm 0.003 ns | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.212 ns at ss | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
+| Setup and hold slack, every mode and corner | not negative | pass (36 of 36 items), on the partly extracted trunk | signoff slack, route_antenna_b10ff87 |
+| Port registers near the mean clock arrival | sign-off clocks check | pass, on the partly extracted trunk | signoff clocks, route_antenna_b10ff87 |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, route_antenna_b10ff87 |
+| Power and static IR drop per rail | at most 3% | pass (figures in runs/route_antenna_b10ff87.rst) | signoff power and ir, route_antenna_b10ff87 |
+| Scan shift through all 8 chains | no error | pass, 13,915 scan_out comparisons | make scan-shift, route_antenna_b10ff87 |
+| Routing | no open, no marker | 11 wide-rule clock nets open, 13 Min_Area markers (open) | signoff routing, route_antenna_b10ff87 |
+| LVS | clean | 12 opens: the 11 clock nets and VDD in 8 pieces (open) | signoff lvs, route_antenna_b10ff87 |
+| Antenna | none | 94 nets (open) | signoff antenna, route_antenna_b10ff87 |
+| Slew at ss | 0.75 ns | 68 pins over, worst 0.968 ns at an SRAM din pin (open) | signoff electrical, route_antenna_b10ff87 |
+| DRC | clean | see runs/route_antenna_b10ff87.rst | signoff drc, route_antenna_b10ff87 |
 
-The routed run's figures and its open items are in runs/route_b10ff87.rst.
-The open items are listed, with their figures, in signoff/pending. The
-remaining sign-off checks (gate-level simulation, equivalence, structure,
-crossings, power and IR drop) have not yet been run on the routed design. An HTI TI block of more than half of its region is refused rather
-than single-buffered (case R2 of doc/design_review.rst), which is also open.
+The run's figures, the causes found and the open items are in
+runs/route_antenna_b10ff87.rst, and the open items, with their figures, in
+signoff/pending. The clock trunk opens and the VDD pieces were not in the first
+routing, whose LVS passed. This run differs from it mainly in the antenna stage,
+which routes the design a second time, and that second routing is the first suspect. An HTI TI block of more
+than half of its region is refused rather than single-buffered (case R2 of
+doc/design_review.rst), which is also open.
 
 ## RTL freeze
 
@@ -77,7 +81,8 @@ on the placed database, and the floorplan rules with their bad-input case.
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report |
-| `make flow-final` | scan, repair, routing and the GDS |
+| `make flow-final` | scan, repair, routing, antenna rounds and the GDS, with the chain trace, floorplan rules and clock report on the result |
+| `make flow-clock-test` | the clock report on the tree, on a copy with one late register and on a database without a tree |
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
 | `make signoff` | rebuilds everything from a clean checkout and runs the full sign-off |
