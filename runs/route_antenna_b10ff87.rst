@@ -162,7 +162,17 @@ parasitics  the same 11 nets with partial parasitics at every corner
 antenna     94 nets, worst ``net14476`` on met1 at 934 against 400
 electrical  68 pins over 0.75 ns of slew at ss in both modes, worst
             ``u_pointer_table/u_pointer_0.u_macro/din0[2]`` at 0.968 ns
+drc         405 markers in 6 of 9 rule items (3,078 s): 356 nwell.2a, 12 each of
+            nwell.1, hvtp.1, hvtp.2 and m3.6, and 1 m4.4a
 =========== ===========================================================================
+
+The m3.6 and m4.4a markers are the Min_Area markers of the routing check. The well
+markers cluster beside the macros, for example nwell.2a at (2,245.26, 1,602.12) um
+just under ``u_pointer_table/u_pointer_0``, where the first routing had none, so the
+antenna stage's second fill is the likely cause. It was not traced further. The run
+ended in SIGNOFF FAIL, because the pending list still held the rows of the first
+routing while it ran (among them ``tdi:clocks``, which now passes). It took 51.5 min
+on 8 jobs and wrote ``runs/signoff.csv`` (``--record``).
 
 The LVS of the first routing found none of these opens. In the DEF of this run the
 trunk reaches ``clock_branch_5_east/A`` through an L1M1 and an M1M2 via at
@@ -177,7 +187,7 @@ traced to a cause.
 Next steps
 ----------
 
-- Run no second detailed route on the routed database. Remove the cells that drive
+- Run no second fill or detailed route on the routed database. Remove the cells that drive
   nothing before the route stage's fill, so that no hole needs filling afterwards, and
   finish from the route stage's database.
 - Protect against antennas before detailed routing, since no round after it has

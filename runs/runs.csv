@@ -15,4 +15,4 @@ route_rows_cut,2026-12-20,rtl/*.sv 47a4a6f5 (QUEUE_DEPTH 8),global route,0.048,0
 place_b10ff87,2026-12-20,commit b10ff87,placement,0.130,0.000,0.051,0,not run,450681,52429
 cts_own_trunk_e,2026-12-20,commit b10ff87,own clock tree E,-0.364,-24.931,-1.126,not run,not run,475636,53737
 route_b10ff87,2026-12-20,commit b10ff87,detailed route and GDS,0.081,0.000,0.112,0,0,486822,56873
-route_antenna_b10ff87,2026-12-20,commit b10ff87 (flow 33b1c7c),antenna stage GDS and full sign-off,0.505,0.000,0.082,0,see record,486822,56873
+route_antenna_b10ff87,2026-12-20,commit b10ff87 (flow 33b1c7c),antenna stage GDS and full sign-off,0.505,0.000,0.082,0,405,486822,56873

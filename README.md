@@ -41,13 +41,15 @@ that made it. Runs are recorded in [runs/](runs/), and the open items in
 | LVS | clean | 12 opens: the 11 clock nets and VDD in 8 pieces (open) | signoff lvs, route_antenna_b10ff87 |
 | Antenna | none | 94 nets (open) | signoff antenna, route_antenna_b10ff87 |
 | Slew at ss | 0.75 ns | 68 pins over, worst 0.968 ns at an SRAM din pin (open) | signoff electrical, route_antenna_b10ff87 |
-| DRC | clean | see runs/route_antenna_b10ff87.rst | signoff drc, route_antenna_b10ff87 |
+| DRC | clean | 405 markers in 6 rules, 356 of them nwell.2a beside the macros (open) | signoff drc, route_antenna_b10ff87 |
 
 The run's figures, the causes found and the open items are in
 runs/route_antenna_b10ff87.rst, and the open items, with their figures, in
 signoff/pending. The clock trunk opens and the VDD pieces were not in the first
-routing, whose LVS passed. This run differs from it mainly in the antenna stage,
-which routes the design a second time, and that second routing is the first suspect. An HTI TI block of more
+routing, whose LVS passed, and neither were the well markers. This run differs from
+it mainly in the antenna stage, which fills and routes the design a second time, and
+that is the first suspect: the route stage's database passes the routing check alone.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in this run. An HTI TI block of more
 than half of its region is refused rather than single-buffered (case R2 of
 doc/design_review.rst), which is also open.
 
