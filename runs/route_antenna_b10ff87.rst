@@ -168,8 +168,13 @@ drc         405 markers in 6 of 9 rule items (3,078 s): 356 nwell.2a, 12 each of
 
 The m3.6 and m4.4a markers are the Min_Area markers of the routing check. The well
 markers cluster beside the macros, for example nwell.2a at (2,245.26, 1,602.12) um
-just under ``u_pointer_table/u_pointer_0``, where the first routing had none, so the
-antenna stage's second fill is the likely cause. It was not traced further. The run
+just under ``u_pointer_table/u_pointer_0``, where the first routing had none. There,
+``final.odb`` has empty sites that ``route.odb`` had filled, for example row 585 from
+2,236.52 to 2,239.28 um and row 584 from 2,239.28 to 2,242.04 um, beside diodes of
+the global-route repair. The antenna stage's second fill left them empty, and an
+isolated well of that kind would also explain the VDD pieces of LVS. That the filler
+still counted the removed diodes of the failed round there is likely, but was not
+checked. The run
 ended in SIGNOFF FAIL, because the pending list still held the rows of the first
 routing while it ran (among them ``tdi:clocks``, which now passes). It took 51.5 min
 on 8 jobs and wrote ``runs/signoff.csv`` (``--record``).
