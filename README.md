@@ -35,7 +35,7 @@ that made it. Runs are recorded in [runs/](runs/), and the open items in
 | Setup and hold slack, every mode and corner | not negative | pass (36 of 36 items), on the partly extracted trunk | signoff slack, route_antenna_b10ff87 |
 | Port registers near the mean clock arrival | sign-off clocks check | pass, on the partly extracted trunk | signoff clocks, route_antenna_b10ff87 |
 | Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, route_antenna_b10ff87 |
-| Power and static IR drop per rail | at most 3% | pass (figures in runs/route_antenna_b10ff87.rst) | signoff power and ir, route_antenna_b10ff87 |
+| Power and static IR drop per rail | at most 3% | 109 mW, 0.08% on VDD and VSS, fed over the met5 pins | signoff power and ir, route_antenna_b10ff87 |
 | Scan shift through all 8 chains | no error | pass, 13,915 scan_out comparisons | make scan-shift, route_antenna_b10ff87 |
 | Routing | no open, no marker | 11 wide-rule clock nets open, 13 Min_Area markers (open) | signoff routing, route_antenna_b10ff87 |
 | LVS | clean | 12 opens: the 11 clock nets and VDD in 8 pieces (open) | signoff lvs, route_antenna_b10ff87 |
@@ -46,12 +46,14 @@ that made it. Runs are recorded in [runs/](runs/), and the open items in
 The run's figures, the causes found and the open items are in
 runs/route_antenna_b10ff87.rst, and the open items, with their figures, in
 signoff/pending. The clock trunk opens and the VDD pieces were not in the first
-routing, whose LVS passed, and neither were the well markers. This run differs from
+routing, whose LVS passed and whose DRC found only five nwell.2a markers, whose cause
+is now known (runs/route_antenna_b10ff87.rst). This run differs from
 it mainly in the antenna stage, which fills and routes the design a second time, and
 that is the first suspect: the route stage's database passes the routing check alone.
-runs/signoff.csv holds the figures that `signoff run --record` wrote in this run. An HTI TI block of more
-than half of its region is refused rather than single-buffered (case R2 of
-doc/design_review.rst), which is also open.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in this run.
+
+An HTI TI block of more than half of its region is refused rather than
+single-buffered (case R2 of doc/design_review.rst), which is also open.
 
 ## RTL freeze
 
