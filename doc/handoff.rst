@@ -3,13 +3,18 @@ Hand-off views and tables
 
 The block ``tdi`` is handed to the chip as one hard macro. Every view is
 written from the final routed database by the top Makefile, with one timer
-session for each corner so that a view never mixes the corners.
+session for each corner so that a view never mixes the corners. How you
+place, clock, reset and power the block is described in the Integration
+notes. This document describes the views themselves and the checks that
+they must pass before they are handed over.
 
 Views
 -----
 
 Run ``make views`` from the root of the repository. The views are written
-to ``build/views/handoff/``.
+to ``build/views/handoff/``, and the logs to ``build/views/logs/``. The
+commands are in ``flow/views.tcl``. The SPEF files are written first,
+because the SDC and Liberty sessions read them.
 
 .. list-table::
    :header-rows: 1
@@ -41,22 +46,211 @@ to ``build/views/handoff/``.
      - ``write_sdc`` after the project's constraints are read with the
        tree built and both corners' parasitics loaded
 
-The SPEF files are written first, because the SDC and Liberty sessions read
-them. The commands are in ``flow/views.tcl``, and the logs go to
-``build/views/logs/``.
+The database, netlist and GDS are taken from ``build/flow/`` unless you
+name others, for example
+``make views VIEWS_BUILD=DIR VIEWS_DB=DB VIEWS_NETLIST=V VIEWS_GDS=GDS``.
 
-Using the views
+Abstract
+--------
+
+The abstract has the size of the die, 2,849.70 by 2,042.72 um. Signal
+pins lie on met2 at the north and south edges and on met3 at the west and
+east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - west
+     - in_valid, in_cfg, in_plp[1:0], in_data[31:0], in_ready (37)
+     - met3
+     - south end, below the staging buffers
+   * - north
+     - mem_* (89)
+     - met2
+     - centre
+   * - east
+     - dm_* (37)
+     - met3
+     - south end, below the reorder buffer
+   * - south
+     - clk_core, rst_n, sync, cfg_error[3:0], scan_en, scan_in[7:0],
+       scan_out[7:0] (24)
+     - met2
+     - centre
+
+The supply pins VDD and VSS are the block's met5 straps, which run across
+the full width on the chip's 100 um grid. Every layer from li1 to met5 is
+blocked over the whole outline apart from the pins. The chip therefore
+routes nothing over the block, and your met5 straps meet the block's at
+its west and east edges. The VDD and VSS pins also hold a few short met5
+pieces in the channels between the macros, which join the macros' supply
+bars. They end inside the block under the met5 obstruction, so you cannot
+connect to them, and they are not on the chip's grid.
+
+Timing models
+-------------
+
+The Liberty models describe the func mode at ss_100C_1v60 and
+ff_n40C_1v95. Each was written in a session with that corner's cell
+Liberty, its SPEF and ``tdi_func.sdc``. clk_core is the only clock pin.
+Every input has a setup and a hold figure and every output a clock to
+output table, all taken from the rising edge of clk_core at the pin.
+
+Note these points when you time the chip with the models.
+
+- clk_eq and clk_dm are made inside the block, and a timing model can
+  only refer to a clock pin. The in_* and dm_* arcs are therefore written
+  against clk_core, traced through the two divider gates. They give the
+  delays but not the edges. The block samples in_* only at the clk_eq
+  edges and dm_ready only at the clk_dm edges, and it launches in_ready
+  and dm_* only at those edges. The Integration notes say how you set
+  these edges at the top.
+- The figures leave out on-chip variation, clock uncertainty and the
+  port budgets, which your own constraints apply at the top. They also
+  leave out a driving cell on clk_core, so your clock driver is timed at
+  the top and is not counted twice.
+- The input figures include a sky130_fd_sc_hd__buf_4 driving each input,
+  as in the block's own constraints. Because your driver into the pin is
+  also timed at the top, the load dependent part of that drive is counted
+  twice. This makes the setup figures slightly pessimistic and the hold
+  figures slightly optimistic.
+- An output arc gives the latest clock to output, and the timer uses it
+  for hold as well. The view check prints how far the earliest arrival
+  lies below it.
+- clk_core carries the earliest and latest insertion delay to the block's
+  registers (``min_clock_tree_path`` and ``max_clock_tree_path``). They
+  are taken from the views' own SPEF, with maximum RC at ss. The clock
+  report and the tables use the platform's nominal RC, so their figures
+  differ.
+- The models list VDD and VSS as inputs without arcs, because
+  ``write_timing_model`` takes every terminal of the block.
+- The SRAM macros have only a typical Liberty view. Every figure that
+  rests on an SRAM path is an estimate (see the Integration notes).
+
+Constraints
+-----------
+
+The source constraints compute the port budgets with a Tcl procedure of
+the sign-off installation (at_mean_arrival). The SDC that is handed over
+is written by the timer from the routed database instead. Each budget is a
+number counted from a named register clock pin inside the block
+(``-reference_pin``), so you must read it with the netlist linked. The
+budgets are given in the Ports section of the Integration notes.
+
+Checking the views
+------------------
+
+Run ``make views-check`` after ``make views``. It runs
+``scripts/views_check.sh``, which prints the progress of each session and
+ends with ``VIEWS-CHECK PASS`` only if every check passes. A missing view,
+a line of a view that a check cannot parse, a timer error or a missing
+verdict is a failure. The logs go to ``build/views/check/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Passes when
+   * - abstract
+     - ``scripts/views_abstract.tcl`` (OpenROAD)
+     - The LEF, read into an empty session with the technology LEF and
+       the sky130hd cell LEF, has a BLOCK macro of the die's size. Every
+       port of the netlist has a pin of the same direction on its edge and
+       layer as tabled above, in the south quarter of the side edges or
+       the centre half of the north and south edges. No signal shape lies
+       above met4. Every met5 supply shape that reaches an edge is 3.2 um
+       high and centred on its net's grid (VDD at 25 um plus a multiple of
+       100 um, VSS 50 um above), and each grid position carries a strap
+       across the full width. Every layer from li1 to met5 is blocked over
+       the whole outline.
+   * - models
+     - ``scripts/views_models.tcl`` (OpenSTA), once per corner
+     - Every setup, hold and clock to output figure of the model lies
+       within 10 ps of the flat block's, and every port with a path in the
+       flat block has its arcs. Tables are read at the 20 fF load of the
+       block's constraints. The clock tree figures of clk_core agree with
+       the flat clock latency.
+   * - sdc
+     - ``scripts/views_sdc.tcl`` (OpenSTA), once per mode
+     - The SDC reads back on ``tdi.v`` without a warning. Its clocks,
+       uncertainty, case analysis, derates, drivers and loads are those of
+       the mode, and every port has the maximum budget of the Ports
+       section and a minimum of 0 ns, counted from a register clock pin of
+       the budget's clock.
+
+The flat figures of the models check come from the final netlist with the
+SPEF of that corner, in an OpenSTA session of its own. It reads
+``tdi_func.sdc`` without the port budgets, the derates and the clock
+port's driving cell, sets the clock uncertainty to 0 and gives every port
+a budget of 0 ns on clk_core. Because every edge of clk_eq and clk_dm is
+an edge of clk_core, the figure is then one core period less the worst
+slack (setup and clock to output) or the negated worst hold slack. The
+model and the flat session compute setup and hold in the same way, so
+these agree exactly. An output arc is the driver's table with the port's
+own net taken out, so it misses the capacitance of that net (the
+capacitance that the model gives the output pin, about 2 fF) and its
+resistance. At ss and 20 fF an output buffer slows by about 3.4 ps per fF
+(the cell_rise table of dm_data[3], 3.469 ns at 6.68 fF and 3.530 ns at
+24.42 fF), so an output arc can be about 7 ps early. The tolerance of
+10 ps leaves the rest for the net's resistance and the interpolation of
+the table. It still catches the faults that matter, such as a model
+written from another corner, an arc that is missing, or a model that is
+older than the netlist.
+
+``make views-check-test`` runs ``tests/cases/views/run.sh``. It copies the
+views into ``build/views/check_test/`` with one file broken at a time, and
+passes only if the check fails on each copy and names the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Broken copy
+     - Expected failure
+   * - pin_layer
+     - in_data[5] on met5
+     - a pin shape above met4
+   * - strap_offset
+     - the lowest VDD strap moved up by 1 um
+     - a strap off the chip's grid, and no strap at 25 um
+   * - size
+     - the abstract 2,050 um tall
+     - the size differs from the die
+   * - budget
+     - mem_slot_valid with a 5.0 ns input budget
+     - the budget differs from 6.0 ns
+   * - unmatched
+     - a budget of the shift mode on a port named in_config
+     - a read-back warning, and in_cfg without a budget
+   * - unknown_line
+     - a false path added to the func SDC
+     - an unparsed line
+   * - model_arcs
+     - the setup of mem_slot_valid 20 ps later, and in_data[7] without
+       arcs (``break_model.py``)
+     - both faults named
+   * - wrong_corner
+     - the ff model handed over as the ss model
+     - clock to output figures that differ from the flat block
+   * - model_syntax
+     - a Liberty attribute without its colon
+     - an unparsed line
+
+Committed views
 ---------------
 
-The notes on the timing model, the SRAM estimates and the written SDC are
-in the Hand-off views section of the Integration notes. Note also these
-points.
-
-- The abstract blocks met5 over the block apart from the supply pins. The
-  block's met5 straps run across the full width on the chip's 100 um grid,
-  so your straps meet them at the block's edges.
-- The timing models are written without a driving cell on clk_core, so
-  your own clock driver is timed at the top and is not counted twice.
+The abstract, both timing models and both SDC files are small enough to
+be kept in the repository, in ``views/``. After ``make views`` on the
+closing database, run ``make views-copy`` and commit ``views/``. The
+``[[rebuilt]]`` entries of ``signoff/tdi.toml`` then make ``signoff run``
+compare each committed file with the one in ``build/views/handoff/``. The
+GDS, the netlist and the SPEF files are not committed, and you rebuild
+them with ``make views``.
 
 Timing tables
 -------------
@@ -80,17 +274,19 @@ The exception table is read from the constraint files. It lists every false
 path, multicycle path, delay override, clock group, disabled arc and case
 analysis, together with the comment above it that gives its reason. The
 script stops with an error if that comment is missing or is only a short
-group label. The design
-has no exception other than the case analysis on scan_en, which is held low
-in the func mode and high in the shift mode.
+group label. The design has no exception other than the case analysis on
+scan_en, which is held low in the func mode and high in the shift mode.
 
 The clock table gives, for clk_core, clk_eq and clk_dm at both corners, the
 number of register clock pins and their earliest and latest insertion delay
-from the clk_core pin. It compares the latest with the insertion cap given
-under Clocks and sync in the Integration notes, and the spread with the
-0.6 ns skew limit within each clock. A second table gives, for each pair of
-clocks that exchange data, the worst difference between the capture and the
-launch register's latency, which must stay within 0.4 ns.
+from the clk_core pin. It compares the latest with the 3.0 ns cap, and the
+spread with the 0.6 ns skew limit within each clock. A second table gives,
+for each pair of clocks that exchange data, the worst difference between
+the capture and the launch register's latency, which must stay within
+0.4 ns.
+
+Note that ``scripts/handoff_tables.sh`` reads the SRAM LEF for the clock
+report from ``build/flow/kit``, whichever database you name.
 
 Scan shift check
 ----------------
@@ -132,7 +328,9 @@ one before:
    floorplan rules and runs the clock report at ss and ff.
 2. The sign-off command, ``signoff run signoff/tdi.toml -j 8``, which must
    end with SIGNOFF PASS.
-3. ``four-state``, ``scan-shift``, ``views`` and ``tables``.
+3. ``four-state``, ``scan-shift``, ``scan-shift-test`` and
+   ``flow-clock-test``.
+4. ``views``, ``views-check``, ``views-check-test`` and ``tables``.
 
 It ends with ``signoff: PASS`` only when every step has passed, and
 otherwise lists the failed steps and exits non-zero. If the flow stops

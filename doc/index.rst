@@ -18,6 +18,8 @@ describe the block.
 - `Integration notes <integration.rst>`_ gives what the chip needs to
   place, time and power the block.
 - `Hand-off views and tables <handoff.rst>`_ explains the views and the
-  two timing tables delivered to the chip team.
+  two timing tables delivered to the chip team, and how they are checked.
+- `Release notes for 1.0 <release_notes.rst>`_ gives what the release
+  contains, how to rebuild it, and what is closed and open.
 
 The records of the flow runs are kept in runs/.

@@ -3,10 +3,15 @@ Integration notes
 
 Mulanje-TDI (level ``tdi``) is handed to the chip as one hard block on
 sky130hd. It sits between the equalizer, the shared cell memory and the
-demapper, and it takes only the root clock from the chip. Its core is
-planned at about 2,870 by 2,050 um, wider than tall, and the outline is
-frozen at RTL freeze. The reasons behind the figures below are given in
-the Design plan.
+demapper, and it takes only the root clock from the chip. The outline was
+frozen with the RTL at commit b10ff87: a die of 2,849.70 by 2,042.72 um
+with the core from (10.12, 10.88) to (2,839.58, 2,031.84) um. The reasons
+behind the figures below are given in the Design plan.
+
+The block is not signed off yet. Figures marked with a run below come from
+the records in runs/. The figures of the layout that you receive are in
+``build/views/tables.rst``, which ``make tables`` writes from the same
+database as the views, so read them there.
 
 Hand-off views
 --------------
@@ -49,18 +54,20 @@ them and the content of each table.
 Note these points when you use the views.
 
 - The Liberty model has only the clk_core pin as a clock, because clk_eq
-  and clk_dm are made inside the block. It cannot state that the in_*
-  ports are sampled on every second edge and the dm_* ports on every
-  fourth. Time these two interfaces flat, from the netlist, the SPEF and
-  the func SDC, which defines both divided clocks.
-- The SRAM macros have only a typical Liberty view, taken with 10% derate
-  each way. Every figure that rests on the SRAM timing, in the Liberty
-  model and in the tables, is an estimate.
-- The source constraints compute the port budgets with a Tcl procedure
-  of the sign-off installation (at_mean_arrival). The SDC that is handed
-  off is written by the timer from the routed database instead, with every
-  budget as a number counted from a named register clock pin inside the
-  block. Read it with the netlist linked.
+  and clk_dm are made inside the block. The in_* and dm_* arcs refer to
+  clk_core edges, while the block transfers on those pins only at the
+  clk_eq and clk_dm edges. At the top you must give the cell input paths
+  two core cycles and the demapper paths four, with a multicycle path
+  whose hold check stays at the launching edge (a setup multiplier of 2
+  with a hold multiplier of 1, and 4 with 3). You can also time these two
+  interfaces flat, from the netlist, the SPEF and the func SDC, which
+  defines both divided clocks.
+- The SDC that is handed over has every budget as a number counted from
+  a named register clock pin inside the block. Read it with the netlist
+  linked.
+- ``make views-check`` must pass on the views that you receive. What the
+  models leave out, and how the views are checked, is described in Hand-off
+  views and tables.
 
 Clocks and sync
 ---------------
@@ -69,11 +76,45 @@ The chip distributes only clk_core (80 MHz). The block makes clk_eq
 (40 MHz) and clk_dm (20 MHz) with two clock gates on branches of its own
 clk_core tree.
 
-The insertion delay must be at most 3.0 ns for every clock at every flop
-and SRAM clock pin, counted from the clk_core pin. The neighbours are built
-to the same figure, so the top adds no balancing. The measured insertion
-delay and skew per clock, and the mean clock arrival at the port
-registers at each corner, are recorded in runs/.
+clk_core is the block's only clock pin, on met2 at the centre of the south
+edge. The insertion delay must be at most 3.0 ns for every clock at every
+flop and SRAM clock pin, counted from the clk_core pin. The neighbours are
+built to the same figure, so the top adds no balancing. Your clock tree
+must deliver clk_core to this pin at the same arrival as to the
+neighbours' clock pins. The skew within each clock is held to 0.6 ns,
+and each divided clock stays within 0.4 ns of clk_core at the registers
+where the two exchange data.
+
+The last recorded figures are those of the second routing of commit
+b10ff87 (runs/route_antenna_b10ff87.rst), measured with the platform's
+nominal RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at ss_100C_1v60 (ns)
+     - Insertion at ff_n40C_1v95 (ns)
+     - Skew at ss (ns)
+   * - clk_core
+     - 1.312 to 1.708
+     - 0.511 to 0.673
+     - 0.396
+   * - clk_eq
+     - 1.525 to 1.528
+     - 0.567 to 0.570
+     - 0.003
+   * - clk_dm
+     - 1.478 to 1.481
+     - 0.549 to 0.551
+     - 0.003
+
+In that run 11 wide-rule trunk and branch nets of the tree were open after
+the antenna stage and were only partly extracted, so these figures are not
+final. The figures of the delivered layout are in the clock table of
+``build/views/tables.rst``. The timing models also carry the earliest and
+latest insertion to the registers as clock tree arcs on clk_core, taken
+from the views' own SPEF.
 
 sync is a one-cycle pulse on clk_core with a 5.0 ns input budget. When
 the block samples sync high at edge *s*, clk_eq rises at edges *s* + 2,
@@ -171,20 +212,44 @@ grid uses met4 and met5.
 Static drop inside the block must stay within 3% per rail, measured from its
 met5 straps at tt_025C_1v80 with each SRAM taken at 5 mW. The drop of the
 chip's own grid up to those straps adds to it, so the chip's budget for
-the drop at the block's cells is its own share plus these 3%. The
-measured drop and the power of the workload are recorded in runs/.
+the drop at the block's cells is its own share plus these 3%.
+
+The sign-off run of route_antenna_b10ff87 gave 109 mW on the testbench's
+four-PLP workload, with the eight SRAMs counted at 5 mW each (40 mW), and a
+static drop of 0.08% on VDD (1.52 mV) and on VSS (1.53 mV), fed over the
+68 VDD and 69 VSS met5 pins. The 5 mW per SRAM is an assumption of the
+specification and not a figure of the macro, so the SRAM share of both
+figures is an estimate.
 
 Scan
 ----
 
 The block has eight chains of muxed flip-flops, from scan_in[7:0] to
-scan_out[7:0], stitched after placement. In shift mode (scan_en high)
-both clock gates are held open, every register runs on clk_core at
-20 MHz, and every SRAM is deselected. Lockup latches are placed wherever
-a chain passes from one clock branch to another. scan_en must be low in
-functional mode, because it opens the clock gates and deselects the
-SRAMs. The chain lengths are recorded in runs/ when the chains are
-stitched.
+scan_out[7:0], stitched by location after the clock tree. In
+route_antenna_b10ff87 each chain holds 836 or 837 flops, and 13 lockup
+latches (sky130_fd_sc_hd__dlxtn) stand where a chain passes from one clock
+branch to another. In shift mode (scan_en high) both clock gates are held
+open, every register runs on clk_core at 20 MHz (50 ns), and every SRAM is
+deselected. scan_en must be low in functional mode, because it opens the
+clock gates and deselects the SRAMs. It changes only with the clock
+stopped, and neither mode times it.
+
+The chain order of the delivered netlist is in
+``build/flow/reports/scan_chains.txt``, and ``make scan-shift`` shifts
+patterns through every chain of that netlist.
+
+SRAM timing
+-----------
+
+The sky130_sram_2kbyte_1rw1r_32x512_8 macros have only a typical Liberty
+view (TT, 1.8 V, 25 C). The block's timing at ss and ff uses it at both
+corners with a derate of 10% each way. Every figure that rests on an SRAM
+arc is therefore an estimate: the slack of paths into and out of the
+macros in the timing tables, the slew at the SRAM input pins, and the
+SRAM share of power and drop. The SRAM read data is registered beside
+each macro before any logic, and no port reaches an SRAM without a
+register between them, so the port figures of the timing models do not
+rest on an SRAM arc.
 
 Limits of the block
 -------------------
@@ -202,12 +267,39 @@ The cell interleaver's pseudo-random generator is the one defined in the
 Interface specification, and it has not been checked bit for bit against
 A/322.
 
-Not yet delivered
------------------
+Known limitations and open items
+--------------------------------
 
-The targets that write the views and the two timing tables are in place,
-but the flow has not yet produced a routed database, so no view and
-neither table has been delivered. The scan chains are not yet stitched,
-so scan_out is tied low. The outline is not yet frozen. No figure in these notes has
-been measured, and the block is not signed off until a full sign-off run
-passes at every level, which the README records.
+The latest full sign-off run, on the second routing of commit b10ff87
+(runs/route_antenna_b10ff87.rst), ended in SIGNOFF FAIL. The netlist,
+slack, clock, power and drop checks passed, and these remain open, each
+listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State in route_antenna_b10ff87
+   * - routing
+     - 11 wide-rule clock trunk and branch nets open, and 13 Min_Area
+       markers on met3 and met4 on the same nets
+   * - LVS
+     - 12 opens: the same 11 clock nets, and VDD in 8 pieces
+   * - parasitics
+     - the same 11 nets partly extracted at every corner, so every timing
+       and clock figure of the run rests on a partly extracted trunk
+   * - antenna
+     - 94 nets over the ratio after detailed routing
+   * - slew
+     - 68 pins over 0.75 ns at ss, worst 0.968 ns at an SRAM data pin
+   * - DRC
+     - 405 markers in 6 rules, 356 of them nwell.2a beside the macros
+
+The limits of the block given above also stay open: the refused HTI
+configurations (case R2 of the Design review) and the pseudo-random
+generator that has not been checked against A/322. So do the SRAM
+estimates, and the divided edges of the cell input and the demapper output,
+which the timing models cannot express and which you set at the top.
+
+The block is signed off only when one full ``make signoff`` run passes at
+every level, which the README records.

@@ -56,12 +56,20 @@ switch $view {
 
     # Leave out the clock port's driving cell, which write_timing_model would add
     # to every arc. The chip's own clock driver is timed at the top.
+    # Leave out clk_eq and clk_dm too. write_timing_model makes arcs only to a clock
+    # that is defined on a port, so the in_* and dm_* pins would get none. clk_core is
+    # then traced through the two divider gates, and those arcs refer to its edges.
     set source [open $views/tdi_func.sdc]
     set constraints [open $work/tdi_func_$corner.sdc w]
     set dropped 0
+    set divided 0
     while {[gets $source line] >= 0} {
       if {[regexp {^set_driving_cell .*\[get_ports \{clk_core\}\]$} $line]} {
         incr dropped
+        continue
+      }
+      if {[regexp {\m(clk_eq|clk_dm)\M} $line]} {
+        if {[string match "create_generated_clock *" $line]} { incr divided }
         continue
       }
       puts $constraints $line
@@ -69,6 +77,7 @@ switch $view {
     close $source
     close $constraints
     if {$dropped != 1} { error "views: expected one driving cell on clk_core in tdi_func.sdc, found $dropped" }
+    if {$divided != 2} { error "views: expected clk_eq and clk_dm in tdi_func.sdc, found $divided divided clocks" }
 
     read_sdc $work/tdi_func_$corner.sdc
     write_timing_model -library_name tdi_$corner -cell_name tdi $views/tdi_$corner.lib

@@ -15,7 +15,7 @@ VIEWS_SPEF    := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tdi_%.spef)
 VIEWS_FILES   := $(VIEWS_DIR)/tdi.gds $(VIEWS_DIR)/tdi.lef $(VIEWS_DIR)/tdi.v $(VIEWS_SPEF) \
                  $(VIEWS_DIR)/tdi_func.sdc $(VIEWS_DIR)/tdi_shift.sdc $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tdi_%.lib)
 
-.PHONY: scan-shift scan-shift-test tables views signoff signoff-command
+.PHONY: scan-shift scan-shift-test tables views views-check views-check-test views-copy signoff signoff-command
 
 # scan shift through every chain of the final netlist
 scan-shift: $(VIEWS_NETLIST)
@@ -62,6 +62,23 @@ $(VIEWS_DIR)/tdi_%.lib: $(VIEWS_DIR)/tdi_func.sdc $(VIEWS_DIR)/tdi_%.spef flow/v
 views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
 
+# Check the abstract, the timing models and the constraints. A missing view fails.
+views-check:
+	$(VIEWS_PIN) scripts/views_check.sh --views $(VIEWS_DIR) --out $(VIEWS_BUILD)/check
+
+# Run the view checks on broken copies of the views. Each must fail.
+views-check-test:
+	TDI_VIEWS_DIR=$(VIEWS_DIR) TDI_VIEWS_TEST_WORK=$(VIEWS_BUILD)/check_test $(VIEWS_PIN) tests/cases/views/run.sh
+
+# Copy the small views to views/ for committing, where [[rebuilt]] compares them with the build.
+VIEWS_COMMITTED := $(VIEWS_DIR)/tdi.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tdi_%.lib) \
+                   $(VIEWS_DIR)/tdi_func.sdc $(VIEWS_DIR)/tdi_shift.sdc
+views-copy: $(VIEWS_COMMITTED)
+	@mkdir -p views
+	cp $(VIEWS_COMMITTED) views/
+	printf '%s\n' "These files are written by make views (flow/views.tcl) and copied here by" \
+	  "make views-copy. Do not edit them. signoff run checks them against build/views/handoff." > views/README
+
 # slack, exceptions, insertion delay and skew
 tables: $(VIEWS_SPEF)
 	$(VIEWS_PIN) scripts/handoff_tables.sh --database $(VIEWS_DB) --spef-dir $(VIEWS_DIR) \
@@ -78,7 +95,8 @@ signoff-command: $(VIEWS_GDS)
 # flow-final runs the chain trace, check_floorplan and the clock report at ss and ff.
 # Nothing else runs when the flow stops short of the GDS, because each later step
 # would only start the failed stage again.
-SIGNOFF_STEPS := flow-final signoff-command four-state scan-shift scan-shift-test flow-clock-test views tables
+SIGNOFF_STEPS := flow-final signoff-command four-state scan-shift scan-shift-test flow-clock-test views \
+                 views-check views-check-test tables
 
 signoff:
 	@echo "signoff: layout started $$(date -u +%H:%M:%S)"; \
