@@ -9,30 +9,20 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set all_fill_cells [concat $route_fill_cells $route_late_fill_cells]
 
 # repair in rounds
-# Detailed routes differ from the global ones, so some nets break the ratio again. The
-# rows are full of decap and fill, which leaves a diode no site, so each round takes the
-# fill out, puts diodes on the failing nets, fills again and lets the router mend the
-# nets and any spacing that the new cells break. A round that leaves as many failing
-# nets as before ends the repair.
+# Detailed routes differ from the global ones, so some nets break the ratio again. Each
+# round puts diodes on the failing nets in the open rows and lets the router connect
+# them. A round that leaves as many failing nets as before ends the repair.
 set round 0
 set previous Inf
 set violations [check_antennas -report_file [tdi_report antenna_$round.txt]]
 while {$violations && $violations < $previous && $round < $route_antenna_rounds} {
-  set removed 0
   set diodes {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] in $all_fill_cells} {
-      odb::dbInst_destroy $inst
-      incr removed
-    } elseif {[string match ANTENNA_* $name]} {
-      dict set diodes $name 1
-    }
+    if {[string match ANTENNA_* [$inst getName]]} { dict set diodes [$inst getName] 1 }
   }
-  puts "flow: antenna round [expr {$round + 1}], $removed decap and fill cells taken out"
+  puts "flow: antenna round [expr {$round + 1}] on $violations nets"
 
   # take back a repair that stops in its legalizer
   # The diodes that it had already connected are never routed, which leaves their
@@ -72,7 +62,6 @@ while {$violations && $violations < $previous && $round < $route_antenna_rounds}
     }
   }
   check_placement -verbose
-  filler_placement $route_fill_cells
   global_connect
   tdi_check_supplies
   detailed_route -output_drc [tdi_report antenna_drc_$round.rpt] -droute_end_iter $route_end_iteration -verbose 1
@@ -81,19 +70,6 @@ while {$violations && $violations < $previous && $round < $route_antenna_rounds}
   puts "flow: antenna round $round leaves $violations nets over the ratio"
 }
 
-# fill the sites that the route stage left open
-# The route stage takes out cells that drive nothing after its fill, and the hole of a
-# two-input gate leaves the wells closer than nwell.2a allows. A repair round fills
-# afresh, so only a database without one is filled and routed again here.
-if {$round == 0} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $all_fill_cells} { odb::dbInst_destroy $inst }
-  }
-  filler_placement $route_fill_cells
-  global_connect
-  tdi_check_supplies
-  detailed_route -output_drc [tdi_report antenna_drc_fill.rpt] -droute_end_iter $route_end_iteration -verbose 1
-}
 check_antennas -report_file [tdi_report antenna.txt]
 
 tdi_save antenna

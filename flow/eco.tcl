@@ -23,18 +23,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# take out the decap and fill cells to make room
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [concat $route_fill_cells $route_late_fill_cells]} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "flow: $removed decap and fill cells taken out"
-
 # repair
+# The antenna stage's database has no fill yet, so new and resized cells find room.
 global_route -start_incremental
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin $repair_hold_margin -skip_buffer_removal
 
@@ -70,8 +62,7 @@ foreach net [dict values $touched] {
 puts "flow: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file [tdi_report eco_congestion.rpt]
 
-# refill and route
-filler_placement $route_fill_cells
+# route the changed nets
 global_connect
 tdi_check_supplies
 detailed_route -output_drc [tdi_report eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1

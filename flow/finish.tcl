@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# check the routed database
+# fill after the last route
+# Decap and fill cells add no wire, so the routing stays as it is. Filling last keeps
+# the rows open for the antenna diodes and any ECO cells before it.
+check_placement -verbose
+filler_placement $route_fill_cells
 global_connect
 tdi_check_supplies
 check_placement -verbose

@@ -34,39 +34,36 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: synthesized cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# size the core
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-set bottom_rows [expr {int(ceil($floorplan_margin / $row_height))}]
-set target_rows [expr {int(round(sqrt($core_area / $floorplan_aspect) / $row_height))}]
+# take the frozen outline
+lassign $floorplan_die die_width die_height
+lassign $floorplan_core core_left core_bottom core_right core_top
+initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $tdi_platform/make_tracks.tcl
 
-# The cell input and demapper pins enter below the macro columns, one pin every 4 um.
-set side_pins [expr {max([llength [get_ports in_*]], [llength [get_ports dm_*]])}]
-set port_room [expr {$side_pins * $floorplan_pin_spacing + $floorplan_corner_avoidance}]
-
-# Stack the macros 59.56 um apart. The pitch of 476.1 um is then 69 of the global
-# router's 6.9 um GCells, so every top edge keeps the same offset from them.
+# check the outline against the netlist
+# The core was sized at RTL freeze for 46% of cells and macros at 1.4:1. A later netlist
+# must still fit it with its macro columns and the side pins below them.
+set estimate [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+puts [format "flow: %.0f um2 at %.0f%% utilization, against a core of %.0f um2" $estimate \
+  [expr {100 * $floorplan_utilization}] [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]]
 set macro_pitch [expr {$macro_height + $floorplan_macro_gap}]
 set column_height [expr {3 * $macro_pitch + $macro_height}]
-set least_rows [expr {int(ceil(($column_height + $port_room + $floorplan_macro_grid) / $row_height))}]
-set rows [expr {max($target_rows, $least_rows)}]
-set core_bottom [expr {$bottom_rows * $row_height}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 
-# Keep the shape and give up utilization when the columns and pins set the height.
-if {$rows > $target_rows} {
-  set sites [expr {int(round($floorplan_aspect * $core_height / $site_width))}]
-  puts "flow: WARNING the macro columns and the pins below them set the core height"
+# Put the top edges 0.8 um above a GCell edge, nine GCells below the highest such place.
+# The rows left above the top macros then take the tie cells and diodes of the port-1
+# pins on the macros' top edges, and a VDD and a VSS strap of met5 cross them.
+set column_top [expr {(floor(($core_top - $floorplan_macro_top) / $floorplan_macro_grid) - $floorplan_macro_drop) * $floorplan_macro_grid + $floorplan_macro_top}]
+set column_top [expr {round($column_top / 0.005) * 0.005}]
+set column_bottom [expr {$column_top - $column_height}]
+
+# The cell input and demapper pins enter below the macro columns.
+set side_pins [expr {max([llength [get_ports in_*]], [llength [get_ports dm_*]])}]
+set port_room [expr {($side_pins - 1) * $floorplan_pin_spacing + $floorplan_corner_avoidance}]
+if {$column_bottom < $port_room} {
+  error [format "floorplan: the side pins need %.2f um below the macro columns, which leave %.2f um" \
+    $port_room $column_bottom]
 }
-set core_width [expr {$sites * $site_width}]
-
-set core_left [expr {ceil($floorplan_margin / $site_width) * $site_width}]
-set die_width [expr {$core_left + $core_width + $core_left}]
-set die_height [expr {$core_bottom + $core_height + $core_bottom}]
-initialize_floorplan -site unithd \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
-source $tdi_platform/make_tracks.tcl
 
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
@@ -104,10 +101,6 @@ proc macro_name {unit} {
   return [lindex $found 0]
 }
 
-# Put the top edges 0.8 um above a GCell edge, the highest such place in the core.
-# The top macros then stand up to one GCell below the core's top edge.
-set column_top [expr {floor(($core_top - $floorplan_macro_top) / $floorplan_macro_grid) * $floorplan_macro_grid + $floorplan_macro_top}]
-set column_top [expr {round($column_top / 0.005) * 0.005}]
 set west_column [lmap unit {u_staging_0 u_staging_1 u_staging_2 u_staging_3} { macro_name $unit }]
 set east_column [lmap unit {u_pointer_0 u_pointer_1 u_pointer_2 u_reorder} { macro_name $unit }]
 place_column $west_column $core_left MY $column_top $macro_pitch
@@ -180,7 +173,6 @@ set west_pins [port_names {in_valid in_cfg in_plp* in_data* in_ready}]
 set north_pins [port_names {mem_*}]
 set east_pins [port_names {dm_*}]
 set south_pins [port_names {rst_n sync cfg_error* scan_*}]
-set column_bottom [expr {$column_top - $column_height}]
 set north_span [expr {[llength $north_pins] * $floorplan_pin_spacing}]
 set south_span [expr {[llength $south_pins] * $floorplan_pin_spacing + $floorplan_corner_avoidance}]
 set_io_pin_constraint -pin_names $west_pins -region left:0-$column_bottom

@@ -18,12 +18,63 @@ foreach tie_pin {LO HI} {
   repair_tie_fanout -separation 5 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/$tie_pin] 0]
 }
 
+# buffer the SRAM pins beside the macros
+# The data, address and control pins sit on the macros' bottom edges on met4, up to
+# 300 um into the channels. Driven from the logic, those wires broke the slew limit
+# and the antenna rule at the pins. A buffer in the row under each pin keeps the pin's
+# own wire short, and repair then drives the long wire into the buffer.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $place_macro_buffer]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    set name "[$macro getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
+    } else {
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+    }
+    $iterm connect $pin_net
+
+    # Start the buffer two rows outside the macro's edge next to the pin.
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {3 * $row_height}]
+    if {[$pin yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - $gap}]
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      set y [expr {[$box yMax] + $gap}]
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - $gap}]
+    } else {
+      set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+  }
+}
+puts "flow: $macro_buffers buffers beside the SRAM pins"
+
 # repair at both corners
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 
 # Repair slew again, because removing buffers for setup left some nets over the limit.
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 
 # legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -13,7 +13,7 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # repair at both corners
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 

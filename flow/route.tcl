@@ -11,6 +11,8 @@ read_sdc constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Leave room on the lower layers, which carry the pin access and most short nets.
+# met1 gives up more than the others, because its long runs broke the antenna rule.
+set route_adjustments {met1 0.55 met2 0.45 met3 0.35 met4 0.1}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -27,7 +29,7 @@ puts "flow: global routing without overflow"
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_repair.rpt]
@@ -51,23 +53,10 @@ report_checks -path_delay min -group_path_count 10 > [tdi_report global_route_ho
 write_db $tdi_build/global_route.odb
 puts "flow: wrote $tdi_build/global_route.odb"
 
-# repair antennas
-# The trunk and branch nets were kept from repair until now, but diodes must join them.
-unset_dont_touch [get_nets {clock_trunk_net clock_branch_*_net}]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-check_placement -verbose
-check_antennas -report_file [tdi_report global_route_antennas.txt]
-
-# fill with decap before detailed routing
-# Decap cells placed after the router can break spacing to its wires. Gaps of one or
-# two sites, too narrow for any decap cell, take plain fill cells.
-filler_placement $route_fill_cells
-global_connect
-tdi_check_supplies
-
 # remove cells that drive nothing
 # Repair at global route can leave a buffer whose loads it moved away, and the detailed
-# router stops on its output pin, which no guide reaches (DRT-0222).
+# router stops on its output pin, which no guide reaches (DRT-0222). This comes ahead
+# of the diodes and of any fill, so that no hole is left in a filled row.
 foreach inst [$block getInsts] {
   set outputs [lmap iterm [$inst getITerms] {
     expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
@@ -81,10 +70,20 @@ foreach inst [$block getInsts] {
   foreach net $outputs { odb::dbNet_destroy $net }
 }
 
-# Keep the filled database, so that a failed detailed route can start again from it.
+# repair antennas
+# The trunk and branch nets were kept from repair until now, but diodes must join them.
+unset_dont_touch [get_nets {clock_trunk_net clock_branch_*_net}]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement -verbose
+check_antennas -report_file [tdi_report global_route_antennas.txt]
+global_connect
+tdi_check_supplies
+
+# Keep the database ahead of the detailed route, so that a failed route can start again from it.
 write_db $tdi_build/route_start.odb
 
 # route in detail
+# The rows stay open until the antenna stage, which needs room for its diodes and fills after them.
 detailed_route -output_drc [tdi_report route_drc.rpt] -output_maze [tdi_report route_maze.log] \
   -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file [tdi_report route_antennas.txt]

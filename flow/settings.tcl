@@ -1,15 +1,18 @@
 # Mulanje-TDI flow settings
 
 # floorplan
+# The die and core are frozen with the RTL. Utilization and aspect only check them.
+set floorplan_die {2849.70 2042.72}
+set floorplan_core {10.12 10.88 2839.58 2031.84}
 set floorplan_utilization 0.46
 set floorplan_aspect 1.4
-set floorplan_margin 10.0
 set floorplan_macro_gap 59.56
 set floorplan_macro_grid 6.9
 set floorplan_macro_top 0.8
+set floorplan_macro_drop 9
 set floorplan_mouth_depth 40.0
-set floorplan_pin_spacing 4.0
-set floorplan_corner_avoidance 20.0
+set floorplan_pin_spacing 2.72
+set floorplan_corner_avoidance 10.0
 set floorplan_tap_distance 14
 
 # routing
@@ -26,6 +29,8 @@ set pdn_met4_pitch 100.0
 # placement
 set place_density 0.60
 set place_setup_margin 0.0
+set place_slew_margin 20
+set place_macro_buffer sky130_fd_sc_hd__buf_4
 
 # clock-tree trial
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -62,7 +67,6 @@ set repair_hold_margin 0.1
 set repair_hold_buffers 20
 
 # routing
-set route_adjustments {met1 0.45 met2 0.45 met3 0.35 met4 0.1}
 set route_antenna_iterations 5
 set route_antenna_margin 30
 set route_fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
