@@ -35,6 +35,7 @@ foreach macro [$block getInsts] {
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set name "[$macro getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_buffer"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set pin_net [odb::dbNet_create $block ${name}_net]

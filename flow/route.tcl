@@ -65,9 +65,20 @@ foreach inst [$block getInsts] {
   set loads 0
   foreach net $outputs { incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}] }
   if {$loads} continue
+  set inputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+  }]
   puts "flow: removed [$inst getName], which drives nothing"
   odb::dbInst_destroy $inst
   foreach net $outputs { odb::dbNet_destroy $net }
+
+  # Drop a net that is left with its driver alone, whose guides no longer reach a load.
+  foreach net $inputs {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      puts "flow: removed net [$net getName], which is left with one pin"
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # repair antennas
