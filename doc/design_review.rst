@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements
 alone. Concrete cases were worked through it step by step and its budgets
 were recomputed, and only faults that a failing case shows are listed.
 Each finding was fixed in the plan (D1 to D9). A second reading of the
-fixed plan gave six more cases (R1 to R6). The specification then changed
+fixed plan gave six more cases (R1 to R6), and the change that fixed R2
+gave one more (R7). The specification then changed
 the plan in seven places (C1 to C7), and each change is listed with the
 case that it answers. Any later change to the architecture gets the same
 review.
@@ -114,11 +115,25 @@ in runs/.
    * - R2
      - medium
      - An HTI TI block of more than half the store cannot be double
-       buffered, so a continuous input would stall.
-     - Open. The block refuses an HTI configuration whose *U* + 1
-       TI-block slots do not fit its region. Writing each new cell into
-       the word just read would lift the limit and is not implemented.
-     - refused
+       buffered, so a continuous input would stall, and the block refused
+       such a configuration although the store can hold it.
+     - Fixed. A region whose *U* + 1 slots would end above the store falls
+       back to one slot of *N* x *M* cells, in which each cell of TI block
+       *k* + 1 is written into the word of TI block *k* at the same
+       twisted index, only after that word's read has been queued. The
+       column is sheared by *k* (*F* - *r*) modulo *M*, and the engines
+       keep the shear as sums. A write never waits for a read beyond its
+       own count, so the rates stay those of the spare-slot map. Over four
+       TI blocks and every legal *F*, the reference model gives a worst
+       bank share of 26.9% of a walk and 68.8% within 64 accesses.
+       Configurations that fit a spare slot are stored as before. The
+       engines keep one set of single-slot registers, so when the map
+       passes at one marker to a PLP handled before its old owner, the new
+       settings wait until the old owner has drained. R7 lists what is
+       still refused.
+     - hti_full, refused, model self-test (single-slot round trip at the
+       latest read order, early write caught, bank shares over four TI
+       blocks)
    * - R3
      - high
      - A switch from several HTI PLPs to single-PLP CTI hangs when the
@@ -148,6 +163,19 @@ in runs/.
      - Reset entry closes both ports first and then holds every domain in
        reset for at least 8 core cycles.
      - reset
+   * - R7
+     - medium
+     - With the cell interleaver on, or with *U* > 1, an HTI TI block of
+       more than half of what is left above its base is still refused,
+       as are a single-slot PLP with *N* < *M* and a second single-slot
+       PLP. An interleaved read has a pseudo-random row, so the shear needs
+       a product of *k* and the row for every read, and with *U* > 1 each
+       of the *U* filling TI blocks needs its own shear count.
+     - Open. The refusal is specified, and such a configuration sets
+       cfg_error and is never accepted in part. A per-read modular product
+       (or a shear count tracked through the interleaver's shift register)
+       would lift it at a cost in cells that has not been estimated.
+     - refused
    * - C1
      - high
      - The plan delayed only mode and region changes, which leaves the
@@ -174,7 +202,8 @@ in runs/.
      - medium
      - The plan did not size the HTI region, and with *U* TI blocks
        filling while one is read, *U* slots are too few.
-     - The HTI store holds *U* + 1 TI-block slots per PLP (see R2).
+     - The HTI store holds *U* + 1 TI-block slots per PLP where they fit,
+       and one slot otherwise (see R2 and R7).
      - workload, refused
    * - C5
      - high
@@ -206,5 +235,5 @@ worst CTI bank share (about 33%) stays below what a bank can serve
 counts fit every edge at 5 um pitch or more, and the outline holds both
 macro columns.
 
-R2 is the only open item. Note that a configuration that it affects is
+R7 is the only open item. Note that a configuration that it affects is
 refused with cfg_error and never accepted in part.

@@ -261,9 +261,12 @@ Settings of an HTI PLP (mode 2) are refused unless all of these hold:
 - *N* is 1 to 32,767.
 - *M* is at least 1, and *F* is 1 to *M*.
 - *U* is 1 to 16, and *U* divides *N* x *F*.
-- The region of (*U* + 1) x *N* x *M* cells from *B* ends at or below
-  2^19.
-- No other PLP is in CTI mode.
+- The region from *B* ends at or below 2^19. The region is (*U* + 1) x
+  *N* x *M* cells (spare-slot map) when that ends at or below 2^19.
+  Otherwise it is *N* x *M* cells (single-slot map), which needs *U* = 1,
+  the cell interleaver off and *N* >= *M*.
+- No other PLP is in CTI mode, and no other PLP uses the single-slot map
+  if this one does.
 
 Settings of a CTI PLP (mode 1) are refused unless all of these hold:
 
@@ -296,6 +299,11 @@ drops the last *U* - 1 TI blocks, as at acquisition.
 The block takes no word until every changed PLP of the marker has been
 handled, so a PLP restarted early at a marker has nothing to write while a
 later PLP still drains.
+
+The single-slot map can pass from one PLP to another at a marker. When the
+PLP that takes it is handled before the PLP that gives it up, its new
+settings take effect only once both PLPs are drained. Its check is made
+as above, with the other PLP counted with its pending settings.
 
 A PLP restarts at the marker: its first cell afterwards is the first cell
 of frame 0 (HTI) or of commutator step 0 (CTI), and its release sequence
@@ -399,12 +407,27 @@ A store address *A* is a 19-bit cell index. The bank is
 *A*\ [1:0] XOR *A*\ [3:2] XOR *A*\ [5:4] and so on to *A*\ [17:16], XOR {0,
 *A*\ [18]}. The row sent on mem_req_addr is *A*\ [18:2]. The map is one to one.
 
-An HTI PLP owns *U* + 1 TI-block slots of *N* x *M* cells from its base
-*B*. Cell *r* of column *c* of TI block *t* lies at
+An HTI PLP with the spare-slot map owns *U* + 1 TI-block slots of *N* x *M*
+cells from its base *B*. Cell *r* of column *c* of TI block *t* lies at
 *B* + (*t* mod (*U* + 1)) x *N* x *M* + *c* x *N* + *r*. Unit *j* of frame
 *f* is written into slot (*f* - *j*) mod (*U* + 1). TI block *t* is read
 from slot *t* mod (*U* + 1) in FEC-block order, cell *q* of FEC block *c*
 from row *L_c(q)*.
+
+An HTI PLP with the single-slot map owns *N* x *M* cells from *B*, and each
+TI block is written over the one before it. Cell *r* of column *c* of TI
+block *t* lies at
+
+  *B* + ((*c* + *t* x (*F* - *r*)) mod *M*) x *N* + *r*.
+
+TI block 0 is therefore column-major, as in the spare-slot map. The map
+follows from writing the cell at twisted index *i* of TI block *t* + 1
+(virtual positions counted) into the word of TI block *t* at column
+(*i* div *N* + *F*) mod *M* and row *i* mod *N*, that is, into the word
+read *i* - (*M* - *F*) x *N* cells into the FEC-block order of TI block
+*t*, or into a virtual word of TI block *t* when that is negative. The
+cells of TI block *t* are read in FEC-block order, cell *q* of FEC block
+*c* from row *q*.
 
 A CTI PLP owns *R* (*R* - 1) / 2 + 1 cells from *B*. The row with delay
 *d* starts at *B* + *d* (*d* - 1) / 2 + 1 and holds *d* cells, and the row
@@ -445,9 +468,15 @@ Requests that meet on one address are ordered as follows.
   new cell, so the read returns the old cell. For the row with no delay the
   write is queued first, so the read returns the new cell. Before the
   first *R* (*R* - 1) steps are done only the write is queued.
-- HTI: a slot is written again only after every read of its previous TI
-  block has been queued. The reads of TI block *t* are queued only after
-  every write of frame *t* + *U* - 1 has been queued.
+- HTI with a spare slot: a slot is written again only after every read of
+  its previous TI block has been queued. The reads of TI block *t* are
+  queued only after every write of frame *t* + *U* - 1 has been queued.
+- HTI with a single slot: the write of a cell of TI block *t* + 1 into a word
+  of TI block *t* is queued only after the read of that word has been
+  queued. A write into a virtual word of TI block *t* waits for nothing
+  more, because frame *t* + 1 starts only after every read of TI block
+  *t* - 1 has been queued. The reads of TI block *t* are queued only after
+  every write of frame *t* has been queued, as above.
 - Two requests that meet on an address come from one PLP and fall in one bank, so
   the order within the PLP keeps them apart, also while a read waits for
   its window.

@@ -28,7 +28,8 @@ section Store addressing and section Memory port:
 The block side is checked by running its accesses against a plain store.
 HTI reads are queued as early as the specification allows, or one frame
 later, which the *U* + 1 slots also allow. Both orders must release the
-same cells.
+same cells. A single-slot PLP is run with its reads as late as the write
+rule allows, and every write must follow the read of its word.
 
 The model has two commands.
 

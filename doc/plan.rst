@@ -91,12 +91,25 @@ of the row bits, so the map is one to one. Each bank holds 2^17 rows.
 
 Each PLP owns one contiguous region from its base *B*.
 
-- HTI. The region holds *U* + 1 TI-block slots of *N* x *M* cells, so
-  that *U* TI blocks can be filling while one is read out. A TI block is
-  stored column-major, one FEC block after another. The read in
-  FEC-block order then has unit stride, and the twisted write has a
-  stride of *N* + 1. With the XOR fold, neither walk puts much more than
-  a quarter of its accesses on one bank.
+- HTI with a spare slot. The region holds *U* + 1 TI-block slots of
+  *N* x *M* cells, so that *U* TI blocks can be filling while one is read
+  out. A TI block is stored column-major, one FEC block after another.
+  The read in FEC-block order then has unit stride, and the twisted write
+  has a stride of *N* + 1. With the XOR fold, neither walk puts much more
+  than a quarter of its accesses on one bank. This map is kept wherever
+  its region fits below the top of the store, so every configuration
+  that was accepted before is stored as before.
+- HTI with a single slot. A TI block may fill its whole region, up to the
+  whole store for one PLP, so a region of *U* + 1 slots that would end
+  above 2^19 falls back to one slot of *N* x *M* cells. Each TI block is
+  then written over the one before it, cell for cell, and cell *r* of FEC
+  block *c* of TI block *k* lies at ((*c* + *k* (*F* - *r*)) mod *M*) *N*
+  + *r* from the base. The single-slot map needs *U* = 1, the cell
+  interleaver off and *N* >= *M*, and only one PLP can use it at a time.
+  The map passes to another PLP only at a drained point of its old owner,
+  also when both change at one marker.
+  Other configurations that do not fit are still refused, as given in the
+  Interface specification.
 - CTI. A row of delay *d* takes *d* words and the zero-delay row takes
   one, so *R* rows take *R* (*R* - 1) / 2 + 1 words. At *R* = 1,024 that
   is 523,777 of the 524,288 cells. The extended row counts of 1,254 and
@@ -106,10 +119,43 @@ Each PLP owns one contiguous region from its base *B*.
 Two requests can meet on one address. In CTI the read of the displaced
 cell and the write of the new cell share a word, and the read is queued
 first (the zero-delay row is the exception, where the write goes first).
-In HTI a slot is written again only after every read of its previous TI
-block has been queued. Two requests that meet on an address belong to one PLP and
+In HTI with a spare slot, a slot is written again only after every read
+of its previous TI block has been queued. In HTI with a single slot, each
+write of TI block *k* + 1 is queued only after the read of the word that
+it reuses. Two requests that meet on an address belong to one PLP and
 fall in one bank, so the strict order within a PLP keeps them apart, also
 while a read waits for its window.
+
+The single-slot map is the one that a word-for-word reuse gives. The cell
+at twisted index *p* of TI block *k* + 1 goes to the word of TI block *k*
+at position *p* of its read order, with the (*M* - *F*) *N* virtual words
+taken as read first. That word is read *p* - (*M* - *F*) *N* reads into TI
+block *k*, and at most (*M* - *F*) *N* virtual positions come before *p*,
+so the write is never waiting for a read beyond its own count. The write
+and read rates stay those of the spare-slot map. Composing this reuse *k*
+times shears the column by *k* (*F* - *r*) modulo *M*. A single multiplier
+of the flat index (*j* x *m_k* mod *M* *N*) describes the reuse only when
+*M* divides *N*, so it does not fit the twisted write. Both engines keep
+the shear as sums modulo *M* *N* that move on by *N* and by *N* *F* at
+each TI block, so no cell needs a product.
+
+The shear changes the bank pattern from one TI block to the next. Over
+the writes of TI blocks 1 to 4 and the reads of blocks 0 to 3, for every
+ATSC 3.0 cell count and every legal *F* with *M* as large as the store
+allows, the reference model (``tdi_model.py single``) gives a worst share
+of 26.9% of a whole walk, below the 34.4% that a bank can serve. Within 64
+accesses a bank can take up to 68.8% (*N* = 6,480, *M* = 80, *F* = 1),
+against 39% to 64% for the other cell counts. The bank queues take such
+runs only in part, so a single-slot PLP can run below the throughput of
+the spare-slot map.
+
+With the cell interleaver on, the read order inside an FEC block is
+pseudo-random, and the shear would need a product of *k* and a random row
+for every read. The single-slot map is therefore limited to the
+interleaver off, and an interleaved TI block must still leave room for a
+spare slot. With *U* > 1, *U* TI blocks fill at once and each would need
+its own shear count, which is not built either. Both limits are listed
+in the Design review.
 
 Memory port and scheduling
 --------------------------

@@ -70,7 +70,9 @@ is off, and decodes configuration words.
        to 3: raise drain_request[p], wait until plp_idle[p] is high and the
        PLP's staging buffer is empty, check and derive the settings, load
        settings[p] (mode off if refused), update cfg_error[p] and pulse
-       plp_start[p] for one cycle
+       plp_start[p] for one cycle. Settings that take the single slot are
+       loaded only once every other PLP whose active settings hold it has
+       plp_idle high and an empty staging buffer
    * - drain_request
      - PLPs waited for at the current marker (may be left unconnected
        outside the unit)
@@ -88,13 +90,17 @@ is off, and decodes configuration words.
        beside each macro, and the select by PLP is registered one cycle
        later
 
-The derived fields of ``settings_t`` are: block_words = *N* x *M*,
-last_slot_base = *U* x *N* x *M*, unit_cells = *N* x *F* / *U*,
+The derived fields of ``settings_t`` are: single_slot, high when the PLP
+uses the single-slot map, block_words = *N* x *M*, last_slot_base =
+*U* x *N* x *M* (0 with a single slot), unit_cells = *N* x *F* / *U*,
 warmup_cells = *R* (*R* - 1), first_row_base = base(*R* - 1) and
 start_row_base = base(*R* - 1 - *s*), where base(*d*) = *d* (*d* - 1) / 2 + 1
 for *d* >= 1 and base(0) = 0, and lfsr_width = *W*. Fields that a mode
 does not use are 0. The arithmetic is sequential (shift and add, shift and
-subtract), since it runs only at a marker.
+subtract), since it runs only at a marker. The region end of a PLP is
+first computed with *U* + 1 slots. When that end lies above 2^19 and the
+PLP qualifies for one slot, it is computed again from *N* x *M*, for the
+PLP being checked and for every other HTI PLP that it is compared with.
 
 The four staging buffers are tdi_sram_512x32 instances u_staging_0 to
 u_staging_3, deselected while scan_en is high.
@@ -116,6 +122,18 @@ the diagonal allows, so that a cell never costs more than a few cycles.
 frames_written[p] counts frames whose last write has been queued (6 bits,
 wrapping). A frame may start only when (frames_written - blocks_read) mod
 64 is at most *U*.
+
+Single slot. The placement of the one single-slot PLP is kept in one set
+of registers beside the walk: the shear *k* *N* and *k* *F* *N*, the step
+(*N* + 1 - *k* *N*), the offset of the cell, and the offsets of row 0 and
+of the column-0 crossing of the diagonal, all modulo *N* x *M*. A step
+along a diagonal adds the step, a new diagonal adds *N* to the row-0
+offset and *k* *N* to the crossing, a skip to column 0 takes the crossing
+plus the row, and the end of a frame moves the shear on. The cell is
+written at base + offset. While (frames_written - blocks_read) is not 0,
+a cell at diagonal *a* and row *r* is picked only when *a* < *M* - *F*
+(a virtual word) or (freed_column, freed_row) is past (*a* - *M* + *F*,
+*r*), and never in the cycle in which the PLP's walk is stored back.
 
 CTI. The context is the row *r*, its delay *d* = *R* - 1 - *r*, the row
 base, kept by subtracting *d* - 1 as the row steps (base(1) = 1, base(0) =
@@ -153,7 +171,13 @@ offset + *c* x *N* + *L_c(q)*. With the cell interleaver on, the engine
 keeps the shift register state and the shift *c* mod *N* for each PLP and
 steps the register until its value minus one is below *N*. Each read
 carries next_tag[p], which then steps by one. blocks_read[p] steps when
-the last read of a TI block has been queued. The PLPs take turns cell by
+the last read of a TI block has been queued. For the single-slot PLP
+fec_offset is the sheared column offset instead: it starts each FEC block
+at ((*c* + *k* *F*) mod *M*) *N* and falls by *k* *N* modulo *N* x *M*
+with each cell, and the cell is read at base + fec_offset + *q*.
+freed_column and freed_row give the FEC block and cell of the next read
+of the single-slot PLP that the bank scheduler will accept, and return to
+0 when the last read of a TI block is accepted. The PLPs take turns cell by
 cell. idle[p] is high when the PLP is not in HTI, or when no complete TI
 block is left to read and none is in progress.
 

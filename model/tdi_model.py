@@ -96,7 +96,15 @@ class HtiSettings:
         return self.cells * self.max_blocks
 
     @property
+    def single_slot(self):
+        double_end = self.base + (self.units + 1) * self.block_words
+        return (double_end > STORE_CELLS and self.units == 1 and not self.interleaver
+                and self.cells >= self.max_blocks)
+
+    @property
     def region_words(self):
+        if self.single_slot:
+            return self.block_words
         return (self.units + 1) * self.block_words
 
     def errors(self):
@@ -110,6 +118,20 @@ class HtiSettings:
         if self.base + self.region_words > STORE_CELLS:
             found.append("region ends above the store")
         return found
+
+
+def layout_errors(plps):
+    found = []
+    single = [index for index, settings in enumerate(plps)
+              if isinstance(settings, HtiSettings) and settings.single_slot]
+    if len(single) > 1:
+        found.append(f"PLPs {single} all need the single-slot map")
+    spans = sorted((settings.base, settings.base + settings.region_words, index)
+                   for index, settings in enumerate(plps) if settings is not None)
+    for (_, end, first), (start, _, second) in zip(spans, spans[1:]):
+        if start < end:
+            found.append(f"regions of PLPs {first} and {second} overlap")
+    return found
 
 
 @dataclass(frozen=True)
@@ -235,6 +257,58 @@ def hti_release(settings, ti_blocks, frames):
     return released
 
 
+def single_slot_address(settings, block, column, row):
+    n, m, f = settings.cells, settings.max_blocks, settings.blocks
+    return settings.base + ((column + block * (f - row)) % m) * n + row
+
+
+def twisted_positions(cells, max_blocks, blocks):
+    for index in range(cells * max_blocks):
+        row = index % cells
+        column = (row + index // cells) % max_blocks
+        if column < blocks:
+            yield index, row, column
+
+
+def single_slot_accesses(settings, frames, extra_lead=0):
+    # Each write of TI block t goes to the word of TI block t - 1 at the same
+    # twisted index, counted with the virtual FEC blocks read first. Reads of
+    # t - 1 are queued only as far as the next write needs them, plus
+    # extra_lead, so the order is the latest that the rule allows.
+    n, m, f = settings.cells, settings.max_blocks, settings.blocks
+    assert settings.single_slot and settings.units == 1
+    walk = list(twisted_positions(n, m, f))
+    accesses = []
+    sequence = 0
+
+    def read(block, index):
+        column, row = divmod(index, n)
+        tag = (sequence + index) % TAG_MODULUS
+        return Access(False, single_slot_address(settings, block, column, row), tag=tag)
+
+    for block, cells in enumerate(frames):
+        done = 0
+        for (index, row, column), cell in zip(walk, cells):
+            if block > 0:
+                target = (index // n + f) % m
+                if target < f:
+                    needed = target * n + row + 1 + extra_lead
+                    while done < min(needed, n * f):
+                        accesses.append(read(block - 1, done))
+                        done += 1
+            accesses.append(Access(True, single_slot_address(settings, block, column, row), data=cell))
+        if block > 0:
+            while done < n * f:
+                accesses.append(read(block - 1, done))
+                done += 1
+            sequence += n * f
+
+    # read the last TI block
+    for index in range(n * f if frames else 0):
+        accesses.append(read(len(frames) - 1, index))
+    return accesses
+
+
 def hti_accesses(settings, frames, read_delay=0):
     n, m, f, u = settings.cells, settings.max_blocks, settings.blocks, settings.units
     walk = list(twisted_walk(n, m, f))
@@ -282,7 +356,10 @@ def hti_accesses(settings, frames, read_delay=0):
 
 
 def deinterleave_hti(settings, frames, read_delay=0):
-    accesses = hti_accesses(settings, frames, read_delay)
+    if settings.single_slot:
+        accesses = single_slot_accesses(settings, frames, read_delay)
+    else:
+        accesses = hti_accesses(settings, frames, read_delay)
     returned = run_store(accesses)
     cells = []
     for index, cell in enumerate(returned):
@@ -413,6 +490,33 @@ def bank_shares(cells, max_blocks, window=64, interleaver=False):
     return rows
 
 
+def single_slot_walks(cells, max_blocks, blocks, count):
+    import numpy
+    index = numpy.arange(cells * max_blocks, dtype=numpy.int64)
+    row = index % cells
+    column = (row + index // cells) % max_blocks
+    keep = column < blocks
+    row, column = row[keep], column[keep]
+    read_column = numpy.repeat(numpy.arange(blocks, dtype=numpy.int64), cells)
+    read_row = numpy.tile(numpy.arange(cells, dtype=numpy.int64), blocks)
+
+    def place(block, columns, rows):
+        return ((columns + block * (blocks - rows)) % max_blocks) * cells + rows
+
+    # writes of TI blocks 1 to count against reads of blocks 0 to count - 1
+    write = numpy.concatenate([place(block, column, row) for block in range(1, count + 1)])
+    read = numpy.concatenate([place(block, read_column, read_row) for block in range(count)])
+    return write, read
+
+
+def single_slot_shares(cells, max_blocks, window=64, count=4):
+    rows = []
+    for blocks in range(1, max_blocks + 1):
+        write, read = single_slot_walks(cells, max_blocks, blocks, count)
+        rows.append({"blocks": blocks, "single": bank_share(write, window) + bank_share(read, window)})
+    return rows
+
+
 def queue_cycles_per_cell(cells, max_blocks, blocks, depth, row_major, window=HTI_WINDOW):
     from collections import deque
     write, read = walk_addresses(cells, max_blocks, blocks, False, row_major)
@@ -460,8 +564,9 @@ def queue_cycles_per_cell(cells, max_blocks, blocks, depth, row_major, window=HT
     return cycle / half
 
 
-def largest_max_blocks(cells, units=1):
-    return min(255, STORE_CELLS // ((units + 1) * cells))
+def largest_max_blocks(cells, units=1, slots=None):
+    slots = units + 1 if slots is None else slots
+    return min(255, STORE_CELLS // (slots * cells))
 
 
 # Commands
@@ -512,6 +617,26 @@ def report_shares(cells, max_blocks, window, interleaver, every_row, depth=None)
     return rows
 
 
+def report_single_slot(window, count):
+    print(f"single-slot map, N from the ATSC 3.0 counts, M as large as the store allows, "
+          f"window {window}, TI blocks 1 to {count} written over blocks 0 to {count - 1}")
+    print(f"a bank can serve {BANK_SLOT_SHARE:.1%} of all accesses at one cell per 11 cycles")
+    print("worst share over F = 1 to M, whole walk and window, with the F that gives it")
+    worst = 0.0
+    for cells in ATSC_CELL_COUNTS:
+        started = time.monotonic()
+        max_blocks = largest_max_blocks(cells, slots=1)
+        rows = single_slot_shares(cells, max_blocks, window, count)
+        line = f"N = {cells:5d} M = {max_blocks:3d}"
+        for name, column in (("write", 0), ("write window", 1), ("read", 2), ("read window", 3)):
+            entry = max(rows, key=lambda item: item["single"][column])
+            line += f"  {name} {entry['single'][column]:5.1%} ({entry['blocks']:3d})"
+            worst = max(worst, entry["single"][column])
+        print(line + f"  [{time.monotonic() - started:.1f} s]", flush=True)
+    print(f"worst share {worst:.1%}")
+    return worst
+
+
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Mulanje-TDI reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -523,10 +648,17 @@ def main(arguments=None):
     shares.add_argument("--interleaver", action="store_true", help="cell interleaver on")
     shares.add_argument("--every-row", action="store_true", help="print one line for every F")
     shares.add_argument("--queue-depth", type=int, help="add a one-PLP queue model at this depth")
+    single = commands.add_parser("single", help="worst bank share of the single-slot map")
+    single.add_argument("--window", type=int, default=64, help="sliding window in accesses")
+    single.add_argument("--blocks", type=int, default=4, help="TI blocks written after the first")
     options = parser.parse_args(arguments)
 
     if options.command == "lfsr":
         return 1 if report_lfsr() else 0
+
+    if options.command == "single":
+        worst = report_single_slot(options.window, options.blocks)
+        return 0 if worst < BANK_SLOT_SHARE else 1
 
     if options.cells:
         max_blocks = options.max_blocks or largest_max_blocks(options.cells)

@@ -18,6 +18,15 @@ HTI_CASES = [
     model.HtiSettings(cells=1, max_blocks=1, blocks=1, units=1),
 ]
 
+# Each ends less than two TI blocks below the top of the store.
+SINGLE_CASES = [
+    model.HtiSettings(cells=7, max_blocks=5, blocks=3, base=model.STORE_CELLS - 40),
+    model.HtiSettings(cells=6, max_blocks=4, blocks=4, base=model.STORE_CELLS - 24),
+    model.HtiSettings(cells=5, max_blocks=5, blocks=1, base=model.STORE_CELLS - 30),
+    model.HtiSettings(cells=9, max_blocks=1, blocks=1, base=model.STORE_CELLS - 9),
+    model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79),
+]
+
 CTI_CASES = [
     model.CtiSettings(rows=2, start_row=0, cells=3, fec_start=0),
     model.CtiSettings(rows=2, start_row=1, cells=4, fec_start=3, base=9),
@@ -85,6 +94,79 @@ def test_hti_addresses_stay_in_region():
         frames = model.interleave_hti(settings, ti_blocks_for(settings, settings.units + 2))
         for access in model.hti_accesses(settings, frames):
             assert settings.base <= access.address < settings.base + settings.region_words
+
+
+def test_single_slot_round_trip():
+    for settings in SINGLE_CASES:
+        assert settings.single_slot and not settings.errors(), settings
+        assert settings.region_words == settings.block_words
+        blocks = ti_blocks_for(settings, settings.max_blocks + 3)
+        frames = model.interleave_hti(settings, blocks)
+        expected = model.hti_release(settings, blocks, len(frames))
+        for lead in (0, 1, 5):
+            released = model.deinterleave_hti(settings, frames, read_delay=lead)
+            assert released == expected, (settings, lead)
+
+
+def test_single_slot_map_is_one_to_one():
+    for settings in SINGLE_CASES:
+        words = set(range(settings.base, settings.base + settings.block_words))
+        for block in range(settings.max_blocks + 2):
+            placed = {model.single_slot_address(settings, block, column, row)
+                      for column in range(settings.max_blocks) for row in range(settings.cells)}
+            assert placed == words, (settings, block)
+
+
+def test_single_slot_write_follows_its_read():
+    settings = SINGLE_CASES[0]
+    frames = model.interleave_hti(settings, ti_blocks_for(settings, 8))
+    read_words = set()
+    written_once = set()
+    for access in model.single_slot_accesses(settings, frames):
+        if access.write:
+            assert access.address not in written_once or access.address in read_words, access
+            written_once.add(access.address)
+            read_words.discard(access.address)
+        else:
+            read_words.add(access.address)
+
+
+def test_early_single_slot_write_is_caught():
+    for settings in SINGLE_CASES[:2]:
+        blocks = ti_blocks_for(settings, 5)
+        frames = model.interleave_hti(settings, blocks)
+        returned = model.run_store(model.single_slot_accesses(settings, frames, extra_lead=-1))
+        expected = [cell for cell, _ in model.hti_release(settings, blocks, len(frames))]
+        assert mismatches(returned, expected) > 0, settings
+
+
+def test_second_slot_kept_where_it_fits():
+    fits = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 80)
+    assert not fits.single_slot and fits.region_words == 80 and not fits.errors()
+    over = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79)
+    assert over.single_slot and over.region_words == 40 and not over.errors()
+    whole = model.HtiSettings(cells=6480, max_blocks=80, blocks=80)
+    assert whole.single_slot and not whole.errors()
+    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 39).errors()
+
+
+def test_single_slot_limits_still_refused():
+    top = model.STORE_CELLS - 79
+    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, interleaver=True, base=top).errors()
+    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, units=2, base=top - 40).errors()
+    assert model.HtiSettings(cells=2, max_blocks=5, blocks=5, base=model.STORE_CELLS - 15).errors()
+    first = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79)
+    second = model.HtiSettings(cells=2, max_blocks=1, blocks=1, base=model.STORE_CELLS - 3)
+    assert first.single_slot and second.single_slot
+    assert model.layout_errors([first, second, None, None])
+    assert not model.layout_errors([first, None, None, None])
+
+
+def test_single_slot_bank_share_over_several_blocks():
+    for blocks, entry in enumerate(model.single_slot_shares(810, 12, count=4), start=1):
+        whole_write, _, whole_read, _ = entry["single"]
+        assert whole_write < model.BANK_SLOT_SHARE, (blocks, entry)
+        assert whole_read < model.BANK_SLOT_SHARE, (blocks, entry)
 
 
 def test_cti_round_trip():

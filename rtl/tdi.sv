@@ -75,6 +75,8 @@ module tdi
 
   logic [3:0][5:0] frames_written;
   logic [3:0][5:0] blocks_read;
+  logic [7:0]      freed_column;
+  logic [14:0]     freed_row;
 
   logic            write_enq_valid;
   logic            write_enq_write;
@@ -167,6 +169,8 @@ module tdi
     .pointer_write_value (pointer_write_value),
     .frames_written      (frames_written),
     .blocks_read         (blocks_read),
+    .freed_column        (freed_column),
+    .freed_row           (freed_row),
     .enq_valid           (write_enq_valid),
     .enq_write           (write_enq_write),
     .enq_plp             (write_enq_plp),
@@ -200,6 +204,8 @@ module tdi
     .plp_start      (plp_start),
     .frames_written (frames_written),
     .blocks_read    (blocks_read),
+    .freed_column   (freed_column),
+    .freed_row      (freed_row),
     .enq_valid      (read_enq_valid),
     .enq_plp        (read_enq_plp),
     .enq_address    (read_enq_address),

@@ -67,6 +67,7 @@ module tdi_input
     PHASE_CTI_END,
     PHASE_FIRST_ROW,
     PHASE_START_ROW,
+    PHASE_HANDOVER,
     PHASE_LOAD
   } phase_t;
 
@@ -393,6 +394,12 @@ module tdi_input
   logic [18:0] work_slot;
   logic [18:0] work_cells;
   logic [19:0] work_end;
+  logic [19:0] subject_block;
+  logic        block_overflow;
+  logic        single_tried;
+  logic        own_single;
+  logic        other_single;
+  logic [3:0]  single_held;
 
   pending_t        proposed;
   logic [1:0]      first_changed;
@@ -401,6 +408,8 @@ module tdi_input
   logic [7:0]      subject_fec_max;
   logic [4:0]      subject_units;
   logic [18:0]     subject_base;
+  logic            subject_interleaver;
+  logic            single_fits;
   logic            other_cti;
   logic            other_on;
   logic            hti_valid;
@@ -456,13 +465,18 @@ module tdi_input
       subject_fec_max = pending_fec_max[subject];
       subject_units   = pending_units[subject];
       subject_base    = pending_base[subject];
+      subject_interleaver = pending_cell_interleaver[subject];
     end else begin
       subject_cells   = settings[subject].cells;
       subject_fec_max = settings[subject].fec_max;
       subject_units   = settings[subject].units;
       subject_base    = settings[subject].base;
+      subject_interleaver = settings[subject].cell_interleaver;
     end
   end
+
+  // A region that overruns the store with U + 1 slots may fall back to one
+  assign single_fits = (subject_units == 5'd1) & ~subject_interleaver & (subject_cells >= 15'(subject_fec_max));
 
   // modes of the other PLPs
   always_comb begin
@@ -473,6 +487,15 @@ module tdi_input
         other_cti = other_cti | (view_mode[plp] == MODE_CTI);
         other_on  = other_on | (view_mode[plp] != MODE_OFF);
       end
+    end
+  end
+
+  // other PLPs still working under the single-slot map
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      single_held[plp] = (2'(plp) != plp_index)
+                       & settings[plp].single_slot
+                       & ~(plp_idle[plp] & staging_empty[plp]);
     end
   end
 
@@ -594,12 +617,13 @@ module tdi_input
 
         // multiply N by M of the subject PLP
         PHASE_REGION_START: begin
-          accumulator <= 20'd0;
-          overflow    <= 1'b0;
-          operand     <= 20'(subject_cells);
-          multiplier  <= 11'(subject_fec_max);
-          steps       <= MULTIPLY_STEPS;
-          phase       <= PHASE_BLOCK;
+          accumulator  <= 20'd0;
+          overflow     <= 1'b0;
+          single_tried <= 1'b0;
+          operand      <= 20'(subject_cells);
+          multiplier   <= 11'(subject_fec_max);
+          steps        <= MULTIPLY_STEPS;
+          phase        <= PHASE_BLOCK;
         end
 
         // keep N x M, multiply it by U
@@ -607,6 +631,8 @@ module tdi_input
           if (own_subject) begin
             work_block <= accumulator;
           end
+          subject_block  <= accumulator;
+          block_overflow <= overflow;
           accumulator <= 20'd0;
           operand     <= accumulator;
           multiplier  <= 11'(subject_units);
@@ -637,9 +663,15 @@ module tdi_input
           phase       <= PHASE_REGION;
         end
 
-        // check the own region, or compare another PLP's region with it
+        // Retry an overrun region with one slot, adding the base to N x M again
         PHASE_REGION: begin
-          if (own_subject) begin
+          if (region_over & single_fits & ~single_tried) begin
+            single_tried <= 1'b1;
+            accumulator  <= subject_block;
+            overflow     <= block_overflow;
+            phase        <= PHASE_END;
+          end else if (own_subject) begin
+            own_single  <= single_tried;
             refuse      <= refuse | region_over;
             work_end    <= accumulator;
             accumulator <= 20'd0;
@@ -648,8 +680,9 @@ module tdi_input
             steps       <= MULTIPLY_STEPS;
             phase       <= PHASE_PRODUCT;
           end else begin
-            refuse <= refuse | region_overlap;
-            phase  <= PHASE_OTHERS;
+            refuse       <= refuse | region_overlap;
+            other_single <= other_single | single_tried;
+            phase        <= PHASE_OTHERS;
           end
         end
 
@@ -661,22 +694,34 @@ module tdi_input
         end
 
         PHASE_DIVIDE: begin
-          refuse     <= refuse | (remainder != 5'd0);
-          work_cells <= accumulator[18:0];
-          other      <= 3'd0;
-          phase      <= PHASE_OTHERS;
+          refuse       <= refuse | (remainder != 5'd0);
+          work_cells   <= accumulator[18:0];
+          other        <= 3'd0;
+          other_single <= 1'b0;
+          phase        <= PHASE_OTHERS;
         end
 
         // visit every other PLP that counts as HTI
+        // Only one PLP at a time may hold a single slot.
         PHASE_OTHERS: begin
           if (other[2]) begin
-            phase <= PHASE_LOAD;
+            refuse <= refuse | (own_single & other_single);
+            phase  <= PHASE_HANDOVER;
           end else begin
             other <= other + 3'd1;
             if ((other[1:0] != plp_index) && (view_mode[other[1:0]] == MODE_HTI)) begin
               subject <= other[1:0];
               phase   <= PHASE_REGION_START;
             end
+          end
+        end
+
+        // Hold a PLP that takes the single slot until the PLP giving it up
+        // at this marker has drained, because both engines keep one set of
+        // single-slot registers and the new owner's start clears them.
+        PHASE_HANDOVER: begin
+          if (refuse | ~own_single | (single_held == 4'b0000)) begin
+            phase <= PHASE_LOAD;
           end
         end
 
@@ -765,8 +810,9 @@ module tdi_input
       loaded.units            = proposed.units;
       loaded.cell_interleaver = proposed.cell_interleaver;
       loaded.base             = proposed.base;
+      loaded.single_slot      = own_single;
       loaded.block_words      = work_block[18:0];
-      loaded.last_slot_base   = work_slot;
+      loaded.last_slot_base   = own_single ? 19'd0 : work_slot;
       loaded.unit_cells       = work_cells;
       loaded.lfsr_width       = lfsr_width;
     end

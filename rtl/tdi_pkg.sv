@@ -17,6 +17,7 @@ package tdi_pkg;
     logic [4:0]  units;
     logic        cell_interleaver;
     logic [18:0] base;
+    logic        single_slot;
     logic [10:0] rows;
     logic [10:0] start_row;
     logic [14:0] fec_start;
@@ -28,5 +29,25 @@ package tdi_pkg;
     logic [18:0] first_row_base;
     logic [3:0]  lfsr_width;
   } settings_t;
+
+  // Sum modulo a region size, for left below the modulus and right at most the modulus
+  function automatic logic [18:0] add_modulo(input logic [18:0] left, input logic [18:0] right,
+                                             input logic [18:0] modulus);
+    logic [19:0] sum;
+    logic [20:0] reduced;
+    sum     = {1'b0, left} + {1'b0, right};
+    reduced = {2'b00, left} + {2'b00, right} - {2'b00, modulus};
+    return reduced[20] ? sum[18:0] : reduced[18:0];
+  endfunction
+
+  // Difference modulo a region size, with the same ranges
+  function automatic logic [18:0] subtract_modulo(input logic [18:0] left, input logic [18:0] right,
+                                                  input logic [18:0] modulus);
+    logic [19:0] difference;
+    logic [19:0] wrapped;
+    difference = {1'b0, left} - {1'b0, right};
+    wrapped    = {1'b0, left} - {1'b0, right} + {1'b0, modulus};
+    return difference[19] ? wrapped[18:0] : difference[18:0];
+  endfunction
 
 endpackage

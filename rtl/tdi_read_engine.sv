@@ -9,6 +9,8 @@ module tdi_read_engine
   input  logic [3:0]      plp_start,
   input  logic [3:0][5:0] frames_written,
   output logic [3:0][5:0] blocks_read,
+  output logic [7:0]      freed_column,
+  output logic [14:0]     freed_row,
   output logic            enq_valid,
   output logic [1:0]      enq_plp,
   output logic [18:0]     enq_address,
@@ -151,6 +153,27 @@ module tdi_read_engine
     end
   end
 
+  // Single-slot sums
+  // Cell (c, q) of TI block k lies at ((c + k (F - q)) mod M) x N + q, so
+  // fec_offset steps down by k N modulo M x N along an FEC block and
+  // restarts from the column sum at the next one.
+  logic [3:0]  single_plps;
+  logic        single_work;
+  logic [18:0] shear;
+  logic [18:0] shear_first;
+  logic [18:0] column_first;
+  logic [18:0] column_next;
+  logic [18:0] block_first;
+
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      single_plps[plp] = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
+    end
+    single_work  = single_plps[work_plp];
+    column_next  = add_modulo(column_first, 19'(work.cells), work.block_words);
+    block_first  = add_modulo(shear_first, work.unit_cells, work.block_words);
+  end
+
   // Step to the next cell
   logic [15:0] cell_next;
   logic        cell_end;
@@ -172,10 +195,35 @@ module tdi_read_engine
       stepped.fec_shift   = 15'd0;
       stepped.fec_offset  = (current.slot_offset == work.last_slot_base) ? 19'd0 : current.slot_offset + work.block_words;
       stepped.slot_offset = stepped.fec_offset;
+      if (single_work) begin
+        stepped.fec_offset = block_first;
+      end
     end else if (cell_end) begin
       stepped.fec_index  = fec_next[7:0];
       stepped.fec_shift  = (shift_next == {1'b0, work.cells}) ? 15'd0 : shift_next[14:0];
-      stepped.fec_offset = current.fec_offset + 19'(work.cells);
+      stepped.fec_offset = single_work ? column_next : current.fec_offset + 19'(work.cells);
+    end else if (single_work) begin
+      stepped.fec_offset = subtract_modulo(current.fec_offset, shear, work.block_words);
+    end
+  end
+
+  // Move the single-slot sums on with the cell
+  always_ff @(posedge clk_core) begin
+    if (address_valid && single_work) begin
+      if (block_end) begin
+        shear        <= add_modulo(shear, 19'(work.cells), work.block_words);
+        shear_first  <= block_first;
+        column_first <= block_first;
+      end else if (cell_end) begin
+        column_first <= column_next;
+      end
+    end
+    for (int plp = 0; plp < PLPS; plp++) begin
+      if (plp_start[plp] && settings[plp].single_slot) begin
+        shear        <= 19'd0;
+        shear_first  <= 19'd0;
+        column_first <= 19'd0;
+      end
     end
   end
 
@@ -277,6 +325,37 @@ module tdi_read_engine
         blocks_read[plp] <= 6'd0;
       end else if (accept && queue[0].block_end && queue[0].plp == 2'(plp)) begin
         blocks_read[plp] <= blocks_read[plp] + 6'd1;
+      end
+    end
+  end
+
+  // Count the queued reads of the single-slot PLP's TI block
+  // The write engine lets a write go over a word only once this count has
+  // passed the word's read.
+  logic [1:0] single_plp;
+
+  always_comb begin
+    single_plp = 2'd0;
+    for (int plp = 0; plp < PLPS; plp++) begin
+      if (single_plps[plp]) begin
+        single_plp = 2'(plp);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || (plp_start[single_plp] && settings[single_plp].single_slot)) begin
+      freed_column <= 8'd0;
+      freed_row    <= 15'd0;
+    end else if (accept && single_plps[queue[0].plp]) begin
+      if (queue[0].block_end) begin
+        freed_column <= 8'd0;
+        freed_row    <= 15'd0;
+      end else if ({1'b0, freed_row} + 16'd1 == {1'b0, settings[queue[0].plp].cells}) begin
+        freed_column <= freed_column + 8'd1;
+        freed_row    <= 15'd0;
+      end else begin
+        freed_row <= freed_row + 15'd1;
       end
     end
   end

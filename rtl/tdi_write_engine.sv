@@ -22,6 +22,8 @@ module tdi_write_engine
   output logic [10:0]     pointer_write_value,
   output logic [3:0][5:0] frames_written,
   input  logic [3:0][5:0] blocks_read,
+  input  logic [7:0]      freed_column,
+  input  logic [14:0]     freed_row,
   output logic            enq_valid,
   output logic            enq_write,
   output logic [1:0]      enq_plp,
@@ -90,6 +92,24 @@ module tdi_write_engine
   request_t [1:0] queue;
   logic [1:0]  queue_count;
 
+  // Single-slot context
+  // Only one PLP can hold a single slot, so its placement is kept once. Cell
+  // (c, r) of TI block k lies at ((c + k (F - r)) mod M) x N + r, which is
+  // stepped as sums modulo M x N, so no cell needs a product.
+  logic [3:0]  single_plps;
+  logic        single_work;
+  logic [18:0] shear;
+  logic [18:0] shear_first;
+  logic [18:0] place_step;
+  logic [18:0] place;
+  logic [18:0] place_diagonal;
+  logic [18:0] place_zero;
+  logic [18:0] place_zero_next;
+  logic        reseed;
+  logic [7:0]  target_column;
+  logic        target_virtual;
+  logic [3:0]  single_clear;
+
   // Pick the next PLP
   // A cell takes four cycles: load the context, wait for the staged data,
   // advance the context as the data arrives, then skip any virtual columns
@@ -99,6 +119,21 @@ module tdi_write_engine
   logic       pipeline_busy;
   logic       quiet;
   logic       room;
+
+  // Let a single-slot write go only over a word whose read has been queued
+  // The target column is registered with the walk, so a PLP whose walk is
+  // being stored back in this cycle waits one cycle.
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      logic target_read;
+      target_read      = (freed_column > target_column)
+                       | ((freed_column == target_column) & (freed_row > walk[plp].row));
+      single_plps[plp] = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
+      single_clear[plp] = ~single_plps[plp]
+                        | (frames_written[plp] == blocks_read[plp])
+                        | ((target_virtual | target_read) & ~(skip_valid & work_plp == 2'(plp)));
+    end
+  end
 
   always_comb begin
     pipeline_busy = load_valid | data_wait | stage_valid;
@@ -111,7 +146,7 @@ module tdi_write_engine
       waiting       = staging_level[plp] != 10'd0;
       interlock     = 6'(frames_written[plp] - blocks_read[plp]) <= {1'b0, settings[plp].units};
       case (settings[plp].mode)
-        MODE_HTI: eligible[plp] = waiting & room & (~frame_start[plp] | (quiet & interlock));
+        MODE_HTI: eligible[plp] = waiting & room & (~frame_start[plp] | (quiet & interlock)) & single_clear[plp];
         MODE_CTI: eligible[plp] = waiting & quiet & ~restart[plp] & ~pointer_wait[plp];
         default:  eligible[plp] = 1'b0;
       endcase
@@ -201,14 +236,23 @@ module tdi_write_engine
   // so the jump lands directly on the first diagonal that wraps to column 0.
   logic        empty_diagonal;
   logic [14:0] landing_row;
+  logic        skip_wrap;
+  logic        skip_diagonal;
+  logic        skip_landing;
   walk_t       skipped;
 
   always_comb begin
     empty_diagonal = {1'b0, current.diagonal} < limits.empty_bound;
     landing_row    = empty_diagonal ? limits.last_row : 15'(diagonal_wrap_row);
     skipped        = current;
+    skip_wrap      = 1'b0;
+    skip_diagonal  = 1'b0;
+    skip_landing   = 1'b0;
     if (current.column >= work.fec_actual) begin
-      if (current.wrap_row < {1'b0, work.cells}) begin
+      skip_wrap     = current.wrap_row < {1'b0, work.cells};
+      skip_diagonal = ~skip_wrap & (current.diagonal < limits.last_real_column);
+      skip_landing  = ~skip_wrap & ~skip_diagonal;
+      if (skip_wrap) begin
         skipped.row      = current.wrap_row[14:0];
         skipped.column   = 8'd0;
         skipped.position = 19'(current.wrap_row);
@@ -240,7 +284,7 @@ module tdi_write_engine
   always_comb begin
     load_settings = settings[work_plp];
     load_offset   = (load_cti ? load_settings.base : walk[work_plp].slot_offset)
-                  + (load_cti ? cti_row_base : walk[work_plp].position);
+                  + (load_cti ? cti_row_base : (single_plps[work_plp] ? place : walk[work_plp].position));
   end
 
   always_ff @(posedge clk_core) begin
@@ -261,6 +305,78 @@ module tdi_write_engine
                                ? 9'(load_settings.fec_max - load_settings.cells[7:0]) : 9'd0;
     end else if (stage_valid) begin
       current <= advanced;
+    end
+  end
+
+  // Step the single-slot placement with the walk
+  // The shear and its sums move on at each frame end, and the placement of
+  // the next frame's first cell is taken from them a cycle later.
+  logic [18:0] diagonal_next;
+  logic [7:0]  virtual_columns;
+  logic        single_step;
+  logic        single_skip;
+
+  assign single_work   = single_plps[work_plp] & ~work_cti;
+  assign single_step   = stage_valid & single_work;
+  assign single_skip   = skip_valid & single_work;
+  assign diagonal_next   = add_modulo(place_diagonal, 19'(work.cells), work.block_words);
+  assign virtual_columns = work.fec_max - work.fec_actual;
+
+  always_ff @(posedge clk_core) begin
+    if (single_step) begin
+      if (frame_end) begin
+        shear       <= add_modulo(shear, 19'(work.cells), work.block_words);
+        shear_first <= add_modulo(shear_first, work.unit_cells, work.block_words);
+        place_step  <= subtract_modulo(place_step, 19'(work.cells), work.block_words);
+        reseed      <= 1'b1;
+      end else if (current.row == limits.last_row) begin
+        place           <= diagonal_next;
+        place_diagonal  <= diagonal_next;
+        place_zero      <= place_zero_next;
+        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+      end else begin
+        place <= add_modulo(place, place_step, work.block_words);
+      end
+    end
+
+    // Target the word of the previous TI block at column (a + F) mod M
+    if (single_skip) begin
+      target_column  <= skipped.diagonal - virtual_columns;
+      target_virtual <= skipped.diagonal < virtual_columns;
+      if (reseed) begin
+        place           <= shear_first;
+        place_diagonal  <= shear_first;
+        place_zero      <= shear_first;
+        place_zero_next <= add_modulo(shear_first, shear, work.block_words);
+        reseed          <= 1'b0;
+      end else if (skip_wrap) begin
+        place <= place_zero + 19'(current.wrap_row);
+      end else if (skip_diagonal) begin
+        place           <= diagonal_next;
+        place_diagonal  <= diagonal_next;
+        place_zero      <= place_zero_next;
+        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+      end else if (skip_landing) begin
+        place           <= place_zero_next + 19'(landing_row);
+        place_zero      <= place_zero_next;
+        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+      end
+    end
+
+    // start TI block 0, where the placement is column-major
+    for (int plp = 0; plp < PLPS; plp++) begin
+      if (plp_start[plp] && settings[plp].single_slot) begin
+        shear           <= 19'd0;
+        shear_first     <= 19'd0;
+        place_step      <= (settings[plp].fec_max == 8'd1) ? 19'd1 : 19'(settings[plp].cells) + 19'd1;
+        place           <= 19'd0;
+        place_diagonal  <= 19'd0;
+        place_zero      <= 19'd0;
+        place_zero_next <= 19'd0;
+        reseed          <= 1'b0;
+        target_column   <= 8'd0 - (settings[plp].fec_max - settings[plp].fec_actual);
+        target_virtual  <= settings[plp].fec_max != settings[plp].fec_actual;
+      end
     end
   end
 

@@ -54,3 +54,129 @@ starting utilization          45.93%
 ============================ =====================================
 
 This outline is frozen with the RTL.
+
+Single-slot HTI map
+-------------------
+
+The RTL was changed after the freeze for case R2 of the Design review. The
+block refused an HTI configuration whose *U* + 1 TI-block slots did not fit
+below the top of the store, although a TI block of up to the whole store
+can be deinterleaved in place. The block must accept every configuration
+that the standard allows and the store can hold, so such a region now
+falls back to a single slot of *N* x *M* cells. Each cell of TI block
+*k* + 1 is written into the word of TI block *k* at the same twisted index,
+once the read of that word has been queued. Configurations that fit a
+spare slot keep the old map and addresses, so the frozen behaviour is
+unchanged for them. What is still refused is listed as R7 in the Design
+review.
+
+The input unit computes the region again from *N* x *M* when the spare
+slot overruns the store. Both engines keep the sheared column offset as
+sums modulo *N* x *M*, and the read engine reports how far the single-slot
+PLP's reads have been queued, which gates that PLP's writes. QUEUE_DEPTH
+stays 8.
+
+Synthesis (``make flow-synth``) of the committed RTL reproduces the figures
+above. The new RTL, with the handover fix below, gives these figures.
+
+::
+
+  unit                    cells    flops     area um2  macros
+  tdi_input                9889     1874      79401.4       4
+  tdi_read_engine          8998      870      58389.1       0
+  tdi_write_engine        14860     1249      95066.4       0
+  total                   57010     6983     399045.0       8
+
+==================== ============ ============ ============ ============
+unit                 cells before cells after  area before  area after
+==================== ============ ============ ============ ============
+tdi (top)                     165          165          802          802
+tdi_bank_scheduler         16,903       16,970      122,222      121,794
+tdi_clocking                   66           66          579          579
+tdi_input                   9,563        9,889       76,539       79,401
+tdi_pointer_table             507          497        2,834        2,714
+tdi_read_engine             6,349        8,998       44,061       58,389
+tdi_release                 5,558        5,565       40,185       40,299
+tdi_write_engine            8,554       14,860       62,766       95,066
+total                      47,665       57,010      349,988      399,045
+==================== ============ ============ ============ ============
+
+The engines grow by 8,955 cells and 261 flip-flops. The growth was not
+broken down below the unit level. The write engine now holds seven sums
+modulo *N* x *M*, each an adder with a subtractor beside it, and the read
+engine four. The bank scheduler's RTL did not change, yet its cell count
+moves with edits elsewhere (15,942 cells in the run without the handover
+fix, 16,970 with it), so its figure should be read to within about a
+thousand cells. In the frozen core of 2,829.46 x 2,020.96 um, the
+synthesized area of 0.399 mm2 with 2.28 mm2 of macros gives 46.9%
+starting utilization against 45.9%, so the design stays within the frozen
+outline. If the growth must come down, the four sums that move on once per
+TI block can share one adder over several cycles.
+
+The testbench drives the single-slot map in its hti_full run, which fills
+whole regions, and in several phases of its refused run.
+
+The RTL without the handover fix below (55,939 synthesized cells) was taken
+once through the flow of commit ca37406 on 8 threads, to see whether it
+fits the frozen outline. It did, with these figures at ss. The run's
+antenna stage still left the wide-rule clock nets open (see
+runs/closure_b10ff87.rst), so it gives no routed sign-off figures, and the
+fixed RTL has not been placed.
+
+============================= ================================
+step                          figure
+============================= ================================
+placed cells                  61,619 (52,045 for b10ff87)
+placed utilization            48.6%
+setup and hold after placing  +0.122 ns and +0.051 ns
+after repair with the tree    +0.047 ns and +0.091 ns
+at global route               +0.063 ns and +0.106 ns, no overflow
+clk_core at the routed tree   1.327 to 1.729 ns, skew 0.402 ns
+============================= ================================
+
+Single-slot handover
+--------------------
+
+The refused run failed in its phase that hands the single-slot map from
+PLP 3 to PLP 2 at one marker, in the same way with Verilator seeds 1, 2
+and 3.
+
+::
+
+  BENCH FAIL refused: c7800036 (PLP 3 epoch 15 cell 54) written to bank 3 row 131067, expected address 524282 (bank 2 row 131070)
+
+PLP 2 is handled first at that marker and counts PLP 3 with its pending
+settings, which are off, so its settings are accepted as the Interface
+specification requires. PLP 3 was still draining its staged cells then.
+The write engine keeps one set of single-slot placement registers, and
+PLP 2's plp_start loaded them for TI block 0 of PLP 2, so the rest of
+PLP 3's cells were placed with PLP 2's shear.
+
+The input unit now has one more step after the checks. A PLP whose new
+settings take the single slot stays there until every other PLP whose
+active settings hold the single slot has plp_idle high and an empty
+staging buffer, and only then are its settings loaded. The acceptance rule
+is unchanged, and the wait is given in the Interface specification under
+settings changes. The reference model checks layouts and not the order of
+a marker, so it did not change. In the table below, "before" is the RTL
+without the new step. Of the 1,071 cells added in synthesis, 35 and one
+flip-flop are in the input unit, and 1,028 in the bank scheduler, whose
+RTL did not change.
+
+============================================ ============ ============
+check                                        before       after
+============================================ ============ ============
+refused run, Verilator seeds 1 to 3          BENCH FAIL   BENCH PASS
+other eleven bench runs                      BENCH PASS   BENCH PASS
+bench_write_cycles_per_cell (workload)       8.165        8.165
+bench_release_cycles_per_cell (workload)     8.061        8.061
+bench_release_latency_cycles (latency)       9            9
+write and release cycles per cell (hti_full) 8.999, 9.031 8.999, 9.031
+synthesized cells                            55,939       57,010
+============================================ ============ ============
+
+Sign-off caught 30 of 30 mutants over all modules (two more proved
+equivalent) and 19 of 20 in control logic. The survivor keeps the bank
+scheduler's prefer_read from loading (enqueue_valid stuck at 0), and no
+mutant fell in the new step. Placed timing at ss has not been run on this
+RTL.
