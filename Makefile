@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci bench mutants model-test model signoff-early check-floorplan clean
+.PHONY: all ci bench mutants bench-checks-test model-test model signoff-early check-floorplan clean
 
 all: ci
 
@@ -23,6 +23,12 @@ bench:
 
 mutants:
 	signoff run signoff/tdi.toml -j $(THREADS) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# bench checks that must fail on a spoiled view
+BENCH_CHECKS_OUT ?= build/bench_checks
+
+bench-checks-test:
+	THREADS=$(THREADS) tests/cases/bench_checks/run.sh --out $(BENCH_CHECKS_OUT)
 
 # reference model self-test
 model-test:

@@ -23,7 +23,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=cti", "+test=backpressure", "+test=switch",
-                 "+test=refused", "+test=fec5", "+test=reset", "+test=sync", "+test=queues", "+test=frames"]
+                 "+test=refused", "+test=fec5", "+test=reset", "+test=sync", "+test=queues", "+test=frames",
+                 "+test=hti_full"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tdi_model.py",
