@@ -64,6 +64,17 @@ while {$violations && $violations < $previous && $round < $route_antenna_rounds}
   check_placement -verbose
   global_connect
   tdi_check_supplies
+
+  # unroute the wide-rule clock nets
+  # A second detailed route that starts from their routed wires leaves gaps and
+  # Min_Area pieces in them. Routed again from their guides alone, they close.
+  set wide 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wide
+  }
+  puts "flow: $wide wide-rule nets to route again"
   detailed_route -output_drc [tdi_report antenna_drc_$round.rpt] -droute_end_iter $route_end_iteration -verbose 1
   set previous $violations
   set violations [check_antennas -report_file [tdi_report antenna_$round.txt]]

@@ -63,8 +63,16 @@ puts "flow: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file [tdi_report eco_congestion.rpt]
 
 # route the changed nets
+# The wide-rule clock nets are routed again from their guides, as in the antenna stage.
 global_connect
 tdi_check_supplies
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr wide
+}
+puts "flow: $wide wide-rule nets to route again"
 detailed_route -output_drc [tdi_report eco_drc.rpt] -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file [tdi_report eco_antennas.txt]
 
