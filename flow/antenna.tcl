@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/settings.tcl
-tdi_open route
+tdi_open [expr {[info exists ::env(TDI_ANTENNA_FROM)] ? $::env(TDI_ANTENNA_FROM) : "route"}]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers

@@ -200,11 +200,17 @@ flow-final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	$(call flow_clock_report,$(FLOW_BUILD)/final.odb,clock_final)
 
 # ECO on the routed database with sign-off's parasitics, then the final views again
-flow-eco: $(FLOW_BUILD)/antenna.odb
-	$(FLOW_ENV) TDI_SPEF_DIR=$(FLOW_BUILD)/signoff_layout/parasitics $(OPENROAD) -exit -no_init \
+# The antenna rounds run again on the ECO's database, which then replaces antenna.odb.
+flow-eco: $(FLOW_BUILD)/final.gds
+	signoff run signoff/tdi.toml --only parasitics -j $(FLOW_THREADS) --out $(FLOW_BUILD)/eco_parasitics \
+	  > $(FLOW_LOGS)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_parasitics.log; exit 1)
+	$(FLOW_ENV) TDI_SPEF_DIR=$(FLOW_BUILD)/eco_parasitics/parasitics $(OPENROAD) -exit -no_init \
 	  -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco.log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/eco.log
-	$(FLOW_ENV) TDI_FINISH_FROM=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
+	$(FLOW_ENV) TDI_ANTENNA_FROM=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/antenna.tcl \
+	  > $(FLOW_LOGS)/eco_antenna.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco_antenna.log; exit 1)
+	@grep -h "^flow:" $(FLOW_LOGS)/eco_antenna.log
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
 	  > $(FLOW_LOGS)/finish.log 2>&1 || (tail -40 $(FLOW_LOGS)/finish.log; exit 1)
 	rm -f $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	$(MAKE) $(FLOW_BUILD)/final.png
