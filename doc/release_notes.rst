@@ -6,11 +6,13 @@ sky130hd. The block undoes the time interleaving of ATSC 3.0 for up to
 four PLPs at 80 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros,
 in a die of 2,849.70 by 2,042.72 um.
 
-This draft describes the second routing of commit b10ff87, with the flow
-at commit 33b1c7c (runs/route_antenna_b10ff87.rst), which is the latest
-run with a full sign-off. The commit and every figure below come from
-that run and its ``runs/signoff.csv``. They are replaced by those of the
-closing run before the release is made.
+This draft describes the closure run on the netlist of commit b10ff87,
+with the flow at commit d5a31e4 (runs/closure_b10ff87.rst), which is the
+latest run with a sign-off of every layout check. Its netlist comes from
+the RTL as frozen, before the single-slot HTI map of commit e767b70, which
+has not yet been routed to a sign-off run. Every figure below names its
+run. They are replaced by those of the closing run on the current RTL
+before the release is made.
 
 Contents
 --------
@@ -85,85 +87,69 @@ Figures
 
    * - Figure
      - Limit
-     - Value in route_antenna_b10ff87
+     - Value, run
    * - cells written, core cycles per cell
      - at most 11
-     - 8.165
+     - 8.165, bench workload at f116f64
    * - cells released, core cycles per cell
      - at most 11
-     - 8.061
+     - 8.061, bench workload at f116f64
    * - release latency, core cycles
      - at most 12
-     - 9
+     - 9, bench latency at f116f64
    * - worst setup slack, every mode and corner
      - not negative
-     - 0.505 ns
+     - 0.716 ns, closure_b10ff87
    * - worst hold slack, every mode and corner
      - not negative
-     - 0.082 ns
+     - 0.079 ns, closure_b10ff87
    * - clk_core insertion at ss
      - at most 3.0 ns
-     - 1.312 to 1.708 ns
+     - 1.321 to 1.709 ns, closure_b10ff87
    * - power on the workload, SRAMs at 5 mW each
      -
-     - 109 mW
+     - 109 mW, route_antenna_b10ff87 (not recorded in closure_b10ff87)
    * - static drop on VDD and VSS
      - at most 3%
-     - 0.08%
+     - 0.08%, closure_b10ff87
    * - cells, leaving out fill, decap and taps
      - planned 37,000
-     - 56,873
-   * - cell area
-     -
-     - 486,822 um2
+     - 58,147, closure_b10ff87
 
-The timing and clock figures of this run rest on 11 clock nets that were
-only partly extracted, and every figure on an SRAM path is an estimate,
-because the SRAM macros have only a typical Liberty view.
+Every figure on an SRAM path is an estimate, because the SRAM macros have
+only a typical Liberty view.
 
 What is closed
 --------------
 
-In route_antenna_b10ff87 the sign-off command passed these checks: size,
-structure, crossings, equivalence, RTL match, gate simulation, setup and
-hold slack in both modes at every corner, the clocks check, power and
-static drop. The testbench passed every run with 100% line and branch
-coverage, and 27 of 30 mutants over all modules and 18 of 20 in control
-logic were caught (runs/rtl_freeze.rst). The chain trace found 8 chains
-of 836 or 837 flops with 13 lockup latches, and the floorplan rules passed.
+In closure_b10ff87 the sign-off command passed routing, LVS (VDD and VSS
+each in one piece), DRC with no marker, antennas, parasitics, setup and hold slack in both
+modes at every corner, the clocks check, power, static drop, the grid,
+the macros and the constraint checks. On the RTL of commit f116f64 the
+testbench passed every run, including TI blocks that fill their whole
+region, and 30 of 30 mutants over all modules and 19 of 20 in control
+logic were caught. The netlist checks (size, structure, crossings,
+equivalence, RTL match, gate simulation) passed on the b10ff87 netlist in
+route_antenna_b10ff87.
 
 What is open
 ------------
 
-The block is not signed off. The sign-off run of route_antenna_b10ff87
-ended in SIGNOFF FAIL, and these checks are listed in signoff/pending.
+The block is not signed off. These items are open.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - State
-   * - routing
-     - 11 wide-rule clock trunk and branch nets open, 13 Min_Area markers
-   * - lvs
-     - 12 opens, the same clock nets and VDD in 8 pieces
-   * - parasitics
-     - the same 11 nets partly extracted
-   * - antenna
-     - 94 nets over the ratio
-   * - electrical
-     - 68 pins over 0.75 ns of slew at ss
-   * - drc
-     - 405 markers in 6 rules
-
-These also remain open in 1.0.
-
-- An HTI configuration whose TI block takes more than half of its region
-  is refused (case R2 of the Design review).
+- Slew at ss: 313 pins over 0.75 ns in closure_b10ff87, on long nets
+  loaded by antenna diodes (signoff/pending).
+- The current RTL (single-slot HTI map) has not been routed to a sign-off
+  run.
+- With the cell interleaver on, or with more than one interleaving unit,
+  an HTI TI block over half of what is left above its base is still
+  refused (case R7 of the Design review).
 - The cell interleaver's pseudo-random generator has not been checked bit
   for bit against A/322.
 - The timing models refer the cell input and the demapper output to
   clk_core edges, so the chip must set their divided edges with multicycle
   paths (Integration notes).
-- The views and tables of the closing run have not been built, so no view
-  has yet passed ``make views-check`` on the database that is released.
+- The views, tables and the small views in ``views/`` come from
+  closure_b10ff87, not from a database of the current RTL, and its timing
+  model at ss gives dm_data[11] 10.6 ps early, over the view check's
+  10 ps.

@@ -16,3 +16,6 @@ place_b10ff87,2026-12-20,commit b10ff87,placement,0.130,0.000,0.051,0,not run,45
 cts_own_trunk_e,2026-12-20,commit b10ff87,own clock tree E,-0.364,-24.931,-1.126,not run,not run,475636,53737
 route_b10ff87,2026-12-20,commit b10ff87,detailed route and GDS,0.081,0.000,0.112,0,0,486822,56873
 route_antenna_b10ff87,2026-12-20,commit b10ff87 (flow 33b1c7c),antenna stage GDS and full sign-off,0.505,0.000,0.082,0,405,486822,56873
+hti_rtl_before_handover,2026-12-20,rtl of e767b70 without its handover step (flow ca37406),antenna stage GDS (clock nets open; no sign-off),0.053,0.000,0.106,0,not run,550388,68657
+closure_b10ff87,2026-12-20,commit b10ff87 netlist (flow d5a31e4),antenna stage GDS and sign-off of every layout group,0.716,0.000,0.079,0,0,487185,58147
+closure_b10ff87_eco,2026-12-20,commit b10ff87 netlist (flow 4b383a3),ECO and antenna rounds (slew worse; not kept),0.755,0.000,0.076,0,not run,488118,58303

@@ -11,57 +11,59 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/route_antenna_b10ff87.png)
+![Routed layout](runs/closure_b10ff87.png)
 
-The block is **not signed off**. The latest full `signoff run` (both modes, every
-corner) was made on the second routing of commit b10ff87 and ended in SIGNOFF FAIL.
-The table below gives each target against the latest measured figure, with the run
-that made it. Runs are recorded in [runs/](runs/), and the open items in
-[signoff/pending](signoff/pending).
+The block is **not signed off**. The RTL changed after its freeze (commit e767b70),
+so that an HTI TI block can fill its whole store region, and that RTL has not yet been
+routed to a sign-off run. The latest layout sign-off was made on the frozen netlist of
+commit b10ff87 through the reworked flow of commit d5a31e4 (runs/closure_b10ff87.rst):
+it passes routing, LVS, antennas and parasitics, and misses slew at ss. The table below
+gives each target against the latest measured figure, with the run that made it. Runs
+are recorded in [runs/](runs/), and the open items in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells written, core cycles per cell | at most 11 | 8.165 | bench workload, b10ff87 |
-| Cells released, core cycles per cell | at most 11 | 8.061 | bench workload, b10ff87 |
-| Release latency, core cycles | at most 12 | 9 | bench latency, b10ff87 |
+| Cells written, core cycles per cell | at most 11 | 8.165 | bench workload, f116f64 |
+| Cells released, core cycles per cell | at most 11 | 8.061 | bench workload, f116f64 |
+| Release latency, core cycles | at most 12 | 9 | bench latency, f116f64 |
 | Throughput, one real and four virtual FEC blocks | at most 11 | 8.251 and 8.278 | bench fec5, b6f2fca |
+| Throughput, TI blocks filling the whole region | at most 11 | 8.999 and 9.031 | bench hti_full, f116f64 |
 | RTL line and branch coverage | at least 90% | 100% and 100% | signoff coverage, b10ff87 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff mutants, b10ff87 |
-| Placed cells (estimate 37,000) | estimate | 52,429 (+42%), 56,873 routed | route_antenna_b10ff87 |
-| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.93%, 48.32% routed | route_antenna_b10ff87 |
-| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.312 to 1.708 ns at ss, 0.511 to 0.673 ns at ff | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
-| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.396, clk_eq 0.003, clk_dm 0.003 ns | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.212 ns at ss | clock report, route_antenna_b10ff87 (11 trunk and branch nets open, partly extracted) |
-| Setup and hold slack, every mode and corner | not negative | pass (36 of 36 items), on the partly extracted trunk | signoff slack, route_antenna_b10ff87 |
-| Port registers near the mean clock arrival | sign-off clocks check | pass, on the partly extracted trunk | signoff clocks, route_antenna_b10ff87 |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, route_antenna_b10ff87 |
-| Power and static IR drop per rail | at most 3% | 109 mW, 0.08% on VDD and VSS, fed over the met5 pins | signoff power and ir, route_antenna_b10ff87 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, f116f64 |
+| Placed cells (estimate 37,000) | estimate | 52,045 (+41%) for b10ff87, 61,619 (+67%) for the new RTL before its handover step | closure_b10ff87; runs/rtl_freeze.rst |
+| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.9% for b10ff87, 46.9% for the new RTL | floorplan, synthesis |
+| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.321 to 1.709 ns at ss, 0.513 to 0.671 ns at ff | clock report, closure_b10ff87 (after its ECO, tree unchanged) |
+| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.388, clk_eq 0.003, clk_dm 0.005 ns | clock report, closure_b10ff87 |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.195 ns at ss | clock report, closure_b10ff87 |
+| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.716 ns func ss, hold +0.079 ns shift ff | signoff slack, closure_b10ff87 |
+| Port registers near the mean clock arrival | sign-off clocks check | pass | signoff clocks, closure_b10ff87 |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass on b10ff87 | signoff, route_antenna_b10ff87 |
+| Static IR drop per rail | at most 3% | 0.08% on VDD and VSS (1.51 and 1.52 mV), fed over the met5 pins | signoff ir, closure_b10ff87 |
 | Scan shift through all 8 chains | no error | pass, 13,915 scan_out comparisons | make scan-shift, route_antenna_b10ff87 |
-| Routing | no open, no marker | 11 wide-rule clock nets open, 13 Min_Area markers (open) | signoff routing, route_antenna_b10ff87 |
-| LVS | clean | 12 opens: the 11 clock nets and VDD in 8 pieces (open) | signoff lvs, route_antenna_b10ff87 |
-| Antenna | none | 94 nets (open) | signoff antenna, route_antenna_b10ff87 |
-| Slew at ss | 0.75 ns | 68 pins over, worst 0.968 ns at an SRAM din pin (open) | signoff electrical, route_antenna_b10ff87 |
-| DRC | clean | 405 markers in 6 rules, 356 of them nwell.2a beside the macros (open) | signoff drc, route_antenna_b10ff87 |
+| Routing | no open, no marker | pass | signoff routing, closure_b10ff87 |
+| LVS | clean | pass, VDD and VSS each in one piece | signoff lvs, closure_b10ff87 |
+| Antenna | none | pass, 0 nets | signoff antenna, closure_b10ff87 |
+| Slew at ss | 0.75 ns | 313 pins over (282 of them diodes), worst 1.009 ns (open) | signoff electrical, closure_b10ff87 |
+| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_b10ff87 |
 
-The run's figures, the causes found and the open items are in
-runs/route_antenna_b10ff87.rst, and the open items, with their figures, in
-signoff/pending. The clock trunk opens and the VDD pieces were not in the first
-routing, whose LVS passed and whose DRC found only five nwell.2a markers, whose cause
-is now known (runs/route_antenna_b10ff87.rst). This run differs from
-it mainly in the antenna stage, which fills and routes the design a second time, and
-that is the first suspect: the route stage's database passes the routing check alone.
-runs/signoff.csv holds the figures that `signoff run --record` wrote in this run.
-
-An HTI TI block of more than half of its region is refused rather than
-single-buffered (case R2 of doc/design_review.rst), which is also open.
+The slew misses sit on about 20 long nets that carry the diodes of the antenna repair
+at global route, which comes after the route stage's slew repair. An ECO on sign-off's
+parasitics made them worse (runs/closure_b10ff87.rst), so it is not part of the flow's
+default path yet. The single-slot map covers one interleaving unit with the cell
+interleaver off; other HTI configurations over half of what is left above their base
+are still refused (case R7 of doc/design_review.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b10ff87 with QUEUE_DEPTH 8, and with it the
+The RTL was frozen at commit b10ff87 with QUEUE_DEPTH 8, and with it the
 outline: a die of 2,849.70 by 2,042.72 um with the core from (10.12, 10.88)
 to (2,839.58, 2,031.84) um, which 46% starting utilization gives at 1.4:1.
 runs/rtl_freeze.rst has the cell count by unit. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The single-slot HTI map of
+commit e767b70 is such a change (case R2 of the design review), and
+runs/rtl_freeze.rst records its reason and its cells by unit (57,010 synthesized
+against 47,665). The outline stays frozen; the floorplan takes the die and core
+from flow/settings.tcl.
 
 ## Using the repository
 
@@ -85,10 +87,13 @@ on the placed database, and the floorplan rules with their bad-input case.
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report |
-| `make flow-final` | scan, repair, routing, antenna rounds and the GDS, with the chain trace, floorplan rules and clock report on the result |
+| `make flow-final` | scan, repair, routing, antenna rounds, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
+| `make flow-eco` | repair on sign-off's parasitics of the routed design, antenna rounds and the GDS again (not in `make signoff`, see runs/closure_b10ff87.rst) |
 | `make flow-clock-test` | the clock report on the tree, on a copy with one late register and on a database without a tree |
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
+| `make views-check` and `make views-check-test` | the project's checks of the abstract, timing models and constraints, and their bad-input cases |
+| `make bench-checks-test` | shows that the bench's demapper-turn, marker-order and dm_last checks fail on a corrupted view |
 | `make signoff` | rebuilds everything from a clean checkout and runs the full sign-off |
 
 ## Where things are
@@ -105,3 +110,4 @@ on the placed database, and the floorplan rules with their bad-input case.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_b10ff87), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
