@@ -95,8 +95,8 @@ signoff-command: $(VIEWS_GDS)
 # flow-final runs the chain trace, check_floorplan and the clock report at ss and ff.
 # Nothing else runs when the flow stops short of the GDS, because each later step
 # would only start the failed stage again.
-SIGNOFF_STEPS := flow-final signoff-command four-state bench-checks-test scan-shift scan-shift-test flow-clock-test views \
-                 views-check views-check-test tables
+SIGNOFF_STEPS := flow-final views signoff-command four-state bench-checks-test scan-shift scan-shift-test \
+                 flow-clock-test views-check views-check-test tables
 
 signoff:
 	@echo "signoff: layout started $$(date -u +%H:%M:%S)"; \

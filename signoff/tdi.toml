@@ -59,3 +59,17 @@ reason = "Flops become scan flops during placement and are stitched after the cl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "flow/scan.tcl places a lockup latch (dlxtn) wherever a scan chain passes from one clock branch to another. Each latch is transparent while the launching flop's clock is low and drives only the scan input of the next flop."
+
+# hand-off views
+# make views-copy puts the abstract, the timing models and the constraints in views/.
+[[rebuilt]]
+committed = "views/tdi.lef"
+built = "build/views/handoff/tdi.lef"
+
+[[rebuilt]]
+committed = "views/tdi_*.lib"
+built = "build/views/handoff/tdi_*.lib"
+
+[[rebuilt]]
+committed = "views/tdi_*.sdc"
+built = "build/views/handoff/tdi_*.sdc"
