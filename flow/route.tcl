@@ -29,7 +29,7 @@ puts "flow: global routing without overflow"
 
 # repair with global-route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_repair.rpt]
@@ -86,6 +86,12 @@ foreach inst [$block getInsts] {
 unset_dont_touch [get_nets {clock_trunk_net clock_branch_*_net}]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
 check_placement -verbose
+
+# report slew and capacitance with the diodes as loads
+# The diodes come after the repair, so its margin must cover them. A second repair_design
+# here stopped with EST-0104 (inconsistent parasitics state) after repair_antennas.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report global_route_electrical.txt]
 check_antennas -report_file [tdi_report global_route_antennas.txt]
 global_connect
 tdi_check_supplies
