@@ -6,13 +6,12 @@ sky130hd. The block undoes the time interleaving of ATSC 3.0 for up to
 four PLPs at 80 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros,
 in a die of 2,849.70 by 2,042.72 um.
 
-This draft describes the closure run on the netlist of commit b10ff87,
-with the flow at commit d5a31e4 (runs/closure_b10ff87.rst), which is the
-latest run with a sign-off of every layout check. Its netlist comes from
-the RTL as frozen, before the single-slot HTI map of commit e767b70, which
-has not yet been routed to a sign-off run. Every figure below names its
-run. They are replaced by those of the closing run on the current RTL
-before the release is made.
+This draft describes the closure run on the netlist of commit e767b70
+(the single-slot HTI map), with the flow at commit 186ab93
+(runs/closure_e767b70.rst), which is the latest run with a full sign-off.
+The RTL has changed since, to the in-place HTI map, which has been placed
+but not routed. Every figure below names its run. They are replaced by
+those of the closing run on the current RTL before the release is made.
 
 Contents
 --------
@@ -99,22 +98,22 @@ Figures
      - 9, bench latency at f116f64
    * - worst setup slack, every mode and corner
      - not negative
-     - 0.716 ns, closure_b10ff87
+     - 0.470 ns, closure_e767b70
    * - worst hold slack, every mode and corner
      - not negative
-     - 0.079 ns, closure_b10ff87
+     - 0.100 ns, closure_e767b70
    * - clk_core insertion at ss
      - at most 3.0 ns
-     - 1.321 to 1.709 ns, closure_b10ff87
+     - 1.309 to 1.773 ns from the clk_core pin, closure_e767b70
    * - power on the workload, SRAMs at 5 mW each
      -
-     - 109 mW, route_antenna_b10ff87 (not recorded in closure_b10ff87)
+     - 112.5 mW, closure_e767b70
    * - static drop on VDD and VSS
      - at most 3%
-     - 0.08%, closure_b10ff87
+     - 0.0845%, closure_e767b70
    * - cells, leaving out fill, decap and taps
      - planned 37,000
-     - 58,147, closure_b10ff87
+     - 69,194 with antenna diodes, closure_e767b70
 
 Every figure on an SRAM path is an estimate, because the SRAM macros have
 only a typical Liberty view.
@@ -122,34 +121,34 @@ only a typical Liberty view.
 What is closed
 --------------
 
-In closure_b10ff87 the sign-off command passed routing, LVS (VDD and VSS
-each in one piece), DRC with no marker, antennas, parasitics, setup and hold slack in both
-modes at every corner, the clocks check, power, static drop, the grid,
-the macros and the constraint checks. On the RTL of commit f116f64 the
-testbench passed every run, including TI blocks that fill their whole
-region, and 30 of 30 mutants over all modules and 19 of 20 in control
-logic were caught. The netlist checks (size, structure, crossings,
-equivalence, RTL match, gate simulation) passed on the b10ff87 netlist in
-route_antenna_b10ff87.
+In closure_e767b70 the sign-off command passed routing, LVS, DRC with no
+marker, antennas, parasitics, setup and hold slack in both modes at every
+corner, power, static drop, the grid, the macros, the constraint checks
+and the netlist checks (size, structure, crossings, equivalence, RTL
+match, gate simulation). The testbench passed every run, and 30 of 30
+mutants over all modules and 19 of 20 in control logic were caught. Scan
+shift passed through all 8 chains of the final netlist.
 
 What is open
 ------------
 
 The block is not signed off. These items are open.
 
-- Slew at ss: 313 pins over 0.75 ns in closure_b10ff87, on long nets
-  loaded by antenna diodes (signoff/pending).
-- The current RTL (single-slot HTI map) has not been routed to a sign-off
-  run.
-- With the cell interleaver on, or with more than one interleaving unit,
-  an HTI TI block over half of what is left above its base is still
-  refused (case R7 of the Design review).
+- Slew at ss: 40 pins over 0.75 ns in closure_e767b70, on the clock
+  trunk, on two nets with eleven antenna diodes each and on a few long
+  nets (signoff/pending).
+- Clocks: the port registers of clk_core spread by 0.77 ns at ss, over
+  the 0.5 ns of the sign-off check, and two clock pins exceed 150 ps of
+  clock slew at tt.
+- The current RTL (the in-place HTI map) has only been placed. A second
+  PLP with the in-place map is still refused (case R7 of the Design
+  review).
 - The cell interleaver's pseudo-random generator has not been checked bit
   for bit against A/322.
 - The timing models refer the cell input and the demapper output to
   clk_core edges, so the chip must set their divided edges with multicycle
   paths (Integration notes).
 - The views, tables and the small views in ``views/`` come from
-  closure_b10ff87, not from a database of the current RTL, and its timing
-  model at ss gives dm_data[11] 10.6 ps early, over the view check's
+  closure_e767b70, not from a database of the current RTL, and its timing
+  model at ss gives mem_req_addr[12] 10.6 ps early, over the view check's
   10 ps.

@@ -2,15 +2,15 @@ name,figure,value
 tdi,bench_release_cycles_per_cell,8.061
 tdi,bench_release_latency_cycles,9
 tdi,bench_write_cycles_per_cell,8.165
-tdi,cell_area_um2,486822
+tdi,cell_area_um2,589868
 tdi,core_area_um2,5.71823e+06
 tdi,die_area_um2,5.82114e+06
 tdi,excepted_endpoints,0
 tdi,exceptions,2
-tdi,hold_slack_ns,0.081629
+tdi,hold_slack_ns,0.100483
 tdi,period_ns,12.5
-tdi,power_mw,109.143
-tdi,setup_slack_ns,0.505432
-tdi,synth_cells,47665
-tdi,timed_endpoints,33534
-tdi,wire_length_um,2.58796e+06
+tdi,power_mw,112.504
+tdi,setup_slack_ns,0.469615
+tdi,synth_cells,57010
+tdi,timed_endpoints,34874
+tdi,wire_length_um,3.08553e+06

@@ -11,15 +11,16 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/closure_b10ff87.png)
+![Routed layout](runs/closure_e767b70.png)
 
-The block is **not signed off**. The RTL changed after its freeze (commit e767b70),
-so that an HTI TI block can fill its whole store region, and that RTL has not yet been
-routed to a sign-off run. The latest layout sign-off was made on the frozen netlist of
-commit b10ff87 through the reworked flow of commit d5a31e4 (runs/closure_b10ff87.rst):
-it passes routing, LVS, antennas and parasitics, and misses slew at ss. The table below
-gives each target against the latest measured figure, with the run that made it. Runs
-are recorded in [runs/](runs/), and the open items in [signoff/pending](signoff/pending).
+The block is **not signed off**. The latest layout sign-off was made on the netlist of
+commit e767b70 (the single-slot HTI map) through the flow of commit 186ab93
+(runs/closure_e767b70.rst). It passes routing, LVS, antennas, parasitics and slack in
+every mode and corner, and misses slew at ss (40 pins) and two items of the clocks check.
+The RTL has changed again since (the in-place HTI map), and that RTL has only been
+placed. The table below gives each target against the latest measured figure, with the
+run that made it. Runs are recorded in [runs/](runs/), and the open items in
+[signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -28,30 +29,29 @@ are recorded in [runs/](runs/), and the open items in [signoff/pending](signoff/
 | Release latency, core cycles | at most 12 | 9 | bench latency, f116f64 |
 | Throughput, one real and four virtual FEC blocks | at most 11 | 8.251 and 8.278 | bench fec5, b6f2fca |
 | Throughput, TI blocks filling the whole region | at most 11 | 8.999 and 9.031 | bench hti_full, f116f64 |
-| RTL line and branch coverage | at least 90% | 100% and 100% | signoff coverage, b10ff87 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, f116f64 |
-| Placed cells (estimate 37,000) | estimate | 52,045 (+41%) for b10ff87, 61,619 (+67%) for the new RTL before its handover step | closure_b10ff87; runs/rtl_freeze.rst |
-| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.9% for b10ff87, 46.9% for the new RTL | floorplan, synthesis |
-| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.321 to 1.709 ns at ss, 0.513 to 0.671 ns at ff | clock report, closure_b10ff87 (after its ECO, tree unchanged) |
-| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.388, clk_eq 0.003, clk_dm 0.005 ns | clock report, closure_b10ff87 |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.195 ns at ss | clock report, closure_b10ff87 |
-| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.716 ns func ss, hold +0.079 ns shift ff | signoff slack, closure_b10ff87 |
-| Port registers near the mean clock arrival | sign-off clocks check | pass | signoff clocks, closure_b10ff87 |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass on b10ff87 | signoff, route_antenna_b10ff87 |
-| Static IR drop per rail | at most 3% | 0.08% on VDD and VSS (1.51 and 1.52 mV), fed over the met5 pins | signoff ir, closure_b10ff87 |
-| Scan shift through all 8 chains | no error | pass, 13,915 scan_out comparisons | make scan-shift, route_antenna_b10ff87 |
-| Routing | no open, no marker | pass | signoff routing, closure_b10ff87 |
-| LVS | clean | pass, VDD and VSS each in one piece | signoff lvs, closure_b10ff87 |
-| Antenna | none | pass, 0 nets | signoff antenna, closure_b10ff87 |
-| Slew at ss | 0.75 ns | 313 pins over (282 of them diodes), worst 1.009 ns (open) | signoff electrical, closure_b10ff87 |
-| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_b10ff87 |
+| RTL line and branch coverage | at least 90% | 100% and 99.8% | signoff coverage, closure_e767b70 (186ab93) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, closure_e767b70 (186ab93) |
+| Placed cells (estimate 37,000) | estimate | 62,425 (+69%) for e767b70 | closure_e767b70; runs/rtl_freeze.rst |
+| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.9% for b10ff87, 46.9% for e767b70 | floorplan, synthesis |
+| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.309 to 1.773 ns at ss, 0.510 to 0.699 ns at ff from the clk_core pin; sign-off's mean arrival with the port's driving cell is 2.592 ns at ss | clock report and signoff clocks, closure_e767b70 |
+| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.463, clk_eq 0.003, clk_dm 0.004 ns | clock report, closure_e767b70 |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.216 ns at ss | clock report, closure_e767b70 |
+| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.470 ns func ss, hold +0.100 ns ff | signoff slack, closure_e767b70 |
+| Port registers near the mean clock arrival | sign-off clocks check | fail, clk_core port registers spread by 0.771 ns at ss (35 of 172 over 0.5 ns); clock slew 158.5 ps at tt on 2 pins (open) | signoff clocks, closure_e767b70 |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass on e767b70 | signoff, closure_e767b70 |
+| Static IR drop per rail | at most 3% | 0.0845% (1.521 mV), fed over the met5 pins | signoff ir, closure_e767b70 |
+| Scan shift through all 8 chains | no error | pass, 14,489 scan_out comparisons | make scan-shift, closure_e767b70 |
+| Routing | no open, no marker | pass | signoff routing, closure_e767b70 |
+| LVS | clean | pass (10 of 10) | signoff lvs, closure_e767b70 |
+| Antenna | none | pass, 0 nets | signoff antenna, closure_e767b70 |
+| Slew at ss | 0.75 ns | 40 pins over (10 clock trunk loads, 23 diodes), worst 1.71 ns (open) | signoff electrical, closure_e767b70 |
+| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_e767b70 |
 
-The slew misses sit on about 20 long nets that carry the diodes of the antenna repair
-at global route, which comes after the route stage's slew repair. An ECO on sign-off's
-parasitics made them worse (runs/closure_b10ff87.rst), so it is not part of the flow's
-default path yet. The single-slot map covers one interleaving unit with the cell
-interleaver off; other HTI configurations over half of what is left above their base
-are still refused (case R7 of doc/design_review.rst).
+The slew misses are on the clock trunk, which one buffer at the bottom edge drives over
+1.6 mm, on two nets with eleven antenna diodes each, and on a few long nets that the
+setup repair left after the slew repair (runs/closure_e767b70.rst). The flow's ECO on
+sign-off's parasitics made slew worse in closure_b10ff87, so it is not part of the
+flow's default path.
 
 ## RTL freeze
 
@@ -110,4 +110,4 @@ on the placed database, and the floorplan rules with their bad-input case.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
-| views/ | the abstract, timing models and constraints of the latest routed run (closure_b10ff87), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_e767b70), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
