@@ -9,9 +9,8 @@ in a die of 2,849.70 by 2,042.72 um.
 This draft describes the closure run on the netlist of commit e767b70
 (the single-slot HTI map), with the flow at commit 186ab93
 (runs/closure_e767b70.rst), which is the latest run with a full sign-off.
-The RTL has changed since, to the in-place HTI map, which has been placed
-but not routed. Every figure below names its run. They are replaced by
-those of the closing run on the current RTL before the release is made.
+Every figure below names its run. They are replaced by those of the
+closing run on the RTL of the release before the release is made.
 
 Contents
 --------
@@ -140,9 +139,9 @@ The block is not signed off. These items are open.
 - Clocks: the port registers of clk_core spread by 0.77 ns at ss, over
   the 0.5 ns of the sign-off check, and two clock pins exceed 150 ps of
   clock slew at tt.
-- The current RTL (the in-place HTI map) has only been placed. A second
-  PLP with the in-place map is still refused (case R7 of the Design
-  review).
+- With the cell interleaver on, or with more than one interleaving unit,
+  an HTI TI block over half of what is left above its base is still
+  refused (case R7 of the Design review).
 - The cell interleaver's pseudo-random generator has not been checked bit
   for bit against A/322.
 - The timing models refer the cell input and the demapper output to

@@ -6,8 +6,7 @@ synthesized cells) through the flow of commit 186ab93, on 8 threads, with
 ``make flow-final`` from synthesis to the GDS in one go (2 h 49 min). The
 views were written by ``make views`` from its final database, and
 ``signoff run signoff/tdi.toml --record`` judged it (runs/signoff.csv).
-The in-place HTI map of the next RTL change came later and has only been
-placed (see runs/rtl_freeze.rst).
+This is the current RTL of the repository.
 
 What was changed and why
 ------------------------
@@ -166,4 +165,6 @@ Open after this run
   and the constraints of both modes passed.
 - The second slew repair after the diodes stops with EST-0104 in the route
   session.
-- The RTL of the in-place HTI map has not been routed.
+- Case R7 of the design review (HTI TI blocks over half of what is left
+  above their base with the cell interleaver on or *U* > 1) is still open
+  in the RTL.

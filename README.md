@@ -17,8 +17,8 @@ The block is **not signed off**. The latest layout sign-off was made on the netl
 commit e767b70 (the single-slot HTI map) through the flow of commit 186ab93
 (runs/closure_e767b70.rst). It passes routing, LVS, antennas, parasitics and slack in
 every mode and corner, and misses slew at ss (40 pins) and two items of the clocks check.
-The RTL has changed again since (the in-place HTI map), and that RTL has only been
-placed. The table below gives each target against the latest measured figure, with the
+With the cell interleaver on or with *U* > 1, an HTI TI block over half of what is left
+above its base is still refused (case R7 of the design review). The table below gives each target against the latest measured figure, with the
 run that made it. Runs are recorded in [runs/](runs/), and the open items in
 [signoff/pending](signoff/pending).
 
