@@ -124,15 +124,16 @@ in runs/.
        column is sheared by *k* (*F* - *r*) modulo *M*, and the engines
        keep the shear as sums. A write never waits for a read beyond its
        own count, so the rates stay those of the spare-slot map. Over four
-       TI blocks and every legal *F*, the reference model gives a worst
-       bank share of 26.9% of a walk and 68.8% within 64 accesses.
+       TI blocks, each taken alone, and every legal *F*, the reference
+       model gives a worst bank share of 30.2% of a walk and 68.8% within
+       64 accesses.
        Configurations that fit a spare slot are stored as before. The
-       engines keep one set of single-slot registers, so when the map
+       engines keep one set of in-place registers, so when the map
        passes at one marker to a PLP handled before its old owner, the new
        settings wait until the old owner has drained. R7 lists what is
        still refused.
-     - hti_full, refused, model self-test (single-slot round trip at the
-       latest read order, early write caught, bank shares over four TI
+     - hti_full, refused, model self-test (in-place round trip at the
+       latest read order, early write caught, bank shares of four TI
        blocks)
    * - R3
      - high
@@ -171,11 +172,30 @@ in runs/.
        PLP. An interleaved read has a pseudo-random row, so the shear needs
        a product of *k* and the row for every read, and with *U* > 1 each
        of the *U* filling TI blocks needs its own shear count.
-     - Open. The refusal is specified, and such a configuration sets
-       cfg_error and is never accepted in part. A per-read modular product
-       (or a shear count tracked through the interleaver's shift register)
-       would lift it at a cost in cells that has not been estimated.
-     - refused
+     - Fixed in part. A region whose *U* + 1 slots end above the store
+       takes *U* slots in place (the in-place map, the single-slot map
+       when *U* = 1). TI block *t* + *U* is written over TI block *t*, so
+       only unit 0 of a frame meets a TI block under read, and the units of
+       one frame need two shear counts, *u* and *u* - 1, whose placements
+       differ by (*F* - *r*) *N* at row *r*. The read engine keeps *k* *N*
+       times the interleaver's row as a sum stepped with its shift
+       register, and a write of an interleaved TI block waits for the whole
+       FEC block of its word. With *N* < *M* the write walk's jump over
+       empty diagonals lands on a crossing whose shear is kept as one more
+       sum. The reference model gives a worst whole-walk bank share of
+       30.2% for any one TI block, with the cell interleaver on or off.
+       ``make bench`` passes, and the new phases of hti_full measure at
+       most 9.42 core cycles per cell written and 9.70 per cell released.
+       Still refused is a second in-place PLP, because both engines keep
+       one in-place context. It is reached only when the larger of two such
+       PLPs lies below the smaller. A second context was not built. It
+       would add between its registers alone (about 420 flip-flops) and a
+       copy of the in-place logic, which takes about 17,300 cells of the
+       two engines now.
+     - hti_full (phases hti_interleaved, hti_units and hti_narrow),
+       refused, model self-test (in-place round trip at the latest read
+       order, early write caught, bank shares of four successive TI
+       blocks)
    * - C1
      - high
      - The plan delayed only mode and region changes, which leaves the
@@ -203,7 +223,7 @@ in runs/.
      - The plan did not size the HTI region, and with *U* TI blocks
        filling while one is read, *U* slots are too few.
      - The HTI store holds *U* + 1 TI-block slots per PLP where they fit,
-       and one slot otherwise (see R2 and R7).
+       and *U* slots written in place otherwise (see R2 and R7).
      - workload, refused
    * - C5
      - high
@@ -235,5 +255,5 @@ worst CTI bank share (about 33%) stays below what a bank can serve
 counts fit every edge at 5 um pitch or more, and the outline holds both
 macro columns.
 
-R7 is the only open item. Note that a configuration that it affects is
-refused with cfg_error and never accepted in part.
+R7 is the only open item, for a second in-place PLP. Note that such a
+configuration is refused with cfg_error and never accepted in part.

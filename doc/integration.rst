@@ -258,12 +258,8 @@ The block refuses these configurations with cfg_error, and you should
 keep them out of the chip's configuration software.
 
 - An HTI PLP whose *U* + 1 TI-block slots do not fit the store above
-  its base, unless it can fall back to a single slot of *N* x *M* cells.
-  That takes one interleaving unit, the cell interleaver off and at least
-  as many cells per FEC block as FEC blocks per TI block, and only one PLP
-  at a time may hold a single slot. With *U* > 1 or the cell interleaver
-  on, a TI block of more than half of what is left above the base is
-  refused.
+  its base, unless it can fall back to the in-place map of *U* slots of
+  *N* x *M* cells. Only one PLP at a time may hold the in-place map.
 - CTI with 1,254 or 1,448 rows, which need more cells than the store
   holds.
 

@@ -263,10 +263,9 @@ Settings of an HTI PLP (mode 2) are refused unless all of these hold:
 - *U* is 1 to 16, and *U* divides *N* x *F*.
 - The region from *B* ends at or below 2^19. The region is (*U* + 1) x
   *N* x *M* cells (spare-slot map) when that ends at or below 2^19.
-  Otherwise it is *N* x *M* cells (single-slot map), which needs *U* = 1,
-  the cell interleaver off and *N* >= *M*.
-- No other PLP is in CTI mode, and no other PLP uses the single-slot map
-  if this one does.
+  Otherwise it is *U* x *N* x *M* cells (in-place map).
+- No other PLP is in CTI mode, and no other PLP uses the in-place map if
+  this one does.
 
 Settings of a CTI PLP (mode 1) are refused unless all of these hold:
 
@@ -300,7 +299,7 @@ The block takes no word until every changed PLP of the marker has been
 handled, so a PLP restarted early at a marker has nothing to write while a
 later PLP still drains.
 
-The single-slot map can pass from one PLP to another at a marker. When the
+The in-place map can pass from one PLP to another at a marker. When the
 PLP that takes it is handled before the PLP that gives it up, its new
 settings take effect only once both PLPs are drained. Its check is made
 as above, with the other PLP counted with its pending settings.
@@ -414,20 +413,29 @@ cells from its base *B*. Cell *r* of column *c* of TI block *t* lies at
 from slot *t* mod (*U* + 1) in FEC-block order, cell *q* of FEC block *c*
 from row *L_c(q)*.
 
-An HTI PLP with the single-slot map owns *N* x *M* cells from *B*, and each
-TI block is written over the one before it. Cell *r* of column *c* of TI
-block *t* lies at
+An HTI PLP with the in-place map owns *U* slots of *N* x *M* cells from
+*B*, and each slot is written over in place. TI block *t* lies in slot
+*t* mod *U*, and it is the *u*-th TI block in that slot, where
+*u* = floor(*t* / *U*). Cell *r* of column *c* of TI block *t* lies at
 
-  *B* + ((*c* + *t* x (*F* - *r*)) mod *M*) x *N* + *r*.
+  *B* + (*t* mod *U*) x *N* x *M* + ((*c* + *u* x (*F* - *r*)) mod *M*) x *N* + *r*.
 
-TI block 0 is therefore column-major, as in the spare-slot map. The map
-follows from writing the cell at twisted index *i* of TI block *t* + 1
-(virtual positions counted) into the word of TI block *t* at column
+Filler units of TI blocks below 0 count *u* = -1 and are never read. TI
+blocks 0 to *U* - 1 are column-major, as in the spare-slot map. The
+map follows from writing the cell at twisted index *i* of TI block *t* +
+*U* (virtual positions counted) into the word of TI block *t* at column
 (*i* div *N* + *F*) mod *M* and row *i* mod *N*, that is, into the word
 read *i* - (*M* - *F*) x *N* cells into the FEC-block order of TI block
-*t*, or into a virtual word of TI block *t* when that is negative. The
-cells of TI block *t* are read in FEC-block order, cell *q* of FEC block
-*c* from row *q*.
+*t*, or into a virtual word of TI block *t* when that is negative. Unit *j*
+of frame *f* is written into slot (*f* - *j*) mod *U*. Only unit 0 meets a
+TI block that is still being read, because TI block *f* - *U* is read
+during frame *f*. The cells of TI block *t* are read in FEC-block order,
+cell *q* of FEC block *c* from row *L_c(q)*, that is, from
+
+  *B* + (*t* mod *U*) x *N* x *M* + ((*c* + *u* x (*F* - *L_c(q)*)) mod *M*) x *N* + *L_c(q)*.
+
+With the cell interleaver off this is row *q*. With *U* = 1 the map has a
+single slot.
 
 A CTI PLP owns *R* (*R* - 1) / 2 + 1 cells from *B*. The row with delay
 *d* starts at *B* + *d* (*d* - 1) / 2 + 1 and holds *d* cells, and the row
@@ -471,12 +479,16 @@ Requests that meet on one address are ordered as follows.
 - HTI with a spare slot: a slot is written again only after every read of
   its previous TI block has been queued. The reads of TI block *t* are
   queued only after every write of frame *t* + *U* - 1 has been queued.
-- HTI with a single slot: the write of a cell of TI block *t* + 1 into a word
-  of TI block *t* is queued only after the read of that word has been
-  queued. A write into a virtual word of TI block *t* waits for nothing
-  more, because frame *t* + 1 starts only after every read of TI block
-  *t* - 1 has been queued. The reads of TI block *t* are queued only after
-  every write of frame *t* has been queued, as above.
+- HTI in place: a write of unit 0 of frame *f* into a word of TI block
+  *f* - *U* is queued only after the read of that word has been queued.
+  With the cell interleaver on, the rows of an FEC block are read in a
+  pseudo-random order, so the write is queued only after every read of
+  the FEC block that holds the word has been queued. A write into a
+  virtual word of TI block *f* - *U*, into a word of a TI block below 0,
+  or of another unit, waits for nothing more, because frame *f* starts only
+  after every read of TI block *f* - *U* - 1 has been queued. The reads of
+  TI block *t* are queued only after every write of frame *t* + *U* - 1
+  has been queued, as above.
 - Two requests that meet on an address come from one PLP and fall in one bank, so
   the order within the PLP keeps them apart, also while a read waits for
   its window.

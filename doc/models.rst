@@ -28,16 +28,18 @@ section Store addressing and section Memory port:
 The block side is checked by running its accesses against a plain store.
 HTI reads are queued as early as the specification allows, or one frame
 later, which the *U* + 1 slots also allow. Both orders must release the
-same cells. A single-slot PLP is run with its reads as late as the write
-rule allows, and every write must follow the read of its word.
+same cells. An in-place PLP is run with its reads as late as the write
+rule allows, and every write must follow the read of its word, unless the
+word holds a filler cell of a TI block below 0, which is never read.
 
-The model has two commands.
+The model has three commands.
 
 .. code-block:: console
 
    $ python3 model/tdi_model.py lfsr
    $ python3 model/tdi_model.py shares
    $ python3 model/tdi_model.py shares -n 6480 -m 5 --queue-depth 16
+   $ python3 model/tdi_model.py in-place --interleaver
 
 ``lfsr`` steps every mask of the table from state 1 and fails unless the
 period is 2^W - 1. All fourteen masks (*W* = 2 to 15) are maximal length.
@@ -56,6 +58,14 @@ walk of TI block 0, one entry queued per cycle, each walk held while its
 bank queue is full, and the HTI window of 128. It prints the core cycles
 per cell.
 
+``in-place`` reports the worst bank share of one slot of the in-place map,
+the write walks of TI blocks 1 to 4 against the read walks of TI blocks 0
+to 3, for every *F* from 1 to *M* and the same cell counts. Each TI block
+is taken alone, so a share that drifts from one use of the slot to the
+next shows. The command fails when a whole walk exceeds what a bank can
+serve. Short runs above that are left to the bank queues, as for the
+spare-slot map.
+
 The self-test runs in about a second.
 
 .. code-block:: console
@@ -66,10 +76,20 @@ It checks that deinterleaving the interleaver's output returns the original
 cells and dm_last for six HTI settings and five CTI settings, that HTI read
 tags follow the release sequence, that a CTI region has exactly
 *R* (*R* - 1) / 2 + 1 words, that the zero-delay row is written before it
-is read, and that the bank map is one to one over all 2^19 addresses. Three
+is read, and that the bank map is one to one over all 2^19 addresses. For
+the in-place map it runs seventeen settings (the cell interleaver on and
+off, *U* from 1 to 5, and *N* < *M*) through *M* + *U* + 3 TI blocks at
+the latest read order that the write rule allows and with reads 1 and 5
+cells earlier, checks that each use of every slot is one to
+one, that every write follows the read of its word, that an interleaved
+TI block after the first is read sheared, and that the whole-walk bank
+shares of each of four successive TI blocks stay below 34.4%, with the
+cell interleaver on and off. Six
 cases are wrong on purpose and must be caught: a CTI order with the write
-ahead of the read, a row-major read of a column-major store, and a mask
-that is not maximal.
+ahead of the read, a row-major read of a column-major store, a mask that
+is not maximal, an in-place order with each write one read early (in
+nine settings whose unit 0 meets a real FEC block), and a walk that puts
+every access in one bank.
 
 Bank shares
 -----------
@@ -190,6 +210,104 @@ up to 16 at *N* = 6480, 2025 and 32400, the slowest column-major case is
 *M* = 5 with *F* = 1 or 2, at 10.4 to 10.5 cycles per cell at QUEUE_DEPTH
 16, and *M* = 10 and 15 follow at 10.1 to 10.3. The model has one PLP and
 no input or release limit, so the bench must confirm these figures.
+
+In-place map
+~~~~~~~~~~~~
+
+The in-place map shears each use of a slot, so its walks change from one
+TI block to the next. ``in-place`` takes one slot with *M* as large as the
+store allows and TI blocks 1 to 4 written over TI blocks 0 to 3, and gives
+the worst share of any one TI block over *F* = 1 to *M*. The writes do not
+depend on the cell interleaver. The reads are given with it off and, in
+parentheses, on.
+
+.. list-table:: Worst bank share of one TI block, in-place map
+   :header-rows: 1
+
+   * - *N*
+     - *M*
+     - write, whole
+     - write, 64 accesses
+     - read, whole
+     - read, 64 accesses
+   * - 32400
+     - 16
+     - 25.0%
+     - 39.1%
+     - 25.0% (25.0%)
+     - 39.1% (73.4%)
+   * - 16200
+     - 32
+     - 25.0%
+     - 48.4%
+     - 25.0% (25.0%)
+     - 48.4% (56.2%)
+   * - 10800
+     - 48
+     - 28.5%
+     - 60.9%
+     - 28.5% (28.5%)
+     - 54.7% (59.4%)
+   * - 8100
+     - 64
+     - 25.1%
+     - 53.1%
+     - 25.1% (25.1%)
+     - 51.6% (57.8%)
+   * - 6480
+     - 80
+     - 27.3%
+     - 68.8%
+     - 27.3% (27.3%)
+     - 56.2% (59.4%)
+   * - 5400
+     - 97
+     - 25.6%
+     - 57.8%
+     - 25.6% (25.6%)
+     - 54.7% (60.9%)
+   * - 4050
+     - 129
+     - 27.0%
+     - 59.4%
+     - 27.0% (27.0%)
+     - 54.7% (57.8%)
+   * - 2700
+     - 194
+     - 26.2%
+     - 59.4%
+     - 26.0% (26.0%)
+     - 50.0% (60.9%)
+   * - 2025
+     - 255
+     - 30.2%
+     - 59.4%
+     - 30.2% (30.2%)
+     - 53.1% (60.9%)
+   * - 1620
+     - 255
+     - 30.0%
+     - 64.1%
+     - 27.6% (27.6%)
+     - 53.1% (59.4%)
+   * - 1350
+     - 255
+     - 27.9%
+     - 60.9%
+     - 27.9% (27.9%)
+     - 54.7% (64.1%)
+
+Every whole walk stays at or below 30.2%, under the 34.4% that a bank can
+serve. Short runs reach 68.8% in the writes, as with one TI block, and
+73.4% in the interleaved reads at *N* = 32400 and *F* = 15, against 60.9%
+for the same reads of the spare-slot map. The bank queues absorb them in
+every bench run, which measures the rate. With the cell interleaver on,
+the writes of the last diagonal of a TI block wait until its previous TI
+block has been read, so the store alternates between reads and writes at
+the end of every TI block. One interleaved in-place PLP alone with
+*M* = 1 (*N* = 4000) was measured at 7.60 core cycles per cell written and
+9.24 per cell released, and with *M* = 2 (*N* = 3000) at 7.93 and 9.01,
+in a directed run that is not part of the bench.
 
 Murphi models
 -------------
@@ -394,6 +512,11 @@ specification in this form.
   clk_dm edge, and the head dropped once for it. The model confirms this
   with sync at any cycle, because a realignment never brings two clk_dm
   edges closer than four core cycles.
+- The in-place map queues a write only after the read of its word, which
+  is the order that the scheduler model checks, so the Murphi models did
+  not change with it. With the cell interleaver on the write waits for the
+  whole FEC block of its word, a stronger condition. Only unit 0 of a
+  frame meets a TI block that is still being read.
 - A TI block with *M* = 5 and *F* = 1 is the slowest column-major case of
   the queue model. It is a candidate for the bench run with five FEC blocks
   per TI block, and QUEUE_DEPTH below 16 leaves little margin for it.

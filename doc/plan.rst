@@ -99,15 +99,15 @@ Each PLP owns one contiguous region from its base *B*.
   than a quarter of its accesses on one bank. This map is kept wherever
   its region fits below the top of the store, so every configuration
   that was accepted before is stored as before.
-- HTI with a single slot. A TI block may fill its whole region, up to the
-  whole store for one PLP, so a region of *U* + 1 slots that would end
-  above 2^19 falls back to one slot of *N* x *M* cells. Each TI block is
-  then written over the one before it, cell for cell, and cell *r* of FEC
-  block *c* of TI block *k* lies at ((*c* + *k* (*F* - *r*)) mod *M*) *N*
-  + *r* from the base. The single-slot map needs *U* = 1, the cell
-  interleaver off and *N* >= *M*, and only one PLP can use it at a time.
-  The map passes to another PLP only at a drained point of its old owner,
-  also when both change at one marker.
+- HTI in place. A TI block may fill its whole region, up to the whole
+  store for one PLP, so a region of *U* + 1 slots that would end above
+  2^19 falls back to *U* slots of *N* x *M* cells. Each slot is then
+  written over in place, cell for cell, and cell *r* of FEC block *c* of
+  the *u*-th TI block in a slot lies at ((*c* + *u* (*F* - *r*)) mod *M*)
+  *N* + *r* from the slot's start. The in-place map takes any *U*, *N*
+  and *M*, with the cell interleaver on or off, and only one PLP can use
+  it at a time. The map passes to another PLP only at a drained point of
+  its old owner, also when both change at one marker.
   Other configurations that do not fit are still refused, as given in the
   Interface specification.
 - CTI. A row of delay *d* takes *d* words and the zero-delay row takes
@@ -120,42 +120,53 @@ Two requests can meet on one address. In CTI the read of the displaced
 cell and the write of the new cell share a word, and the read is queued
 first (the zero-delay row is the exception, where the write goes first).
 In HTI with a spare slot, a slot is written again only after every read
-of its previous TI block has been queued. In HTI with a single slot, each
-write of TI block *k* + 1 is queued only after the read of the word that
-it reuses. Two requests that meet on an address belong to one PLP and
+of its previous TI block has been queued. In HTI in place, a write
+of unit 0 of a frame is queued only after the read of the word that it
+reuses, and with the cell interleaver on only after every read of the FEC
+block that holds that word. Two requests that meet on an address belong to one PLP and
 fall in one bank, so the strict order within a PLP keeps them apart, also
 while a read waits for its window.
 
-The single-slot map is the one that a word-for-word reuse gives. The cell
-at twisted index *p* of TI block *k* + 1 goes to the word of TI block *k*
-at position *p* of its read order, with the (*M* - *F*) *N* virtual words
-taken as read first. That word is read *p* - (*M* - *F*) *N* reads into TI
-block *k*, and at most (*M* - *F*) *N* virtual positions come before *p*,
-so the write is never waiting for a read beyond its own count. The write
-and read rates stay those of the spare-slot map. Composing this reuse *k*
-times shears the column by *k* (*F* - *r*) modulo *M*. A single multiplier
-of the flat index (*j* x *m_k* mod *M* *N*) describes the reuse only when
-*M* divides *N*, so it does not fit the twisted write. Both engines keep
-the shear as sums modulo *M* *N* that move on by *N* and by *N* *F* at
-each TI block, so no cell needs a product.
+The in-place map is the one that a word-for-word reuse gives. The cell
+at twisted index *p* of a TI block goes to the word of the TI block *U*
+before it, in the same slot, at position *p* of its read order, with the
+(*M* - *F*) *N* virtual words taken as read first. That word is read
+*p* - (*M* - *F*) *N* reads into the older TI block, and at most
+(*M* - *F*) *N* virtual positions come before *p*, so the write is never
+waiting for a read beyond its own count. The write and read rates stay
+those of the spare-slot map. Composing this reuse *u* times shears the
+column by *u* (*F* - *r*) modulo *M*. A single multiplier of the flat
+index describes the reuse only when *M* divides *N*, so it does not fit
+the twisted write. Both engines keep the shear as sums modulo *M* *N*
+that move on by *N* and by *N* *F* at each use of a slot, so no cell
+needs a full product.
+
+Only unit 0 of a frame meets a TI block that is still being read, because
+the older TI block in its slot is read during that frame. The other units
+write into words that were read in an earlier frame. The write engine
+therefore keeps the placement of one use of a slot and derives the one
+before it by subtracting ((*F* - *r*) mod *M*) *N*, stepped with the row.
+
+With the cell interleaver on, the rows of an FEC block are read in a
+pseudo-random order, and the shear needs the product of the use count and
+the row for every read. The read engine keeps that product as a sum
+stepped with the interleaver's shift register, and a sequencer with one
+modular adder prepares the products of each new shear. Because the rows
+come in a random order, a write waits until every read of the FEC block
+that holds its word has been queued.
 
 The shear changes the bank pattern from one TI block to the next. Over
-the writes of TI blocks 1 to 4 and the reads of blocks 0 to 3, for every
-ATSC 3.0 cell count and every legal *F* with *M* as large as the store
-allows, the reference model (``tdi_model.py single``) gives a worst share
-of 26.9% of a whole walk, below the 34.4% that a bank can serve. Within 64
-accesses a bank can take up to 68.8% (*N* = 6,480, *M* = 80, *F* = 1),
-against 39% to 64% for the other cell counts. The bank queues take such
-runs only in part, so a single-slot PLP can run below the throughput of
-the spare-slot map.
+several successive TI blocks, for every ATSC 3.0 cell count and every
+legal *F* with *M* as large as the store allows, the reference model
+(``tdi_model.py in-place``) gives a worst share of 30.2% of a whole walk
+for any one TI block, below the 34.4% that a bank can serve. Within 64
+accesses a bank can take up to 68.8% of the writes and 73.4% of the
+interleaved reads (*N* = 32,400, *F* = 15), against 60.9% for interleaved
+reads of the spare-slot map. The bank queues take such runs only in part,
+so an in-place PLP can run below the throughput of the spare-slot map.
 
-With the cell interleaver on, the read order inside an FEC block is
-pseudo-random, and the shear would need a product of *k* and a random row
-for every read. The single-slot map is therefore limited to the
-interleaver off, and an interleaved TI block must still leave room for a
-spare slot. With *U* > 1, *U* TI blocks fill at once and each would need
-its own shear count, which is not built either. Both limits are listed
-in the Design review.
+Both engines keep one in-place context, so a second PLP with the in-place
+map is refused, as listed in the Design review.
 
 Memory port and scheduling
 --------------------------

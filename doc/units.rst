@@ -70,7 +70,7 @@ is off, and decodes configuration words.
        to 3: raise drain_request[p], wait until plp_idle[p] is high and the
        PLP's staging buffer is empty, check and derive the settings, load
        settings[p] (mode off if refused), update cfg_error[p] and pulse
-       plp_start[p] for one cycle. Settings that take the single slot are
+       plp_start[p] for one cycle. Settings that take the in-place map are
        loaded only once every other PLP whose active settings hold it has
        plp_idle high and an empty staging buffer
    * - drain_request
@@ -91,16 +91,18 @@ is off, and decodes configuration words.
        later
 
 The derived fields of ``settings_t`` are: single_slot, high when the PLP
-uses the single-slot map, block_words = *N* x *M*, last_slot_base =
-*U* x *N* x *M* (0 with a single slot), unit_cells = *N* x *F* / *U*,
+uses the in-place map, block_words = *N* x *M*, last_slot_base =
+*U* x *N* x *M* ((*U* - 1) x *N* x *M* in place), unit_cells =
+*N* x *F* / *U*, block_cells = *N* x *F*, landing_words =
+((*F* + 1 - *N*) mod *M*) x *N* when *N* < *M* and 0 otherwise,
 warmup_cells = *R* (*R* - 1), first_row_base = base(*R* - 1) and
 start_row_base = base(*R* - 1 - *s*), where base(*d*) = *d* (*d* - 1) / 2 + 1
 for *d* >= 1 and base(0) = 0, and lfsr_width = *W*. Fields that a mode
 does not use are 0. The arithmetic is sequential (shift and add, shift and
 subtract), since it runs only at a marker. The region end of a PLP is
-first computed with *U* + 1 slots. When that end lies above 2^19 and the
-PLP qualifies for one slot, it is computed again from *N* x *M*, for the
-PLP being checked and for every other HTI PLP that it is compared with.
+first computed with *U* + 1 slots. When that end lies above 2^19, it is
+computed again from *U* x *N* x *M* for the in-place map, for the PLP
+being checked and for every other HTI PLP that it is compared with.
 
 The four staging buffers are tdi_sram_512x32 instances u_staging_0 to
 u_staging_3, deselected while scan_en is high.
@@ -116,24 +118,40 @@ within the unit, and the position in the twisted walk: row *r*, diagonal,
 column *c*, and the column and diagonal offsets (*c* x *N*, kept by adding
 *N*). The slot of unit *j* of frame *f* is (*f* - *j*) mod (*U* + 1), its
 offset is kept by adding and subtracting block_words, wrapping between 0
-and last_slot_base. A cell is written at base + slot offset + *c* x *N* +
-*r*. Virtual positions (*c* >= *F*) are skipped, several at a time where
+and last_slot_base. In place the slot is (*f* - *j*) mod *U*, so the slot
+offset stays where it is at the end of a frame. A cell is written at
+base + slot offset + *c* x *N* + *r*. Virtual positions (*c* >= *F*) are skipped, several at a time where
 the diagonal allows, so that a cell never costs more than a few cycles.
 frames_written[p] counts frames whose last write has been queued (6 bits,
 wrapping). A frame may start only when (frames_written - blocks_read) mod
 64 is at most *U*.
 
-Single slot. The placement of the one single-slot PLP is kept in one set
-of registers beside the walk: the shear *k* *N* and *k* *F* *N*, the step
-(*N* + 1 - *k* *N*), the offset of the cell, and the offsets of row 0 and
-of the column-0 crossing of the diagonal, all modulo *N* x *M*. A step
-along a diagonal adds the step, a new diagonal adds *N* to the row-0
-offset and *k* *N* to the crossing, a skip to column 0 takes the crossing
-plus the row, and the end of a frame moves the shear on. The cell is
-written at base + offset. While (frames_written - blocks_read) is not 0,
-a cell at diagonal *a* and row *r* is picked only when *a* < *M* - *F*
-(a virtual word) or (freed_column, freed_row) is past (*a* - *M* + *F*,
-*r*), and never in the cycle in which the PLP's walk is stored back.
+In place. The placement of the one in-place PLP is kept in one set of
+registers beside the walk, for use *u* = floor(*f* / *U*) of frame *f*:
+the shear *u* *N* and *u* *F* *N*, the step (*N* + 1 - *u* *N*), the offset
+of the cell, the offsets of row 0 and of the column-0 crossing of the
+diagonal, and the crossing at the landing diagonal (*u* x landing_words),
+all modulo *N* x *M*. A step along a diagonal adds the step, a new
+diagonal adds *N* to the row-0 offset and *u* *N* to the crossing, a skip
+to column 0 takes the crossing plus the row, a jump over diagonals that
+hold only virtual columns (*N* < *M*) takes the landing crossing plus row
+*N* - 1, and a frame end that closes a use moves the sums on by one use.
+
+Units *j* above *f* mod *U* (frame_phase) belong to use *u* - 1, whose
+placement at row *r* is smaller by use_offset = ((*F* - *r*) mod *M*) *N*,
+modulo *N* x *M*. use_offset does not depend on the use. It is *F* *N* at
+row 0, falls by *N* with each row, and takes crossing_offset =
+((*F* + *a*) mod *M*) *N* at the column-0 crossing of diagonal *a*, or
+landing_words at the landing diagonal. Use -1 places the filler units of
+TI blocks below 0. The cell is written at base + slot offset + offset.
+
+While (frames_written - blocks_read) is at least *U*, a cell of unit 0 at
+diagonal *a* and row *r* is picked only when *a* < *M* - *F* (a virtual
+word) or (freed_column, freed_row) is past (*a* - *M* + *F*, *r*), and
+never in the cycle in which the PLP's walk is stored back. With the cell
+interleaver on, freed_column must be past *a* - *M* + *F*, so the whole
+FEC block of the target word has been read. Other units and other frames
+wait for nothing more.
 
 CTI. The context is the row *r*, its delay *d* = *R* - 1 - *r*, the row
 base, kept by subtracting *d* - 1 as the row steps (base(1) = 1, base(0) =
@@ -171,12 +189,61 @@ offset + *c* x *N* + *L_c(q)*. With the cell interleaver on, the engine
 keeps the shift register state and the shift *c* mod *N* for each PLP and
 steps the register until its value minus one is below *N*. Each read
 carries next_tag[p], which then steps by one. blocks_read[p] steps when
-the last read of a TI block has been queued. For the single-slot PLP
-fec_offset is the sheared column offset instead: it starts each FEC block
-at ((*c* + *k* *F*) mod *M*) *N* and falls by *k* *N* modulo *N* x *M*
-with each cell, and the cell is read at base + fec_offset + *q*.
+the last read of a TI block has been queued. For the in-place PLP the
+slot is *t* mod *U*, and fec_offset is the sheared column offset within
+the slot instead. TI block *t* is the *k*-th in its slot, *k* = floor(*t*
+/ *U*), and *k* moves on when the read passes from the last slot to the
+first. fec_offset starts each FEC block at ((*c* + *k* *F*) mod *M*) *N*
+and falls by *k* *N* modulo *N* x *M* with each cell, and the cell is read
+at base + slot offset + fec_offset + *q*.
+
+With the cell interleaver on, the in-place PLP reads row
+*L* = *L_0(q)* + (*c* mod *N*) - *fold* x *N* (*fold* is 1 when the sum
+reaches *N*) at column offset ((*c* + *k* *F* - *k* *L*) mod *M*) *N*.
+Every product below is kept modulo *N* x *M*, so no read needs a
+multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Update
+   * - shear
+     - *k* *N*
+     - adds *N* when *k* moves on
+   * - fec_offset
+     - (*c* + *k* *F*) *N* - *k* *N* (*c* mod *N*)
+     - adds column_step after each FEC block, or column_wrap_step when
+       *c* mod *N* returns to 0
+   * - row_product
+     - *k* *N* *L_0(q)*
+     - 0 with the shift register at 1, then 2 x row_product + row_step
+       one cycle after every step of the in-place PLP's register, which
+       steps one state at a time. The PLP is picked only once the step has
+       been added.
+   * - row_step[*b*, *m*]
+     - *k* *N* (1 + *b*) - *m* *k* *N* 2^W
+     - *b* is the feedback bit of the step and *m* the bit shifted out
+   * - wrap_product
+     - *k* *N* *N*
+     - added as *fold* x wrap_product to the column offset
+   * - column_step, column_wrap_step
+     - *N* - *k* *N*, and *N* - *k* *N* + *k* *N* *N*
+     -
+
+The cell is read at base + slot offset + ((fec_offset - row_product +
+*fold* x wrap_product) mod *N* *M*) + *L*. After each TI block of the
+in-place PLP, and at its plp_start, a sequencer forms *k* *N* 2^W by
+doubling and *k* *N* *N* by 15 steps of doubling and adding, then the
+values of row_step other than shear, wrap_product and both column steps,
+all through one adder modulo *N* x *M*. An interleaved in-place PLP is not
+picked while the sequencer runs, which costs *W* + 20 cycles per TI block.
+The in-place PLP is the one whose plp_start came last with in-place
+settings, because at a handover both PLPs hold such settings for a while.
+
 freed_column and freed_row give the FEC block and cell of the next read
-of the single-slot PLP that the bank scheduler will accept, and return to
+of the in-place PLP that the bank scheduler will accept, and return to
 0 when the last read of a TI block is accepted. The PLPs take turns cell by
 cell. idle[p] is high when the PLP is not in HTI, or when no complete TI
 block is left to read and none is in progress.

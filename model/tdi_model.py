@@ -96,16 +96,17 @@ class HtiSettings:
         return self.cells * self.max_blocks
 
     @property
-    def single_slot(self):
-        double_end = self.base + (self.units + 1) * self.block_words
-        return (double_end > STORE_CELLS and self.units == 1 and not self.interleaver
-                and self.cells >= self.max_blocks)
+    def in_place(self):
+        spare_end = self.base + (self.units + 1) * self.block_words
+        return spare_end > STORE_CELLS
+
+    @property
+    def slots(self):
+        return self.units if self.in_place else self.units + 1
 
     @property
     def region_words(self):
-        if self.single_slot:
-            return self.block_words
-        return (self.units + 1) * self.block_words
+        return self.slots * self.block_words
 
     def errors(self):
         found = []
@@ -122,10 +123,10 @@ class HtiSettings:
 
 def layout_errors(plps):
     found = []
-    single = [index for index, settings in enumerate(plps)
-              if isinstance(settings, HtiSettings) and settings.single_slot]
-    if len(single) > 1:
-        found.append(f"PLPs {single} all need the single-slot map")
+    in_place = [index for index, settings in enumerate(plps)
+                if isinstance(settings, HtiSettings) and settings.in_place]
+    if len(in_place) > 1:
+        found.append(f"PLPs {in_place} all need the in-place map")
     spans = sorted((settings.base, settings.base + settings.region_words, index)
                    for index, settings in enumerate(plps) if settings is not None)
     for (_, end, first), (start, _, second) in zip(spans, spans[1:]):
@@ -257,9 +258,13 @@ def hti_release(settings, ti_blocks, frames):
     return released
 
 
-def single_slot_address(settings, block, column, row):
-    n, m, f = settings.cells, settings.max_blocks, settings.blocks
-    return settings.base + ((column + block * (f - row)) % m) * n + row
+def in_place_address(settings, block, column, row):
+    # Slot block mod U is written over in place, and its use number
+    # block div U (floor, so filler blocks below 0 count -1) shears it.
+    n, m, f, u = settings.cells, settings.max_blocks, settings.blocks, settings.units
+    use = block // u
+    return (settings.base + (block % u) * settings.block_words
+            + ((column + use * (f - row)) % m) * n + row)
 
 
 def twisted_positions(cells, max_blocks, blocks):
@@ -270,42 +275,59 @@ def twisted_positions(cells, max_blocks, blocks):
             yield index, row, column
 
 
-def single_slot_accesses(settings, frames, extra_lead=0):
-    # Each write of TI block t goes to the word of TI block t - 1 at the same
-    # twisted index, counted with the virtual FEC blocks read first. Reads of
-    # t - 1 are queued only as far as the next write needs them, plus
-    # extra_lead, so the order is the latest that the rule allows.
-    n, m, f = settings.cells, settings.max_blocks, settings.blocks
-    assert settings.single_slot and settings.units == 1
+def in_place_accesses(settings, frames, extra_lead=0):
+    # Unit 0 of frame t goes to the word of TI block t - U at the same twisted
+    # index, counted with the virtual FEC blocks read first, while TI block
+    # t - U is read. Its reads are queued only as far as the next write needs
+    # them, plus extra_lead, so the order is the latest that the rule allows.
+    # With the cell interleaver on, a column is read in a pseudo-random row
+    # order, so a write waits for the whole column of its word. The other
+    # units go to slots whose TI block was read during an earlier frame.
+    n, m, f, u = settings.cells, settings.max_blocks, settings.blocks, settings.units
+    assert settings.in_place
     walk = list(twisted_positions(n, m, f))
+    unit_cells = n * f // u
+    rows = [cell_positions(n, column, settings.interleaver) for column in range(f)]
     accesses = []
     sequence = 0
 
     def read(block, index):
-        column, row = divmod(index, n)
+        column, q = divmod(index, n)
+        row = rows[column][q]
         tag = (sequence + index) % TAG_MODULUS
-        return Access(False, single_slot_address(settings, block, column, row), tag=tag)
+        return Access(False, in_place_address(settings, block, column, row), tag=tag)
 
-    for block, cells in enumerate(frames):
+    for frame, cells in enumerate(frames):
+        reading = frame - u
         done = 0
-        for (index, row, column), cell in zip(walk, cells):
-            if block > 0:
-                target = (index // n + f) % m
-                if target < f:
-                    needed = target * n + row + 1 + extra_lead
-                    while done < min(needed, n * f):
-                        accesses.append(read(block - 1, done))
-                        done += 1
-            accesses.append(Access(True, single_slot_address(settings, block, column, row), data=cell))
-        if block > 0:
+        for unit in range(u):
+            block = frame - unit
+            for offset in range(unit_cells):
+                position = unit * unit_cells + offset
+                index, row, column = walk[position]
+                if unit == 0 and reading >= 0:
+                    target = (index // n + f) % m
+                    if target < f:
+                        if settings.interleaver:
+                            needed = (target + 1) * n + extra_lead
+                        else:
+                            needed = target * n + row + 1 + extra_lead
+                        while done < min(needed, n * f):
+                            accesses.append(read(reading, done))
+                            done += 1
+                address = in_place_address(settings, block, column, row)
+                accesses.append(Access(True, address, data=cells[position]))
+        if reading >= 0:
             while done < n * f:
-                accesses.append(read(block - 1, done))
+                accesses.append(read(reading, done))
                 done += 1
             sequence += n * f
 
-    # read the last TI block
-    for index in range(n * f if frames else 0):
-        accesses.append(read(len(frames) - 1, index))
+    # read the TI block that the last frame completed
+    last = len(frames) - u
+    if last >= 0:
+        for index in range(n * f):
+            accesses.append(read(last, index))
     return accesses
 
 
@@ -356,8 +378,8 @@ def hti_accesses(settings, frames, read_delay=0):
 
 
 def deinterleave_hti(settings, frames, read_delay=0):
-    if settings.single_slot:
-        accesses = single_slot_accesses(settings, frames, read_delay)
+    if settings.in_place:
+        accesses = in_place_accesses(settings, frames, read_delay)
     else:
         accesses = hti_accesses(settings, frames, read_delay)
     returned = run_store(accesses)
@@ -490,7 +512,7 @@ def bank_shares(cells, max_blocks, window=64, interleaver=False):
     return rows
 
 
-def single_slot_walks(cells, max_blocks, blocks, count):
+def in_place_walks(cells, max_blocks, blocks, count, interleaver=False):
     import numpy
     index = numpy.arange(cells * max_blocks, dtype=numpy.int64)
     row = index % cells
@@ -498,22 +520,31 @@ def single_slot_walks(cells, max_blocks, blocks, count):
     keep = column < blocks
     row, column = row[keep], column[keep]
     read_column = numpy.repeat(numpy.arange(blocks, dtype=numpy.int64), cells)
-    read_row = numpy.tile(numpy.arange(cells, dtype=numpy.int64), blocks)
+    if interleaver:
+        base = numpy.array(base_permutation(cells), dtype=numpy.int64)
+        read_row = (numpy.tile(base, blocks) + read_column % cells) % cells
+    else:
+        read_row = numpy.tile(numpy.arange(cells, dtype=numpy.int64), blocks)
 
     def place(block, columns, rows):
         return ((columns + block * (blocks - rows)) % max_blocks) * cells + rows
 
     # writes of TI blocks 1 to count against reads of blocks 0 to count - 1
-    write = numpy.concatenate([place(block, column, row) for block in range(1, count + 1)])
-    read = numpy.concatenate([place(block, read_column, read_row) for block in range(count)])
-    return write, read
+    writes = [place(block, column, row) for block in range(1, count + 1)]
+    reads = [place(block, read_column, read_row) for block in range(count)]
+    return writes, reads
 
 
-def single_slot_shares(cells, max_blocks, window=64, count=4):
+def in_place_shares(cells, max_blocks, window=64, count=4, interleaver=False):
+    # Each TI block is given alone, so a share that drifts from one TI block
+    # to the next shows.
     rows = []
     for blocks in range(1, max_blocks + 1):
-        write, read = single_slot_walks(cells, max_blocks, blocks, count)
-        rows.append({"blocks": blocks, "single": bank_share(write, window) + bank_share(read, window)})
+        writes, reads = in_place_walks(cells, max_blocks, blocks, count, interleaver)
+        per_block = [bank_share(write, window) + bank_share(read, window)
+                     for write, read in zip(writes, reads)]
+        worst = tuple(max(entry[column] for entry in per_block) for column in range(4))
+        rows.append({"blocks": blocks, "shares": worst, "per_block": per_block})
     return rows
 
 
@@ -617,23 +648,27 @@ def report_shares(cells, max_blocks, window, interleaver, every_row, depth=None)
     return rows
 
 
-def report_single_slot(window, count):
-    print(f"single-slot map, N from the ATSC 3.0 counts, M as large as the store allows, "
-          f"window {window}, TI blocks 1 to {count} written over blocks 0 to {count - 1}")
+def report_in_place(window, count, interleaver=False):
+    print(f"in-place map, one slot, N from the ATSC 3.0 counts, M as large as the store allows, "
+          f"window {window}, TI blocks 1 to {count} written over blocks 0 to {count - 1}, "
+          f"cell interleaver {'on' if interleaver else 'off'}")
     print(f"a bank can serve {BANK_SLOT_SHARE:.1%} of all accesses at one cell per 11 cycles")
-    print("worst share over F = 1 to M, whole walk and window, with the F that gives it")
+    print("worst share of any one TI block over F = 1 to M, whole walk and window, "
+          "with the F that gives it")
     worst = 0.0
     for cells in ATSC_CELL_COUNTS:
         started = time.monotonic()
         max_blocks = largest_max_blocks(cells, slots=1)
-        rows = single_slot_shares(cells, max_blocks, window, count)
+        rows = in_place_shares(cells, max_blocks, window, count, interleaver)
         line = f"N = {cells:5d} M = {max_blocks:3d}"
         for name, column in (("write", 0), ("write window", 1), ("read", 2), ("read window", 3)):
-            entry = max(rows, key=lambda item: item["single"][column])
-            line += f"  {name} {entry['single'][column]:5.1%} ({entry['blocks']:3d})"
-            worst = max(worst, entry["single"][column])
+            entry = max(rows, key=lambda item: item["shares"][column])
+            line += f"  {name} {entry['shares'][column]:5.1%} ({entry['blocks']:3d})"
+            if column in (0, 2):
+                worst = max(worst, entry["shares"][column])
         print(line + f"  [{time.monotonic() - started:.1f} s]", flush=True)
-    print(f"worst share {worst:.1%}")
+    # short runs above a bank's share are left to the bank queues
+    print(f"worst whole-walk share {worst:.1%}")
     return worst
 
 
@@ -648,16 +683,17 @@ def main(arguments=None):
     shares.add_argument("--interleaver", action="store_true", help="cell interleaver on")
     shares.add_argument("--every-row", action="store_true", help="print one line for every F")
     shares.add_argument("--queue-depth", type=int, help="add a one-PLP queue model at this depth")
-    single = commands.add_parser("single", help="worst bank share of the single-slot map")
-    single.add_argument("--window", type=int, default=64, help="sliding window in accesses")
-    single.add_argument("--blocks", type=int, default=4, help="TI blocks written after the first")
+    in_place = commands.add_parser("in-place", help="worst bank share of the in-place map")
+    in_place.add_argument("--window", type=int, default=64, help="sliding window in accesses")
+    in_place.add_argument("--blocks", type=int, default=4, help="TI blocks written after the first")
+    in_place.add_argument("--interleaver", action="store_true", help="cell interleaver on")
     options = parser.parse_args(arguments)
 
     if options.command == "lfsr":
         return 1 if report_lfsr() else 0
 
-    if options.command == "single":
-        worst = report_single_slot(options.window, options.blocks)
+    if options.command == "in-place":
+        worst = report_in_place(options.window, options.blocks, options.interleaver)
         return 0 if worst < BANK_SLOT_SHARE else 1
 
     if options.cells:

@@ -18,14 +18,29 @@ HTI_CASES = [
     model.HtiSettings(cells=1, max_blocks=1, blocks=1, units=1),
 ]
 
-# Each ends less than two TI blocks below the top of the store.
-SINGLE_CASES = [
+# Each ends less than U + 1 TI blocks below the top of the store.
+IN_PLACE_CASES = [
     model.HtiSettings(cells=7, max_blocks=5, blocks=3, base=model.STORE_CELLS - 40),
     model.HtiSettings(cells=6, max_blocks=4, blocks=4, base=model.STORE_CELLS - 24),
     model.HtiSettings(cells=5, max_blocks=5, blocks=1, base=model.STORE_CELLS - 30),
     model.HtiSettings(cells=9, max_blocks=1, blocks=1, base=model.STORE_CELLS - 9),
     model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79),
+    model.HtiSettings(cells=7, max_blocks=5, blocks=3, interleaver=True, base=model.STORE_CELLS - 40),
+    model.HtiSettings(cells=6, max_blocks=4, blocks=4, interleaver=True, base=model.STORE_CELLS - 24),
+    model.HtiSettings(cells=9, max_blocks=1, blocks=1, interleaver=True, base=model.STORE_CELLS - 9),
+    model.HtiSettings(cells=20, max_blocks=2, blocks=1, interleaver=True, base=model.STORE_CELLS - 79),
+    model.HtiSettings(cells=6, max_blocks=4, blocks=3, units=2, base=model.STORE_CELLS - 60),
+    model.HtiSettings(cells=12, max_blocks=5, blocks=5, units=3, base=model.STORE_CELLS - 200),
+    model.HtiSettings(cells=8, max_blocks=3, blocks=2, units=4, interleaver=True, base=model.STORE_CELLS - 100),
+    model.HtiSettings(cells=10, max_blocks=4, blocks=4, units=5, interleaver=True, base=model.STORE_CELLS - 230),
+    model.HtiSettings(cells=2, max_blocks=5, blocks=5, base=model.STORE_CELLS - 15),
+    model.HtiSettings(cells=3, max_blocks=9, blocks=2, interleaver=True, base=model.STORE_CELLS - 50),
+    model.HtiSettings(cells=4, max_blocks=11, blocks=6, units=2, interleaver=True, base=model.STORE_CELLS - 100),
+    model.HtiSettings(cells=5, max_blocks=8, blocks=8, units=5, base=model.STORE_CELLS - 230),
 ]
+INTERLEAVED_IN_PLACE = [settings for settings in IN_PLACE_CASES if settings.interleaver]
+UNITS_IN_PLACE = [settings for settings in IN_PLACE_CASES if settings.units > 1]
+NARROW_IN_PLACE = [settings for settings in IN_PLACE_CASES if settings.cells < settings.max_blocks]
 
 CTI_CASES = [
     model.CtiSettings(rows=2, start_row=0, cells=3, fec_start=0),
@@ -46,6 +61,11 @@ def ti_blocks_for(settings, count):
 def cti_received(settings, laps):
     cells = [("cell", index) for index in range(settings.warmup_steps + laps * settings.rows)]
     return cells, model.interleave_cti(settings, cells)
+
+
+def numpy_addresses(addresses):
+    import numpy
+    return numpy.array(addresses, dtype=numpy.int64)
 
 
 def mismatches(returned, expected):
@@ -96,11 +116,11 @@ def test_hti_addresses_stay_in_region():
             assert settings.base <= access.address < settings.base + settings.region_words
 
 
-def test_single_slot_round_trip():
-    for settings in SINGLE_CASES:
-        assert settings.single_slot and not settings.errors(), settings
-        assert settings.region_words == settings.block_words
-        blocks = ti_blocks_for(settings, settings.max_blocks + 3)
+def test_in_place_round_trip():
+    for settings in IN_PLACE_CASES:
+        assert settings.in_place and not settings.errors(), settings
+        assert settings.region_words == settings.units * settings.block_words
+        blocks = ti_blocks_for(settings, settings.max_blocks + settings.units + 3)
         frames = model.interleave_hti(settings, blocks)
         expected = model.hti_release(settings, blocks, len(frames))
         for lead in (0, 1, 5):
@@ -108,65 +128,109 @@ def test_single_slot_round_trip():
             assert released == expected, (settings, lead)
 
 
-def test_single_slot_map_is_one_to_one():
-    for settings in SINGLE_CASES:
-        words = set(range(settings.base, settings.base + settings.block_words))
-        for block in range(settings.max_blocks + 2):
-            placed = {model.single_slot_address(settings, block, column, row)
+def test_in_place_map_is_one_to_one():
+    for settings in IN_PLACE_CASES:
+        for block in range(-settings.units + 1, settings.max_blocks + 2 * settings.units):
+            slot = block % settings.units
+            start = settings.base + slot * settings.block_words
+            words = set(range(start, start + settings.block_words))
+            placed = {model.in_place_address(settings, block, column, row)
                       for column in range(settings.max_blocks) for row in range(settings.cells)}
             assert placed == words, (settings, block)
 
 
-def test_single_slot_write_follows_its_read():
-    settings = SINGLE_CASES[0]
-    frames = model.interleave_hti(settings, ti_blocks_for(settings, 8))
-    read_words = set()
-    written_once = set()
-    for access in model.single_slot_accesses(settings, frames):
-        if access.write:
-            assert access.address not in written_once or access.address in read_words, access
-            written_once.add(access.address)
-            read_words.discard(access.address)
-        else:
-            read_words.add(access.address)
+def test_in_place_write_follows_its_read():
+    cases = ((IN_PLACE_CASES[0], INTERLEAVED_IN_PLACE[0], INTERLEAVED_IN_PLACE[1])
+             + tuple(UNITS_IN_PLACE) + tuple(NARROW_IN_PLACE))
+    for settings in cases:
+        # Filler units of TI blocks below 0 are never read and may be lost.
+        frames = model.interleave_hti(settings, ti_blocks_for(settings, 8))
+        read_words = set()
+        holding = {}
+        for access in model.in_place_accesses(settings, frames):
+            if access.write:
+                unread = holding.get(access.address) is not None
+                assert not unread or access.address in read_words, (settings, access)
+                holding[access.address] = access.data
+                read_words.discard(access.address)
+            else:
+                read_words.add(access.address)
 
 
-def test_early_single_slot_write_is_caught():
-    for settings in SINGLE_CASES[:2]:
-        blocks = ti_blocks_for(settings, 5)
+def test_interleaved_in_place_reads_are_sheared():
+    # Reads of TI block 1 onwards leave the column-major order, so a map that
+    # shears only the writes would fail the round trip.
+    settings = INTERLEAVED_IN_PLACE[0]
+    frames = model.interleave_hti(settings, ti_blocks_for(settings, 3))
+    reads = [access.address for access in model.in_place_accesses(settings, frames)
+             if not access.write]
+    block_cells = settings.cells * settings.blocks
+    first = [address - settings.base for address in reads[:block_cells]]
+    second = [address - settings.base for address in reads[block_cells:2 * block_cells]]
+    rows = [model.cell_positions(settings.cells, column, True)[q]
+            for column in range(settings.blocks) for q in range(settings.cells)]
+    assert [offset % settings.cells for offset in first] == rows
+    assert [offset // settings.cells for offset in first] == [
+        index // settings.cells for index in range(block_cells)]
+    assert [offset // settings.cells for offset in second] != [
+        index // settings.cells for index in range(block_cells)]
+
+
+def test_early_in_place_write_is_caught():
+    # Each of these has a unit 0 that reaches a real FEC block of the TI
+    # block before.
+    cases = (IN_PLACE_CASES[:2] + INTERLEAVED_IN_PLACE[:2] + UNITS_IN_PLACE[:2]
+             + NARROW_IN_PLACE[:2] + NARROW_IN_PLACE[3:])
+    for settings in cases:
+        blocks = ti_blocks_for(settings, settings.units + 4)
         frames = model.interleave_hti(settings, blocks)
-        returned = model.run_store(model.single_slot_accesses(settings, frames, extra_lead=-1))
+        returned = model.run_store(model.in_place_accesses(settings, frames, extra_lead=-1))
         expected = [cell for cell, _ in model.hti_release(settings, blocks, len(frames))]
         assert mismatches(returned, expected) > 0, settings
 
 
-def test_second_slot_kept_where_it_fits():
+def test_spare_slot_kept_where_it_fits():
     fits = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 80)
-    assert not fits.single_slot and fits.region_words == 80 and not fits.errors()
+    assert not fits.in_place and fits.region_words == 80 and not fits.errors()
     over = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79)
-    assert over.single_slot and over.region_words == 40 and not over.errors()
+    assert over.in_place and over.region_words == 40 and not over.errors()
     whole = model.HtiSettings(cells=6480, max_blocks=80, blocks=80)
-    assert whole.single_slot and not whole.errors()
+    assert whole.in_place and not whole.errors()
     assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 39).errors()
+    units = model.HtiSettings(cells=20, max_blocks=2, blocks=2, units=2, base=model.STORE_CELLS - 119)
+    assert units.in_place and units.region_words == 80 and not units.errors()
+    spare = model.HtiSettings(cells=20, max_blocks=2, blocks=2, units=2, base=model.STORE_CELLS - 120)
+    assert not spare.in_place and spare.region_words == 120 and not spare.errors()
 
 
-def test_single_slot_limits_still_refused():
+def test_in_place_limits():
     top = model.STORE_CELLS - 79
-    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, interleaver=True, base=top).errors()
-    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, units=2, base=top - 40).errors()
-    assert model.HtiSettings(cells=2, max_blocks=5, blocks=5, base=model.STORE_CELLS - 15).errors()
+    interleaved = model.HtiSettings(cells=20, max_blocks=2, blocks=2, interleaver=True, base=top)
+    assert interleaved.in_place and not interleaved.errors()
+    assert model.HtiSettings(cells=20, max_blocks=2, blocks=2, units=2, base=model.STORE_CELLS - 79).errors()
+    assert model.HtiSettings(cells=2, max_blocks=5, blocks=5, base=model.STORE_CELLS - 9).errors()
     first = model.HtiSettings(cells=20, max_blocks=2, blocks=2, base=model.STORE_CELLS - 79)
     second = model.HtiSettings(cells=2, max_blocks=1, blocks=1, base=model.STORE_CELLS - 3)
-    assert first.single_slot and second.single_slot
+    assert first.in_place and second.in_place
     assert model.layout_errors([first, second, None, None])
     assert not model.layout_errors([first, None, None, None])
 
 
-def test_single_slot_bank_share_over_several_blocks():
-    for blocks, entry in enumerate(model.single_slot_shares(810, 12, count=4), start=1):
-        whole_write, _, whole_read, _ = entry["single"]
-        assert whole_write < model.BANK_SLOT_SHARE, (blocks, entry)
-        assert whole_read < model.BANK_SLOT_SHARE, (blocks, entry)
+def test_in_place_bank_share_over_several_blocks():
+    for interleaver in (False, True):
+        rows = model.in_place_shares(810, 12, count=4, interleaver=interleaver)
+        for entry in rows:
+            assert len(entry["per_block"]) == 4, entry
+            for block, shares in enumerate(entry["per_block"]):
+                whole_write, _, whole_read, _ = shares
+                assert whole_write < model.BANK_SLOT_SHARE, (interleaver, entry["blocks"], block, shares)
+                assert whole_read < model.BANK_SLOT_SHARE, (interleaver, entry["blocks"], block, shares)
+
+
+def test_one_bank_walk_is_caught():
+    one_bank = numpy_addresses([model.address_of(0, row) for row in range(810)])
+    whole, window = model.bank_share(one_bank, 64)
+    assert whole > model.BANK_SLOT_SHARE and window == 1.0
 
 
 def test_cti_round_trip():

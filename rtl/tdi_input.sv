@@ -62,6 +62,7 @@ module tdi_input
     PHASE_REGION,
     PHASE_PRODUCT,
     PHASE_DIVIDE,
+    PHASE_LANDING,
     PHASE_OTHERS,
     PHASE_WARMUP,
     PHASE_CTI_END,
@@ -393,9 +394,14 @@ module tdi_input
   logic [19:0] work_block;
   logic [18:0] work_slot;
   logic [18:0] work_cells;
+  logic [18:0] work_block_cells;
+  logic [18:0] work_landing;
+  logic [15:0] landing_sum;
+  logic [10:0] landing_wrapped;
+  logic [10:0] landing_count;
   logic [19:0] work_end;
-  logic [19:0] subject_block;
-  logic        block_overflow;
+  logic [19:0] subject_slots;
+  logic        slots_overflow;
   logic        single_tried;
   logic        own_single;
   logic        other_single;
@@ -408,8 +414,6 @@ module tdi_input
   logic [7:0]      subject_fec_max;
   logic [4:0]      subject_units;
   logic [18:0]     subject_base;
-  logic            subject_interleaver;
-  logic            single_fits;
   logic            other_cti;
   logic            other_on;
   logic            hti_valid;
@@ -465,18 +469,13 @@ module tdi_input
       subject_fec_max = pending_fec_max[subject];
       subject_units   = pending_units[subject];
       subject_base    = pending_base[subject];
-      subject_interleaver = pending_cell_interleaver[subject];
     end else begin
       subject_cells   = settings[subject].cells;
       subject_fec_max = settings[subject].fec_max;
       subject_units   = settings[subject].units;
       subject_base    = settings[subject].base;
-      subject_interleaver = settings[subject].cell_interleaver;
     end
   end
-
-  // A region that overruns the store with U + 1 slots may fall back to one
-  assign single_fits = (subject_units == 5'd1) & ~subject_interleaver & (subject_cells >= 15'(subject_fec_max));
 
   // modes of the other PLPs
   always_comb begin
@@ -490,12 +489,30 @@ module tdi_input
     end
   end
 
-  // other PLPs still working under the single-slot map
+  // other PLPs still working under the in-place map
   always_comb begin
     for (int plp = 0; plp < PLPS; plp++) begin
       single_held[plp] = (2'(plp) != plp_index)
                        & settings[plp].single_slot
                        & ~(plp_idle[plp] & staging_empty[plp]);
+    end
+  end
+
+  // Count the columns that the in-place shear moves the landing diagonal by
+  // With N < M the write walk jumps over diagonals that hold only virtual
+  // columns. It lands at row N - 1 of column 0, whose shear is
+  // ((F + 1 - N) mod M) x N for each use of the slot.
+  always_comb begin
+    landing_sum     = {8'd0, proposed.fec_actual} + 16'd1 - {1'b0, proposed.cells};
+    landing_wrapped = landing_sum[10:0] + {3'd0, proposed.fec_max};
+    if (proposed.cells >= 15'(proposed.fec_max)) begin
+      landing_count = 11'd0;
+    end else if (landing_sum[15]) begin
+      landing_count = landing_wrapped;
+    end else if (landing_sum == {8'd0, proposed.fec_max}) begin
+      landing_count = 11'd0;
+    end else begin
+      landing_count = landing_sum[10:0];
     end
   end
 
@@ -533,6 +550,7 @@ module tdi_input
   assign multiply_phase = (phase == PHASE_BLOCK)
                         | (phase == PHASE_SLOT)
                         | (phase == PHASE_PRODUCT)
+                        | (phase == PHASE_LANDING)
                         | (phase == PHASE_WARMUP)
                         | (phase == PHASE_FIRST_ROW)
                         | (phase == PHASE_START_ROW);
@@ -631,8 +649,6 @@ module tdi_input
           if (own_subject) begin
             work_block <= accumulator;
           end
-          subject_block  <= accumulator;
-          block_overflow <= overflow;
           accumulator <= 20'd0;
           operand     <= accumulator;
           multiplier  <= 11'(subject_units);
@@ -645,7 +661,9 @@ module tdi_input
           if (own_subject) begin
             work_slot <= accumulator[18:0];
           end
-          phase <= PHASE_WHOLE;
+          subject_slots  <= accumulator;
+          slots_overflow <= overflow;
+          phase          <= PHASE_WHOLE;
         end
 
         // add N x M for the whole region
@@ -663,12 +681,12 @@ module tdi_input
           phase       <= PHASE_REGION;
         end
 
-        // Retry an overrun region with one slot, adding the base to N x M again
+        // Retry an overrun region in place, adding the base to U x N x M
         PHASE_REGION: begin
-          if (region_over & single_fits & ~single_tried) begin
+          if (region_over & ~single_tried) begin
             single_tried <= 1'b1;
-            accumulator  <= subject_block;
-            overflow     <= block_overflow;
+            accumulator  <= subject_slots;
+            overflow     <= slots_overflow;
             phase        <= PHASE_END;
           end else if (own_subject) begin
             own_single  <= single_tried;
@@ -686,23 +704,34 @@ module tdi_input
           end
         end
 
-        // divide N x F by U
+        // keep N x F, divide it by U
         PHASE_PRODUCT: begin
-          remainder <= 5'd0;
-          steps     <= DIVIDE_STEPS;
-          phase     <= PHASE_DIVIDE;
+          work_block_cells <= accumulator[18:0];
+          remainder        <= 5'd0;
+          steps            <= DIVIDE_STEPS;
+          phase            <= PHASE_DIVIDE;
         end
 
+        // keep N x F / U, multiply N by the landing column count
         PHASE_DIVIDE: begin
-          refuse       <= refuse | (remainder != 5'd0);
-          work_cells   <= accumulator[18:0];
+          refuse      <= refuse | (remainder != 5'd0);
+          work_cells  <= accumulator[18:0];
+          accumulator <= 20'd0;
+          operand     <= 20'(proposed.cells);
+          multiplier  <= landing_count;
+          steps       <= MULTIPLY_STEPS;
+          phase       <= PHASE_LANDING;
+        end
+
+        PHASE_LANDING: begin
+          work_landing <= accumulator[18:0];
           other        <= 3'd0;
           other_single <= 1'b0;
           phase        <= PHASE_OTHERS;
         end
 
         // visit every other PLP that counts as HTI
-        // Only one PLP at a time may hold a single slot.
+        // Only one PLP at a time may use the in-place map.
         PHASE_OTHERS: begin
           if (other[2]) begin
             refuse <= refuse | (own_single & other_single);
@@ -716,9 +745,9 @@ module tdi_input
           end
         end
 
-        // Hold a PLP that takes the single slot until the PLP giving it up
+        // Hold a PLP that takes the in-place map until the PLP giving it up
         // at this marker has drained, because both engines keep one set of
-        // single-slot registers and the new owner's start clears them.
+        // in-place registers and the new owner's start clears them.
         PHASE_HANDOVER: begin
           if (refuse | ~own_single | (single_held == 4'b0000)) begin
             phase <= PHASE_LOAD;
@@ -812,8 +841,10 @@ module tdi_input
       loaded.base             = proposed.base;
       loaded.single_slot      = own_single;
       loaded.block_words      = work_block[18:0];
-      loaded.last_slot_base   = own_single ? 19'd0 : work_slot;
+      loaded.last_slot_base   = own_single ? work_slot - work_block[18:0] : work_slot;
       loaded.unit_cells       = work_cells;
+      loaded.block_cells      = work_block_cells;
+      loaded.landing_words    = work_landing;
       loaded.lfsr_width       = lfsr_width;
     end
     if (!refuse && (proposed.mode == MODE_CTI)) begin

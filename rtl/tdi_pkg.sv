@@ -24,6 +24,8 @@ package tdi_pkg;
     logic [18:0] block_words;
     logic [18:0] last_slot_base;
     logic [18:0] unit_cells;
+    logic [18:0] block_cells;
+    logic [18:0] landing_words;
     logic [19:0] warmup_cells;
     logic [18:0] start_row_base;
     logic [18:0] first_row_base;
@@ -49,5 +51,40 @@ package tdi_pkg;
     wrapped    = {1'b0, left} - {1'b0, right} + {1'b0, modulus};
     return difference[19] ? wrapped[18:0] : difference[18:0];
   endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Twice a value plus an addend, modulo a region size, for both below the modulus
+  function automatic logic [18:0] double_add_modulo(input logic [18:0] value, input logic [18:0] addend,
+                                                    input logic [18:0] modulus);
+    logic [20:0] sum;
+    logic [21:0] less_one;
+    logic [21:0] less_two;
+    sum      = {1'b0, value, 1'b0} + {2'b00, addend};
+    less_one = {2'b00, value, 1'b0} + {3'b000, addend} - {3'b000, modulus};
+    less_two = {2'b00, value, 1'b0} + {3'b000, addend} - {2'b00, modulus, 1'b0};
+    if (!less_two[21]) begin
+      return less_two[18:0];
+    end
+    return less_one[21] ? sum[18:0] : less_one[18:0];
+  endfunction
+
+  // A value, doubled on request, plus an addend, modulo a region size, for
+  // the value below the modulus and the addend at most the modulus
+  function automatic logic [18:0] scale_add_modulo(input logic [18:0] value, input logic double,
+                                                   input logic [18:0] addend, input logic [18:0] modulus);
+    logic [20:0] scaled;
+    logic [20:0] sum;
+    logic [21:0] less_one;
+    logic [21:0] less_two;
+    scaled   = double ? {1'b0, value, 1'b0} : {2'b00, value};
+    sum      = scaled + {2'b00, addend};
+    less_one = {1'b0, scaled} + {3'b000, addend} - {3'b000, modulus};
+    less_two = {1'b0, scaled} + {3'b000, addend} - {2'b00, modulus, 1'b0};
+    if (!less_two[21]) begin
+      return less_two[18:0];
+    end
+    return less_one[21] ? sum[18:0] : less_one[18:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -75,16 +75,21 @@ module tdi_read_engine
   /* verilator lint_on UNUSEDSIGNAL */
   position_t   current;
   logic [14:0] current_state;
+  logic [18:0] current_product;
+  logic [18:0] row_product;
   logic        fold_valid;
   logic [1:0]  fold_plp;
   logic [15:0] fold_value;
   logic [18:0] fold_block_address;
+  logic        fold_sheared;
+  logic [18:0] fold_base;
   logic [9:0]  fold_tag;
   logic        fold_block_end;
   logic        push_valid;
   logic [1:0]  push_plp;
   logic [14:0] push_row;
   logic [18:0] push_block_address;
+  logic [18:0] push_base;
   logic [9:0]  push_tag;
   logic        push_block_end;
   request_t [1:0] queue;
@@ -98,6 +103,9 @@ module tdi_read_engine
   logic [3:0] available;
   logic [3:0] in_range;
   logic [3:0] eligible;
+  logic [3:0] single_plps;
+  logic [3:0] interleaved_plps;
+  logic       preparing;
   logic       quiet;
   logic       room;
 
@@ -110,7 +118,8 @@ module tdi_read_engine
       eligible[plp]  = settings[plp].mode == MODE_HTI & available[plp] & room & ~plp_start[plp]
                      & ~(address_valid & work_plp == 2'(plp))
                      & (~settings[plp].cell_interleaver | in_range[plp])
-                     & (~block_start[plp] | quiet);
+                     & (~block_start[plp] | quiet)
+                     & ~(interleaved_plps[plp] & preparing);
     end
   end
 
@@ -147,31 +156,48 @@ module tdi_read_engine
   // Load the context of the selected PLP
   always_ff @(posedge clk_core) begin
     if (load_valid) begin
-      work          <= settings[work_plp];
-      current       <= read_position[work_plp];
-      current_state <= lfsr_state[work_plp];
+      work            <= settings[work_plp];
+      current         <= read_position[work_plp];
+      current_state   <= lfsr_state[work_plp];
+      current_product <= row_product;
     end
   end
 
-  // Single-slot sums
-  // Cell (c, q) of TI block k lies at ((c + k (F - q)) mod M) x N + q, so
-  // fec_offset steps down by k N modulo M x N along an FEC block and
-  // restarts from the column sum at the next one.
-  logic [3:0]  single_plps;
+  // In-place sums
+  // Cell (c, q) of the k-th TI block in a slot lies at
+  // ((c + k (F - q)) mod M) x N + q, so fec_offset steps down by k N modulo
+  // M x N along an FEC block and restarts from the column sum at the next
+  // one. The slot offset is added outside the sum, and k moves on when the
+  // read passes from the last slot to the first.
   logic        single_work;
+  logic        sheared_work;
+  logic        slot_wrap;
   logic [18:0] shear;
   logic [18:0] shear_first;
   logic [18:0] column_first;
   logic [18:0] column_next;
   logic [18:0] block_first;
 
+  // Sheared read of an interleaved row
+  // Row L = L_0 + c - fold N of FEC block c is read at column offset
+  // (c + k F) N - k N L modulo M x N. fec_offset holds (c + k F) N - k N c,
+  // row_product holds k N L_0, stepped with the shift register, and
+  // wrap_product is k N N for a folded row, so no read needs a product.
+  logic [18:0]      row_step;
+  logic [18:0]      wrap_product;
+  logic [18:0]      column_step;
+  logic [18:0]      column_wrap_step;
+
   always_comb begin
     for (int plp = 0; plp < PLPS; plp++) begin
-      single_plps[plp] = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
+      single_plps[plp]      = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
+      interleaved_plps[plp] = single_plps[plp] & settings[plp].cell_interleaver;
     end
     single_work  = single_plps[work_plp];
+    sheared_work = interleaved_plps[work_plp];
     column_next  = add_modulo(column_first, 19'(work.cells), work.block_words);
-    block_first  = add_modulo(shear_first, work.unit_cells, work.block_words);
+    slot_wrap    = current.slot_offset == work.last_slot_base;
+    block_first  = slot_wrap ? add_modulo(shear_first, work.block_cells, work.block_words) : shear_first;
   end
 
   // Step to the next cell
@@ -202,16 +228,22 @@ module tdi_read_engine
       stepped.fec_index  = fec_next[7:0];
       stepped.fec_shift  = (shift_next == {1'b0, work.cells}) ? 15'd0 : shift_next[14:0];
       stepped.fec_offset = single_work ? column_next : current.fec_offset + 19'(work.cells);
-    end else if (single_work) begin
+      if (sheared_work) begin
+        stepped.fec_offset = add_modulo(current.fec_offset, (shift_next == {1'b0, work.cells}) ? column_wrap_step : column_step,
+                                        work.block_words);
+      end
+    end else if (single_work & ~sheared_work) begin
       stepped.fec_offset = subtract_modulo(current.fec_offset, shear, work.block_words);
     end
   end
 
-  // Move the single-slot sums on with the cell
+  // Move the in-place sums on with the cell
   always_ff @(posedge clk_core) begin
     if (address_valid && single_work) begin
       if (block_end) begin
-        shear        <= add_modulo(shear, 19'(work.cells), work.block_words);
+        if (slot_wrap) begin
+          shear <= add_modulo(shear, 19'(work.cells), work.block_words);
+        end
         shear_first  <= block_first;
         column_first <= block_first;
       end else if (cell_end) begin
@@ -224,6 +256,218 @@ module tdi_read_engine
         shear_first  <= 19'd0;
         column_first <= 19'd0;
       end
+    end
+  end
+
+  // Follow the PLP that took the in-place map last
+  // At a handover both PLPs hold in-place settings until the old owner's
+  // marker step, so the owner is taken from plp_start and not from the
+  // settings. The old owner is drained by then.
+  logic [1:0]  single_plp;
+  logic [1:0]  owner_next;
+
+  always_comb begin
+    owner_next = single_plp;
+    for (int plp = 0; plp < PLPS; plp++) begin
+      if (plp_start[plp] && settings[plp].single_slot) begin
+        owner_next = 2'(plp);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      single_plp <= 2'd0;
+    end else begin
+      single_plp <= owner_next;
+    end
+  end
+
+  // Copy the in-place PLP's settings
+  // The copy is loaded from the owner of the next cycle, so it matches
+  // settings[single_plp] in every cycle but one where plp_start[single_plp]
+  // is high. In that cycle the sequencer and row_product are restarted, or
+  // the PLP has left the in-place map and nothing reads them, so the old
+  // copy is never used.
+  logic [14:0] single_cells;
+  logic [18:0] single_words;
+  logic [3:0]  single_width;
+  logic [14:0] single_taps;
+  logic [14:0] single_top;
+
+  always_ff @(posedge clk_core) begin
+    single_cells <= settings[owner_next].cells;
+    single_words <= settings[owner_next].block_words;
+    single_width <= settings[owner_next].lfsr_width;
+    single_taps  <= lfsr_taps(settings[owner_next].lfsr_width);
+    single_top   <= 15'h4000 >> (4'd15 - settings[owner_next].lfsr_width);
+  end
+
+  // Prepare the products of a new shear
+  // After each TI block of the in-place PLP, k N 2^W and k N N are formed by
+  // doubling and adding, then the steps that use them, all through one
+  // adder modulo M x N, while an interleaved PLP waits.
+  typedef enum logic [2:0] {
+    PREPARE_IDLE,
+    PREPARE_DOUBLE,
+    PREPARE_CARRY,
+    PREPARE_WRAP,
+    PREPARE_STEPS
+  } prepare_t;
+
+  prepare_t    prepare_phase;
+  logic [3:0]  prepare_count;
+  logic [18:0] carry_accumulator;
+  logic [18:0] wrap_accumulator;
+  logic [18:0] shear_double;
+  logic [18:0] carry_step;
+  logic [18:0] double_carry_step;
+  logic [18:0] carry_negated;
+  logic [18:0] shear_negated;
+  logic        cells_bit;
+  logic [18:0] prepare_value;
+  logic [18:0] prepare_addend;
+  logic        prepare_double;
+  logic [18:0] prepare_result;
+
+  assign preparing = prepare_phase != PREPARE_IDLE;
+  assign cells_bit = single_cells[4'd14 - prepare_count];
+
+  // Negate the accumulated carry and the shear ahead of the steps
+  // These registers lag their sources by a cycle. The steps read them only
+  // after the 15 cycles of PREPARE_WRAP, in which neither source moves,
+  // because an interleaved PLP is not picked while the sequencer runs. The
+  // steps of any other PLP are never read.
+  always_ff @(posedge clk_core) begin
+    carry_negated <= single_words - carry_accumulator;
+    shear_negated <= single_words - shear;
+  end
+
+  // Select the operands of the one adder
+  always_comb begin
+    prepare_value  = shear;
+    prepare_addend = 19'd0;
+    prepare_double = 1'b1;
+    case (prepare_phase)
+      PREPARE_CARRY: begin
+        prepare_value = carry_accumulator;
+      end
+      PREPARE_WRAP: begin
+        prepare_value  = wrap_accumulator;
+        prepare_addend = cells_bit ? shear : 19'd0;
+      end
+      PREPARE_STEPS: begin
+        prepare_double = prepare_count == 4'd1;
+        prepare_addend = carry_negated;
+        if (prepare_count == 4'd2) begin
+          prepare_value  = 19'(single_cells);
+          prepare_addend = shear_negated;
+        end else if (prepare_count == 4'd3) begin
+          prepare_value  = column_step;
+          prepare_addend = wrap_accumulator;
+        end
+      end
+      default: begin
+      end
+    endcase
+    prepare_result = scale_add_modulo(prepare_value, prepare_double, prepare_addend, single_words);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      prepare_phase <= PREPARE_IDLE;
+    end else if ((address_valid && single_work && block_end) || |(plp_start & single_plps)) begin
+      prepare_phase <= PREPARE_DOUBLE;
+    end else begin
+      case (prepare_phase)
+        PREPARE_DOUBLE: prepare_phase <= PREPARE_CARRY;
+        PREPARE_CARRY:  if (prepare_count == single_width - 4'd1) prepare_phase <= PREPARE_WRAP;
+        PREPARE_WRAP:   if (prepare_count == 4'd14) prepare_phase <= PREPARE_STEPS;
+        PREPARE_STEPS:  if (prepare_count == 4'd3) prepare_phase <= PREPARE_IDLE;
+        default:        prepare_phase <= PREPARE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (prepare_phase != PREPARE_IDLE) begin
+      prepare_count <= prepare_count + 4'd1;
+    end
+    case (prepare_phase)
+      PREPARE_DOUBLE: begin
+        prepare_count     <= 4'd0;
+        shear_double      <= prepare_result;
+        carry_accumulator <= shear;
+        wrap_accumulator  <= 19'd0;
+      end
+      PREPARE_CARRY: begin
+        carry_accumulator <= prepare_result;
+        if (prepare_count == single_width - 4'd1) begin
+          prepare_count <= 4'd0;
+        end
+      end
+      PREPARE_WRAP: begin
+        wrap_accumulator <= prepare_result;
+        if (prepare_count == 4'd14) begin
+          prepare_count <= 4'd0;
+        end
+      end
+      PREPARE_STEPS: begin
+        case (prepare_count)
+          4'd0:    carry_step        <= prepare_result;
+          4'd1:    double_carry_step <= prepare_result;
+          4'd2:    column_step       <= prepare_result;
+          default: column_wrap_step  <= prepare_result;
+        endcase
+        wrap_product <= wrap_accumulator;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Step k N L_0 with the in-place PLP's shift register
+  // A step takes L_0 to 2 L_0 + 1 + feedback - 2^W carry, where the carry is
+  // the bit shifted out.
+  logic        single_consume;
+  logic        row_clear;
+  logic        row_feedback;
+  logic        row_carry;
+  logic        row_pending;
+  logic [18:0] row_addend;
+
+  always_comb begin
+    single_consume = address_valid & (work_plp == single_plp);
+    row_clear      = |(plp_start & single_plps) | (single_consume & cell_end);
+    row_feedback   = ^(lfsr_state[single_plp] & single_taps);
+    row_carry      = |(lfsr_state[single_plp] & single_top);
+    case ({row_feedback, row_carry})
+      2'b00:   row_step = shear;
+      2'b10:   row_step = shear_double;
+      2'b01:   row_step = carry_step;
+      default: row_step = double_carry_step;
+    endcase
+  end
+
+  // Add each step a cycle after the register moves
+  // row_product then trails the shift register by one step for a cycle.
+  // Only a load reads it, and a load follows a pick of a PLP that was in
+  // range and not consumed, the two cases that add a step, so no step is
+  // pending then. A clear drops the pending step, as it drops the sum.
+  always_ff @(posedge clk_core) begin
+    if (core_rst || row_clear) begin
+      row_pending <= 1'b0;
+    end else begin
+      row_pending <= interleaved_plps[single_plp] & (single_consume | ~in_range[single_plp]);
+    end
+    row_addend <= row_step;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || row_clear) begin
+      row_product <= 19'd0;
+    end else if (row_pending) begin
+      row_product <= double_add_modulo(row_product, row_addend, single_words);
     end
   end
 
@@ -243,7 +487,8 @@ module tdi_read_engine
 
   // Advance each cell interleaver register to its next value below N
   // Each register steps two states in a cycle, in the background as well,
-  // so a run of out-of-range states rarely holds up its PLP.
+  // so a run of out-of-range states rarely holds up its PLP. The in-place
+  // PLP's register steps one state at a time, because row_product follows it.
   always_ff @(posedge clk_core) begin
     for (int plp = 0; plp < PLPS; plp++) begin
       logic        consume;
@@ -255,7 +500,7 @@ module tdi_read_engine
       if (core_rst || plp_start[plp] || (consume && cell_end)) begin
         lfsr_state[plp] <= 15'd1;
       end else if (settings[plp].cell_interleaver && (consume || !in_range[plp])) begin
-        lfsr_state[plp] <= (first_state <= settings[plp].cells) ? first_state : second_state;
+        lfsr_state[plp] <= (first_state <= settings[plp].cells || single_plps[plp]) ? first_state : second_state;
       end
     end
   end
@@ -269,12 +514,15 @@ module tdi_read_engine
       fold_valid <= address_valid;
       push_valid <= fold_valid;
     end
-    fold_plp           <= work_plp;
-    fold_value         <= work.cell_interleaver ? {1'b0, current_state} + {1'b0, current.fec_shift} - 16'd1
-                                                : {1'b0, current.cell_index};
-    fold_block_address <= work.base + current.fec_offset;
-    fold_tag           <= next_tag[work_plp];
-    fold_block_end     <= block_end;
+    fold_plp             <= work_plp;
+    fold_value           <= work.cell_interleaver ? {1'b0, current_state} + {1'b0, current.fec_shift} - 16'd1
+                                                  : {1'b0, current.cell_index};
+    fold_block_address   <= sheared_work ? subtract_modulo(current.fec_offset, current_product, work.block_words)
+                                         : work.base + current.fec_offset + (single_work ? current.slot_offset : 19'd0);
+    fold_sheared         <= sheared_work;
+    fold_base            <= work.base + current.slot_offset;
+    fold_tag             <= next_tag[work_plp];
+    fold_block_end       <= block_end;
   end
 
   // Fold the sum back below N
@@ -287,7 +535,9 @@ module tdi_read_engine
   always_ff @(posedge clk_core) begin
     push_plp           <= fold_plp;
     push_row           <= fold_over ? 15'(fold_value - {1'b0, work.cells}) : fold_value[14:0];
-    push_block_address <= fold_block_address;
+    push_block_address <= (fold_sheared & fold_over) ? add_modulo(fold_block_address, wrap_product, work.block_words)
+                                                     : fold_block_address;
+    push_base          <= fold_sheared ? fold_base : 19'd0;
     push_tag           <= fold_tag;
     push_block_end     <= fold_block_end;
   end
@@ -310,7 +560,7 @@ module tdi_read_engine
       queue[0] <= queue[1];
     end
     if (push_valid) begin
-      queue[kept[0]] <= {push_plp, 19'(push_block_address + 19'(push_row)), push_tag, push_block_end};
+      queue[kept[0]] <= {push_plp, 19'(push_base + push_block_address + 19'(push_row)), push_tag, push_block_end};
     end
   end
 
@@ -329,22 +579,11 @@ module tdi_read_engine
     end
   end
 
-  // Count the queued reads of the single-slot PLP's TI block
+  // Count the queued reads of the in-place PLP's TI block
   // The write engine lets a write go over a word only once this count has
   // passed the word's read.
-  logic [1:0] single_plp;
-
-  always_comb begin
-    single_plp = 2'd0;
-    for (int plp = 0; plp < PLPS; plp++) begin
-      if (single_plps[plp]) begin
-        single_plp = 2'(plp);
-      end
-    end
-  end
-
   always_ff @(posedge clk_core) begin
-    if (core_rst || (plp_start[single_plp] && settings[single_plp].single_slot)) begin
+    if (core_rst || |(plp_start & single_plps)) begin
       freed_column <= 8'd0;
       freed_row    <= 15'd0;
     end else if (accept && single_plps[queue[0].plp]) begin

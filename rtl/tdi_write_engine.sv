@@ -92,10 +92,13 @@ module tdi_write_engine
   request_t [1:0] queue;
   logic [1:0]  queue_count;
 
-  // Single-slot context
-  // Only one PLP can hold a single slot, so its placement is kept once. Cell
-  // (c, r) of TI block k lies at ((c + k (F - r)) mod M) x N + r, which is
-  // stepped as sums modulo M x N, so no cell needs a product.
+  // In-place context
+  // Only one PLP can use the in-place map, so its placement is kept once.
+  // Cell (c, r) of the u-th TI block in a slot lies at
+  // ((c + u (F - r)) mod M) x N + r, which is stepped as sums modulo M x N,
+  // so no cell needs a product. The units of one frame belong to TI blocks
+  // of uses u and u - 1, whose placements differ by (F - r) N modulo M x N
+  // at row r, so the sums follow use u and that difference follows the row.
   logic [3:0]  single_plps;
   logic        single_work;
   logic [18:0] shear;
@@ -105,7 +108,12 @@ module tdi_write_engine
   logic [18:0] place_diagonal;
   logic [18:0] place_zero;
   logic [18:0] place_zero_next;
+  logic [18:0] landing_zero;
+  logic [18:0] use_offset;
+  logic [18:0] crossing_offset;
   logic        reseed;
+  logic [4:0]  frame_phase;
+  logic        use_end;
   logic [7:0]  target_column;
   logic        target_virtual;
   logic [3:0]  single_clear;
@@ -120,17 +128,24 @@ module tdi_write_engine
   logic       quiet;
   logic       room;
 
-  // Let a single-slot write go only over a word whose read has been queued
-  // The target column is registered with the walk, so a PLP whose walk is
-  // being stored back in this cycle waits one cycle.
+  // Let an in-place write go only over a word whose read has been queued
+  // Only unit 0 meets the TI block under read, U frames back. The target
+  // column is registered with the walk, so a PLP whose walk is being stored
+  // back in this cycle waits one cycle. With the cell interleaver on, the
+  // column is read in a pseudo-random row order, so the write waits until
+  // the whole column has been read.
   always_comb begin
     for (int plp = 0; plp < PLPS; plp++) begin
       logic target_read;
+      logic under_read;
       target_read      = (freed_column > target_column)
-                       | ((freed_column == target_column) & (freed_row > walk[plp].row));
+                       | ((freed_column == target_column) & (freed_row > walk[plp].row)
+                          & ~settings[plp].cell_interleaver);
+      under_read       = (6'(frames_written[plp] - blocks_read[plp]) >= {1'b0, settings[plp].units})
+                       & (walk[plp].unit_index == 5'd0);
       single_plps[plp] = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
       single_clear[plp] = ~single_plps[plp]
-                        | (frames_written[plp] == blocks_read[plp])
+                        | ~under_read
                         | ((target_virtual | target_read) & ~(skip_valid & work_plp == 2'(plp)));
     end
   end
@@ -202,9 +217,13 @@ module tdi_write_engine
     frame_end         = unit_end & current.unit_index == limits.last_unit;
     advanced          = current;
     advanced.unit_count = unit_end ? 19'd0 : current.unit_count + 19'd1;
+    // An in-place frame ends in the slot where the next one starts.
     if (unit_end) begin
       advanced.unit_index  = frame_end ? 5'd0 : current.unit_index + 5'd1;
       advanced.slot_offset = (current.slot_offset == 19'd0) ? work.last_slot_base : current.slot_offset - work.block_words;
+    end
+    if (frame_end & work.single_slot) begin
+      advanced.slot_offset = current.slot_offset;
     end
     if (frame_end) begin
       advanced.row               = 15'd0;
@@ -280,11 +299,15 @@ module tdi_write_engine
   // data arrives: base + slot + position (HTI), base + row + pointer (CTI).
   settings_t   load_settings;
   logic [18:0] load_offset;
+  logic        earlier_use;
+  logic [18:0] single_place;
 
   always_comb begin
     load_settings = settings[work_plp];
+    earlier_use   = walk[work_plp].unit_index > frame_phase;
+    single_place  = earlier_use ? subtract_modulo(place, use_offset, load_settings.block_words) : place;
     load_offset   = (load_cti ? load_settings.base : walk[work_plp].slot_offset)
-                  + (load_cti ? cti_row_base : (single_plps[work_plp] ? place : walk[work_plp].position));
+                  + (load_cti ? cti_row_base : (single_plps[work_plp] ? single_place : walk[work_plp].position));
   end
 
   always_ff @(posedge clk_core) begin
@@ -308,62 +331,99 @@ module tdi_write_engine
     end
   end
 
-  // Step the single-slot placement with the walk
-  // The shear and its sums move on at each frame end, and the placement of
-  // the next frame's first cell is taken from them a cycle later.
+  // F N modulo M x N, where the use offset of row 0 starts
+  logic [3:0][18:0] start_offset;
+
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      start_offset[plp] = (settings[plp].fec_actual == settings[plp].fec_max) ? 19'd0 : settings[plp].block_cells;
+    end
+  end
+
+  // Step the in-place placement with the walk
+  // The sums move on at each frame end that closes a use of the slots, and
+  // the placement of the next frame's first cell is taken from them a cycle
+  // later. use_offset is (F - r) N at the row of the next cell, and
+  // crossing_offset is ((F + a) mod M) N, its value where diagonal a meets
+  // column 0.
   logic [18:0] diagonal_next;
+  logic [18:0] crossing_next;
+  logic [18:0] row_zero_offset;
   logic [7:0]  virtual_columns;
   logic        single_step;
   logic        single_skip;
 
-  assign single_work   = single_plps[work_plp] & ~work_cti;
-  assign single_step   = stage_valid & single_work;
-  assign single_skip   = skip_valid & single_work;
+  assign single_work     = single_plps[work_plp] & ~work_cti;
+  assign single_step     = stage_valid & single_work;
+  assign single_skip     = skip_valid & single_work;
   assign diagonal_next   = add_modulo(place_diagonal, 19'(work.cells), work.block_words);
+  assign crossing_next   = add_modulo(crossing_offset, 19'(work.cells), work.block_words);
+  assign row_zero_offset = (work.fec_actual == work.fec_max) ? 19'd0 : work.block_cells;
   assign virtual_columns = work.fec_max - work.fec_actual;
+  assign use_end         = frame_phase == work.units - 5'd1;
 
   always_ff @(posedge clk_core) begin
     if (single_step) begin
       if (frame_end) begin
-        shear       <= add_modulo(shear, 19'(work.cells), work.block_words);
-        shear_first <= add_modulo(shear_first, work.unit_cells, work.block_words);
-        place_step  <= subtract_modulo(place_step, 19'(work.cells), work.block_words);
-        reseed      <= 1'b1;
+        if (use_end) begin
+          shear        <= add_modulo(shear, 19'(work.cells), work.block_words);
+          shear_first  <= add_modulo(shear_first, work.block_cells, work.block_words);
+          place_step   <= subtract_modulo(place_step, 19'(work.cells), work.block_words);
+          landing_zero <= add_modulo(landing_zero, work.landing_words, work.block_words);
+        end
+        frame_phase     <= use_end ? 5'd0 : frame_phase + 5'd1;
+        reseed          <= 1'b1;
+        use_offset      <= row_zero_offset;
+        crossing_offset <= row_zero_offset;
       end else if (current.row == limits.last_row) begin
         place           <= diagonal_next;
         place_diagonal  <= diagonal_next;
         place_zero      <= place_zero_next;
         place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+        use_offset      <= row_zero_offset;
+        crossing_offset <= crossing_next;
       end else begin
-        place <= add_modulo(place, place_step, work.block_words);
+        place      <= add_modulo(place, place_step, work.block_words);
+        use_offset <= subtract_modulo(use_offset, 19'(work.cells), work.block_words);
       end
     end
 
-    // Target the word of the previous TI block at column (a + F) mod M
+    // Target the word of the TI block U back at column (a + F) mod M
     if (single_skip) begin
       target_column  <= skipped.diagonal - virtual_columns;
       target_virtual <= skipped.diagonal < virtual_columns;
+      reseed         <= 1'b0;
       if (reseed) begin
         place           <= shear_first;
         place_diagonal  <= shear_first;
         place_zero      <= shear_first;
         place_zero_next <= add_modulo(shear_first, shear, work.block_words);
-        reseed          <= 1'b0;
       end else if (skip_wrap) begin
-        place <= place_zero + 19'(current.wrap_row);
+        place      <= place_zero + 19'(current.wrap_row);
+        use_offset <= crossing_offset;
       end else if (skip_diagonal) begin
         place           <= diagonal_next;
         place_diagonal  <= diagonal_next;
         place_zero      <= place_zero_next;
         place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+        use_offset      <= row_zero_offset;
+        crossing_offset <= crossing_next;
+      end else if (skip_landing && empty_diagonal) begin
+        place           <= landing_zero + 19'(landing_row);
+        place_zero      <= landing_zero;
+        place_zero_next <= add_modulo(landing_zero, shear, work.block_words);
+        use_offset      <= work.landing_words;
+        crossing_offset <= work.landing_words;
       end else if (skip_landing) begin
         place           <= place_zero_next + 19'(landing_row);
         place_zero      <= place_zero_next;
         place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+        use_offset      <= crossing_next;
+        crossing_offset <= crossing_next;
       end
     end
 
-    // start TI block 0, where the placement is column-major
+    // start use 0, where the placement is column-major
     for (int plp = 0; plp < PLPS; plp++) begin
       if (plp_start[plp] && settings[plp].single_slot) begin
         shear           <= 19'd0;
@@ -373,7 +433,11 @@ module tdi_write_engine
         place_diagonal  <= 19'd0;
         place_zero      <= 19'd0;
         place_zero_next <= 19'd0;
+        landing_zero    <= 19'd0;
+        use_offset      <= start_offset[plp];
+        crossing_offset <= start_offset[plp];
         reseed          <= 1'b0;
+        frame_phase     <= 5'd0;
         target_column   <= 8'd0 - (settings[plp].fec_max - settings[plp].fec_actual);
         target_virtual  <= settings[plp].fec_max != settings[plp].fec_actual;
       end

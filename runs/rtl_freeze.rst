@@ -180,3 +180,148 @@ equivalent) and 19 of 20 in control logic. The survivor keeps the bank
 scheduler's prefer_read from loading (enqueue_valid stuck at 0), and no
 mutant fell in the new step. Placed timing at ss has not been run on this
 RTL.
+
+In-place HTI map
+----------------
+
+The RTL was changed again for case R7 of the Design review. An HTI PLP
+whose *U* + 1 TI-block slots did not fit above its base fell back to one
+slot only with *U* = 1, the cell interleaver off and *N* >= *M*, and every
+other such configuration was refused although the store could hold it. Such
+a region now takes *U* slots written in place (the in-place map of the
+Interface specification), for every *U*, *N* and *M* and with the cell
+interleaver on or off. Configurations that fit a spare slot keep their
+map and addresses. A second in-place PLP is still refused.
+
+The input unit derives two more fields, *N* x *F* and the shear step of
+the diagonal on which the write walk lands when *N* < *M*, with one more
+pass of its shift-add multiplier. The write engine keeps the placement of
+use *u* as before and derives use *u* - 1 by subtracting
+((*F* - *r*) mod *M*) *N*, which it steps with the row. The read engine
+keeps *k* *N* times the interleaver's row as a sum stepped with the shift
+register, and a sequencer of one modular adder prepares the products of
+each new shear. QUEUE_DEPTH stays 8.
+
+A first version kept two full sets of placement sums in the write engine,
+one for each use, and gave 77,414 synthesized cells, 27,598 of them in the
+write engine. Deriving the second use from the first brought the write
+engine to 18,104 cells, and one shared adder in the read engine's sequencer
+instead of seven took the read engine from 15,941 to 14,003 cells.
+
+A directed run found one fault on the way. The read engine took the
+in-place PLP from the settings, and at a handover both PLPs hold in-place
+settings until the old owner's step at the marker. When PLP 2 took the map
+from PLP 3 at one marker, the sequencer prepared PLP 2's first TI block
+with PLP 3's *N* and *M*.
+
+::
+
+  BENCH FAIL il: PLP 2 released 8180000f (PLP 2 epoch 3 cell 15) where 8180000c (PLP 2 epoch 3 cell 12) was due
+
+The owner is now the PLP whose plp_start came last with in-place
+settings. The bench's hti_interleaved phase of hti_full now runs the same
+marker, and also hands the map from one interleaved PLP to another.
+
+``make bench`` passed every run (15 of 15 items) with the new RTL and the
+bench's new hti_interleaved, hti_units and hti_narrow phases of hti_full.
+
+================================================ ============ ============
+check                                            before       after
+================================================ ============ ============
+bench_write_cycles_per_cell (workload)           8.165        8.165
+bench_release_cycles_per_cell (workload)         8.061        8.061
+bench_release_latency_cycles (latency)           9            9
+write and release cycles per cell (hti_full)     8.999, 9.031 8.999, 9.031
+hti_interleaved, 1,000 x 3 cells, 2 real         refused      9.424, 9.703
+hti_units, 12 x 4 cells in 3 units, beside three refused      7.875, 8.339
+hti_narrow, 3 x 8 cells in 2 units, beside three refused      7.887, 8.242
+================================================ ============ ============
+
+==================== ============ ============ ============ ============
+unit                 cells before cells after  area before  area after
+==================== ============ ============ ============ ============
+tdi (top)                     165          165          802          802
+tdi_bank_scheduler         16,970       16,829      121,794      121,906
+tdi_clocking                   66           66          579          579
+tdi_input                   9,889       10,661       79,401       85,671
+tdi_pointer_table             497          494        2,714        2,631
+tdi_read_engine             8,998       14,070       58,389       88,139
+tdi_release                 5,565        5,597       40,299       40,450
+tdi_write_engine           14,860       18,128       95,066      112,720
+total                      57,010       66,010      399,045      452,898
+==================== ============ ============ ============ ============
+
+The engines grow by 8,340 cells and the input unit by 772, with 516 more
+flip-flops (7,499 in all), 152 of them for the two new settings fields of
+the four PLPs. The bank scheduler's RTL did not change. Two syntheses of
+the same logic, before and after edits to comments alone, gave 66,225 and
+66,010 cells. In the frozen core of 2,829.46 x 2,020.96 um, 0.453 mm2 of
+cells and 2.28 mm2 of macros give 47.7% starting utilization against
+45.9% at the freeze. The write engine's load stage now passes a modular
+subtraction ahead of the slot offset's adder, and the read engine's push
+stage a modular addition. Placed timing at ss follows below.
+
+Sign-off caught 29 of 30 mutants over all modules (two more proved
+equivalent) and 18 of 20 in control logic. Twenty-nine mutants fell in the
+four changed files, and all but one were caught. The survivors keep a
+memory write address bit of the bank scheduler's eligibility table
+inverted, keep its prefer_read from loading (as in the run above), and
+write column_step in every phase of the read engine's sequencer at count 2.
+The last one cannot show at a port, because the step is written again
+before the sequencer ends and an interleaved in-place PLP reads nothing
+while it runs, so no test was added for it.
+
+Placement of this RTL (``make flow-place``) then missed setup
+at ss by 0.119 ns, with a TNS of -0.940 ns. Every failing endpoint was in
+the read engine, at the end of a path of about 40 cells from single_plp.
+That register selected the in-place PLP's settings and shift register,
+and the path went on through the feedback and carry bits and the choice of
+row_step into the modular adder of row_product, or through the operand
+choice and a subtraction into the sequencer's adder.
+
+::
+
+  Startpoint: u_read_engine/single_plp[0]$_SDFFE_PP0P_
+  Endpoint: u_read_engine/row_product[10]$_SDFFE_PP0P_
+                                   -0.12   slack (VIOLATED)
+
+The read engine now keeps a registered copy of the in-place PLP's *N*,
+*N* x *M* and *W*, with the tap and top-bit masks of its shift register,
+loaded from the PLP that owns the map in the next cycle. The sequencer
+takes *N* x *M* less the carry sum and less the shear from two registers
+that settle during the 15 wrap steps. row_product adds each step one
+cycle after the shift register moves, which no load can see because a PLP
+is picked only when its register is in range and has not just been
+consumed. The pick order and every request stay as they were. Built
+against the old and the new read engine, the testbench printed the same
+lines, apart from Verilator's own timing, in all twelve runs with
+Verilator seeds 1 and 2, and ``make bench`` passed all 15 items.
+
+Placed again, the read engine's worst endpoint has 0.854 ns of slack, on
+the sequencer's adder. The flow's WNS of +0.053 ns is now set by the
+scan_en tree to the bank scheduler's scan flops, which the flow times with
+scan_en free and which had +0.023 ns before. With scan_en held low as in
+sign-off, the worst path runs from freed_row through the write engine to
+the input unit's staging level, at +0.343 ns. The input unit's worst
+endpoint had +0.433 ns before.
+
+=========================================== ============ ============
+figure                                      before       after
+=========================================== ============ ============
+synthesized cells, read engine              14,070       14,561
+synthesized cells, total                    66,010       66,804
+flip-flops                                  7,499        7,623
+placed cells                                73,985       73,891
+placed utilization                          50.1%        50.0%
+setup WNS at ss after placing               -0.119 ns    +0.053 ns
+setup TNS at ss after placing               -0.940 ns    0.000 ns
+hold WNS after placing                      +0.050 ns    +0.051 ns
+worst read engine endpoint                  -0.119 ns    +0.854 ns
+worst row_product endpoint                  -0.119 ns    +2.451 ns
+worst path with scan_en low                 -0.119 ns    +0.343 ns
+=========================================== ============ ============
+
+Sign-off caught 29 of 30 mutants over all modules (two more proved
+equivalent) and 18 of 20 in control logic, with the same three survivors
+as above. Two mutants fell in the new registers, and both were caught. The
+placed design has not been taken through the clock tree or routing.

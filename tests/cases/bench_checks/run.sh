@@ -92,5 +92,16 @@ run_case marker_order FAIL "after a later marker that changed PLP 0 took effect"
 # Flip dm_last of the 100th cell taken
 run_case fec_block_end FAIL "with dm_last" +test=workload +bench_fault=last
 
+# Unspoiled in-place runs with the cell interleaver on and with several units
+run_case hti_interleaved PASS "hti_interleaved done" +test=hti_interleaved
+run_case hti_units PASS "hti_units done" +test=hti_units
+
+# Expect one cell of the second use of an in-place slot one column off
+run_case in_place_shear FAIL "written to bank" +test=hti_interleaved +bench_fault=shear
+run_case in_place_shear_units FAIL "written to bank" +test=hti_units +bench_fault=shear
+
+# Order in-place writes after the reads of the next FEC block instead of their own
+run_case fec_block_reads FAIL "from the same FEC block" +test=hti_interleaved +bench_fault=fec_block
+
 echo "bench_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
