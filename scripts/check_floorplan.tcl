@@ -1,7 +1,14 @@
 # Mulanje-TDI floorplan and scan rules
 
+# The outline was sized at RTL freeze for a start of 46% and is frozen since: the
+# die must stay 2,849.70 x 2,042.72 um. A later RTL change may raise the start above
+# 46% but not past 50%, so that the 7 to 10 points that taps, repair and the tree add
+# keep the routed design under 68%, the most that routed clean on met1 to met4. A start
+# under 45% means that the die is too large for the logic.
 set start_utilization 46.0
 set utilization_tolerance 1.0
+set start_utilization_ceiling 50.0
+set frozen_die {2849.70 2042.72}
 set placed_utilization_limit 68.0
 set aspect_target 1.4
 set aspect_tolerance 0.1
@@ -53,6 +60,13 @@ foreach setting {route_signal_layers route_clock_layers} {
 
 # outline
 set die [$block getDieArea]
+lassign $frozen_die frozen_width frozen_height
+if {abs([um [$die dx]] - $frozen_width) > 0.005 || abs([um [$die dy]] - $frozen_height) > 0.005} {
+  fail [format "die %.2f x %.2f um is not the frozen outline of %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    $frozen_width $frozen_height]
+} else {
+  pass [format "die %.2f x %.2f um, the frozen outline" [um [$die dx]] [um [$die dy]]]
+}
 set core [$block getCoreArea]
 set aspect [expr {[$core dx] / double([$core dy])}]
 if {abs($aspect - $aspect_target) > $aspect_tolerance} {
@@ -84,10 +98,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 if {$placed == 0} {
-  if {abs($utilization - $start_utilization) > $utilization_tolerance} {
-    fail [format "starting utilization %.2f%% is not within %.1f of %.1f%%" $utilization $utilization_tolerance $start_utilization]
+  if {$utilization < $start_utilization - $utilization_tolerance || $utilization > $start_utilization_ceiling} {
+    fail [format "starting utilization %.2f%% is outside %.1f%% to %.1f%% in the frozen outline" $utilization \
+      [expr {$start_utilization - $utilization_tolerance}] $start_utilization_ceiling]
   } else {
-    pass [format "starting utilization %.2f%%" $utilization]
+    pass [format "starting utilization %.2f%% in the frozen outline (%+.2f points from the %.1f%% of the freeze)" \
+      $utilization [expr {$utilization - $start_utilization}] $start_utilization]
   }
 } elseif {$utilization < $start_utilization - $utilization_tolerance || $utilization > $placed_utilization_limit} {
   fail [format "placed utilization %.2f%% is outside %.1f%% to %.1f%%" $utilization \

@@ -42,4 +42,10 @@ odb::dbBox_create $pin $layer [expr {$x - 140}] [expr {[$die yMax] - 1000}] [exp
 $pin setPlacementStatus PLACED
 puts "make_bad: in_valid moved to the north edge"
 
+# widen the die by 10 um, off the frozen outline
+set die [$block getDieArea]
+set wider [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10000}] [$die yMax]]
+$block setDieArea $wider
+puts "make_bad: die widened by 10 um"
+
 write_db $::env(TDI_BAD_DB)

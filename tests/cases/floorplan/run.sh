@@ -42,7 +42,8 @@ else
   echo "floorplan test: broken floorplan fails"
   passed=$((passed + 1))
 fi
-for expected in "does not face its pins toward the centre" "above the 6.9 um grid" "port in_valid is on the north edge"; do
+for expected in "does not face its pins toward the centre" "above the 6.9 um grid" "port in_valid is on the north edge" \
+    "is not the frozen outline"; do
   if grep -q "FAIL.*$expected" $log.bad.log; then
     echo "floorplan test: reported '$expected'"
     passed=$((passed + 1))
