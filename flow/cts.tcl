@@ -10,6 +10,14 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+# Taps of more than this many sinks are split, so that every tap's tree has the same
+# depth: in closure_e767b70 the taps of over 200 sinks got a level more and were the
+# latest by 0.1 to 0.15 ns.
+set cts_tap_max_sinks 190
+# A tap whose sinks are on average this much earlier than the reference tap's gets a
+# buffer after it (see the trim below).
+set cts_trim_threshold 0.18
+
 # The net takes its driver's name with a suffix. A net named exactly as its buffer
 # makes the written Verilog declare one name twice, and a SPEF read back then loses the net.
 proc add_clock_net {name} {
@@ -130,17 +138,28 @@ proc branch_taps {entries} {
 # take every sink off the port net
 foreach iterm [concat $sinks $gates $sram_clocks] { $iterm disconnect }
 
-# build the root and the trunk
-# The root buffer stands beside the pin, because the port's own driver is weak. The
-# trunk is one wide net up the centre, so every branch buffer on it sees nearly the
-# same arrival. A second level of trunk buffers, tried to sharpen the 0.73 ns slew at
-# the branch buffers, made every sink 0.3 ns later.
-set trunk_net [add_clock_net clock_trunk]
-set root [add_clock_buffer clock_root $trunk_x [expr {$core_bottom + 2.72}] $root_net $trunk_net]
-set wide_nets [list $trunk_net]
+# build the root, the feed and the trunk
+# The root buffer stands beside the pin, because the port's own driver is weak. It feeds
+# two buffers at the middle of the trunk, which drive its lower and its upper half, so
+# that every branch buffer sees nearly the same arrival and slew. Driven from the bottom
+# end, the 1.6 mm trunk (2.4 kohm and 0.26 pF in sign-off's extraction at ss) reached
+# the lowest branch 0.07 ns and the highest 0.48 ns after the root, with 0.47 to 1.0 ns
+# of slew at the branch inputs, and the bottom row's registers were clocked 0.77 ns
+# before the mean of the port registers (closure_e767b70).
+set branch_rows [lsort -integer -unique [lmap key [dict keys $branch_sinks] { lindex $key 0 }]]
+set trunk_middle [expr {([row_line [lindex $branch_rows 0]] + [row_line [lindex $branch_rows end]]) / 2.0}]
+set feed_net [add_clock_net clock_feed]
+set lower_net [add_clock_net clock_trunk_lower]
+set upper_net [add_clock_net clock_trunk_upper]
+set root [add_clock_buffer clock_root $trunk_x [expr {$core_bottom + 2.72}] $root_net $feed_net]
+set lower [add_clock_buffer clock_trunk_lower $trunk_x [expr {$trunk_middle - 2.72}] $feed_net $lower_net]
+set upper [add_clock_buffer clock_trunk_upper $trunk_x [expr {$trunk_middle + 2.72}] $feed_net $upper_net]
+puts [format "flow: trunk driven both ways from y = %.1f um, between the branch rows %d and %d" $trunk_middle \
+  [lindex $branch_rows 0] [lindex $branch_rows end]]
+set wide_nets [list $feed_net $lower_net $upper_net]
 set tap_nets {}
 set stragglers {}
-set fixed [list $root]
+set fixed [list $root $lower $upper]
 
 # build the branches and taps
 foreach key [lsort -dictionary [dict keys $branch_sinks]] {
@@ -148,12 +167,27 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
   set line [row_line $row]
   set offset [expr {$side eq "west" ? -12.0 : 12.0}]
   set branch_net [add_clock_net clock_branch_${row}_$side]
+  set trunk_net [expr {$line <= $trunk_middle ? $lower_net : $upper_net}]
   lappend fixed [add_clock_buffer clock_branch_${row}_$side [expr {$trunk_x + $offset}] $line $trunk_net $branch_net]
   lappend wide_nets $branch_net
 
   set index 0
   set registers 0
+  # split the taps that are too large, by height
+  set taps {}
   foreach tap [branch_taps [dict get $branch_sinks $key]] {
+    set parts [expr {int(ceil([llength $tap] / double($cts_tap_max_sinks)))}]
+    if {$parts <= 1} {
+      lappend taps $tap
+      continue
+    }
+    set sorted [lsort -real -index 2 $tap]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      lappend taps [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+  }
+  foreach tap $taps {
     set sum_x 0.0
     set count 0
     foreach entry $tap {
@@ -235,6 +269,133 @@ foreach clock_pin [concat $sram_clocks $stragglers] {
   puts [format "flow: %s clock on %s, %.0f um away" [[$clock_pin getInst] getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
 }
+
+# split far sinks off the tree's nets
+# The tree builder clustered some sinks of the small gated trees with others 500 um
+# away: the leaf that clocked dm_loaded reached 158 ps of slew at tt, over the 150 ps
+# limit. Each group of sinks farther than the reach from its net's driver moves to a
+# new buffer of the driver's own type, placed at the group's centre and driven by the
+# driver's input net, so that the group stays at the same depth of the tree.
+set split_reach 250.0
+set split_group 100.0
+set splits 0
+set tree_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {[string match clock_* [$driver_inst getName]]} continue
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver_inst getMaster] getName]]} continue
+  set input_net [[$driver_inst findITerm A] getNet]
+  if {$input_net eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $split_reach} {
+      lappend far [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set group_index 0
+  while {[llength $far]} {
+    # gather the sinks within the group's span of the first far sink
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $split_group} { lappend group $entry } else { lappend rest $entry }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set name [$driver_inst getName]_far$group_index
+    set master [$driver_inst getMaster]
+    set inst [odb::dbInst_create $block $master $name]
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set split_net [add_clock_net $name]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $split_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    puts [format "flow: %d sinks of %s moved to %s at (%.0f, %.0f)" [llength $group] [$net getName] $name $x $y]
+    incr group_index
+    incr splits
+  }
+}
+puts "flow: $splits far groups split off the tree's nets"
+
+# trim the early taps
+# Small taps drive less and come out early. With placement parasitics, each tap whose
+# sinks are on average more than the threshold earlier than the reference tap's at the
+# slow corner gets one buffer of the trunk's type between it and its tree.
+proc tap_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[tap_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+estimate_parasitics -placement
+set tap_means {}
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set sum 0.0
+  set count 0
+  foreach iterm [tap_sinks $net] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count} { dict set tap_means $name [expr {$sum / $count}] }
+  if {$count} { puts [format "flow: %s has %d sinks at %.3f ns on average" $name $count [expr {$sum / $count}]] }
+}
+# The reference is the tap at the 90th percentile, so that one late tap does not pull
+# every other tap up to it.
+set ranked_means [lsort -real [dict values $tap_means]]
+set latest_tap [lindex $ranked_means [expr {int(0.9 * ([llength $ranked_means] - 1))}]]
+set trimmed 0
+dict for {name mean} $tap_means {
+  if {$latest_tap - $mean <= $cts_trim_threshold} continue
+  set net [$block findNet $name]
+  set tap [[$net getFirstOutput] getInst]
+  lassign [$tap getLocation] x y
+  set master [[ord::get_db] findMaster $cts_trunk_buffer]
+  set inst [odb::dbInst_create $block $master ${name}_trim]
+  $inst setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  set trim_net [add_clock_net ${name}_trim]
+  [$tap findITerm X] disconnect
+  [$tap findITerm X] connect $trim_net
+  [$inst findITerm A] connect $trim_net
+  [$inst findITerm X] connect $net
+  lappend fixed $inst
+  incr trimmed
+  puts [format "flow: %s trimmed, %.3f ns before the reference tap" $name [expr {$latest_tap - $mean}]]
+}
+puts [format "flow: %d of %d taps trimmed, reference tap mean %.3f ns at the slow corner" $trimmed \
+  [dict size $tap_means] $latest_tap]
 
 # put the trunk and branches on the wide rule
 create_ndr -name clock_wide -width $cts_wide_width -spacing $cts_wide_spacing

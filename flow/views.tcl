@@ -21,6 +21,11 @@ switch $view {
     set corner $::env(TDI_CORNER)
     set rc [dict get {ss_100C_1v60 max ff_n40C_1v95 min} $corner]
     read_db $database
+    # The technology LEF gives the cuts no resistance: take each cut's from the kit's
+    # typical parasitic model, as sign-off does.
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 

@@ -25,7 +25,8 @@ read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract a routed database with the platform's rules, and estimate any other from placement.
+# Read the given SPEF, extract a routed database with the kit's rules for the corner
+# (maximum RC at slow, minimum at fast, as sign-off does), or estimate from placement.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -33,12 +34,32 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
-  puts "clock_report: extracting the routed wires"
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set spef [expr {[info exists ::env(TDI_CLOCK_SPEF)] ? $::env(TDI_CLOCK_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file exists $spef]} { error "clock_report: $spef is missing" }
+  puts "clock_report: reading $spef"
+  read_spef $spef
+  set parasitics "read from [file tail $spef]"
+} elseif {$routed} {
+  set rc [dict get {slow max fast min} $corner]
+  puts "clock_report: extracting the routed wires with the $rc rules"
+  # The technology LEF gives the cuts no resistance: take each cut's from the kit's
+  # typical parasitic model, as sign-off does.
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  # Timing straight after extract_parasitics left the wires' capacitance out: the trunk
+  # read 0.095 pF, its pins alone, against 0.354 pF from the written SPEF. Write the
+  # SPEF and read it back, as sign-off does.
+  set spef_file [expr {$report_file ne "" ? "$report_file.spef" : "/tmp/clock_report_[pid].spef"}]
+  write_spef $spef_file
+  read_spef $spef_file
+  set parasitics "extracted ($rc RC) and read back"
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 
 # refuse a database without a tree
@@ -123,7 +144,7 @@ set text [join $lines "\n"]
 puts $text
 if {$report_file ne ""} {
   set handle [open $report_file w]
-  puts $handle "corner $corner, database $database, [expr {$routed ? "extracted" : "placement"}] parasitics"
+  puts $handle "corner $corner, database $database, parasitics $parasitics"
   puts $handle $text
   puts $handle "\nearliest and latest sinks"
   puts $handle [join $extremes "\n"]

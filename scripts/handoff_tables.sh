@@ -60,7 +60,7 @@ for corner in slow fast; do
   # It exits non-zero on a missed target. The table still shows the figures.
   log=$rows/clock_$corner.log
   TDI_CLOCK_DB=$database TDI_CORNER=$corner TDI_KIT=build/flow/kit TDI_CLOCK_REPORT=$rows/clock_$corner.txt \
-    openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
+    TDI_CLOCK_SPEF=$spef openroad -exit -no_init -threads "$threads" scripts/clock_report.tcl > "$log" 2>&1
   grep -h "^clock_report:" "$log"
   grep -q "^clk_core " "$rows/clock_$corner.txt" 2>/dev/null \
     || { tail -20 "$log"; fail "the clock tree could not be measured at the $corner corner (log in $log)"; }
@@ -73,7 +73,7 @@ if ! git diff --quiet HEAD -- rtl constraints flow scripts; then
 fi
 parasitics_slow=$(awk -F'\t' '$1 == "parasitics" { print $2 }' "$rows/func_slow.txt")
 parasitics_fast=$(awk -F'\t' '$1 == "parasitics" { print $2 }' "$rows/func_fast.txt")
-clock_parasitics=$(sed -n '1s/.*, \([a-z]*\) parasitics$/\1/p' "$rows/clock_slow.txt")
+clock_parasitics=$(sed -n '1s/.*, parasitics \(.*\)$/\1/p' "$rows/clock_slow.txt")
 
 # write the tables
 tables=$out/tables.rst
@@ -135,7 +135,7 @@ Clock insertion delay and skew
 Insertion delay is counted from the clk_core pin to the clock pin of every
 register, through the divider gates for clk_eq and clk_dm. The cap is 3.0 ns
 and the skew limit 0.6 ns in each clock. The figures were measured by
-scripts/clock_report.tcl in the func mode, with ${clock_parasitics:-unknown} parasitics.
+scripts/clock_report.tcl in the func mode, with parasitics ${clock_parasitics:-unknown}.
 
 .. list-table::
    :header-rows: 1
