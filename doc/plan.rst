@@ -608,16 +608,25 @@ sinks, the top macros' clock pins and the scheduler's flops, are about
 clock-tree trial in runs/ gives the insertion delay that this reaches
 against the 3.0 ns cap at ss and ff.
 
-As built (flow/cts.tcl), a clkbuf_16 root beside the clk_core pin drives
-one trunk up the centre of the core. A clkbuf_16 on the trunk drives a
-branch east and one west for each 250 um row of the core, and each branch
-feeds taps placed at the centroids of groups of about 100 to 500
-registers. The tree builder then adds the leaves below each tap and below
-each divider gate. The two gates hang on the south branches at the level
-of the taps, so each divided clock reaches its port stage through the
-same number of trunk levels as the clk_core registers beside it. The SRAM
-clock pins are hung on the nearest leaf after the leaves are built. The
-trunk and branches use a double-width, double-spacing rule.
+As built (flow/cts.tcl), a clkbuf_16 root beside the clk_core pin feeds
+two clkbuf_16 at the middle of the trunk, one driving its lower half and
+one its upper half, so that every branch buffer sees nearly the same
+arrival and slew. Driven from its bottom end, the 1.6 mm trunk reached the
+lowest branch 0.41 ns before the highest at ss in sign-off's extraction
+(closure_e767b70). A clkbuf_16 on the trunk drives a branch east and one
+west for each 250 um row of the core, and each branch feeds taps placed at
+the centroids of groups of 100 to 190 registers; a larger group is split
+by height, so that no tap's tree gets an extra level. The tree builder
+then adds the leaves below each tap and below each divider gate. The two
+gates hang on the south branches at the level of the taps, so each
+divided clock reaches its port stage through the same number of trunk
+levels as the clk_core registers beside it. The SRAM clock pins are hung
+on the nearest leaf after the leaves are built, and any sinks more than
+250 um from their leaf's buffer move to a sibling buffer placed among
+them. Last, with placement parasitics, each tap whose registers are on
+average more than 0.18 ns earlier than those of the tap at the 90th
+percentile gets one more clkbuf_16 after it. The feed, trunk and branches
+use a double-width, double-spacing rule.
 
 Scan chains are stitched by location after the tree (flow/scan.tcl), in
 eight chains of 836 or 837 flip-flops. A lockup latch (dlxtn) stands

@@ -59,13 +59,14 @@ $(eval $(call flow_stamp,cts_trial,$(FLOW_COMMON) flow/cts_trial.tcl scripts/clo
 $(eval $(call flow_stamp,cts,$(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/place.odb))
 $(eval $(call flow_stamp,scan,$(FLOW_COMMON) flow/scan.tcl $(FLOW_BUILD)/cts.odb))
 $(eval $(call flow_stamp,repair,$(FLOW_COMMON) flow/repair.tcl $(FLOW_BUILD)/scan.odb))
-$(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/repair.odb))
+$(eval $(call flow_stamp,groute,$(FLOW_COMMON) flow/groute.tcl $(FLOW_BUILD)/repair.odb))
+$(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/groute.odb))
 $(eval $(call flow_stamp,antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/route.odb))
 $(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/antenna.odb))
 
 .PHONY: flow_always flow-kit flow-synth flow-floorplan flow-pdn flow-global-place flow-place \
         flow-ci flow-check flow-cts-trial flow-test flow-clean flow-cts flow-scan flow-repair \
-        flow-route flow-final flow-eco flow-signoff-layout flow-clock-test flow-antenna
+        flow-groute flow-route flow-final flow-eco flow-signoff-layout flow-clock-test flow-antenna
 flow_always:
 
 # run-time copies of the SRAM views
@@ -162,9 +163,12 @@ flow-scan: $(FLOW_BUILD)/scan.odb
 flow-repair: $(FLOW_BUILD)/repair.odb
 	cat $(FLOW_REPORTS)/repair_summary.txt
 
-# global and detailed routing
-flow-route: $(FLOW_BUILD)/route.odb
+# global routing with repair and diodes, then the slew repair with the diodes and the detailed route
+flow-groute: $(FLOW_BUILD)/groute.odb
 	cat $(FLOW_REPORTS)/global_route_summary.txt
+
+flow-route: $(FLOW_BUILD)/route.odb
+	cat $(FLOW_REPORTS)/global_route_summary.txt $(FLOW_REPORTS)/route_start_summary.txt
 
 # antenna repair after detailed routing
 flow-antenna: $(FLOW_BUILD)/antenna.odb

@@ -1,4 +1,4 @@
-# Mulanje-TDI routing
+# Mulanje-TDI global routing, repair and antenna diodes
 
 source flow/load.tcl
 source flow/settings.tcl
@@ -40,6 +40,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_timing.rpt]
 
+# repair slew again after the timing repair
+# The setup repair can move a buffer away from its loads: in closure_e767b70 one of its
+# buf_12 drove loads 383 and 707 um away, at 1.71 ns of slew at ss.
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [tdi_report route_congestion_electrical.rpt]
+
 # report timing at global route
 estimate_parasitics -global_routing
 set report [open [tdi_report global_route_summary.txt] w]
@@ -50,8 +59,7 @@ puts $report [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_s
 close $report
 report_checks -path_delay max -group_path_count 10 > [tdi_report global_route_setup_paths.txt]
 report_checks -path_delay min -group_path_count 10 > [tdi_report global_route_hold_paths.txt]
-write_db $tdi_build/global_route.odb
-puts "flow: wrote $tdi_build/global_route.odb"
+tdi_save global_route
 
 # remove cells that drive nothing
 # Repair at global route can leave a buffer whose loads it moved away, and the detailed
@@ -82,27 +90,16 @@ foreach inst [$block getInsts] {
 }
 
 # repair antennas
-# The trunk and branch nets were kept from repair until now, but diodes must join them.
-unset_dont_touch [get_nets {clock_trunk_net clock_branch_*_net}]
+# The feed, trunk and branch nets were kept from repair until now, but diodes must join them.
+unset_dont_touch [get_nets {clock_feed_net clock_trunk_*_net clock_branch_*_net}]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
 check_placement -verbose
 
-# report slew and capacitance with the diodes as loads
-# The diodes come after the repair, so its margin must cover them. A second repair_design
-# here stopped with EST-0104 (inconsistent parasitics state) after repair_antennas.
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report global_route_electrical.txt]
 check_antennas -report_file [tdi_report global_route_antennas.txt]
 global_connect
 tdi_check_supplies
 
-# Keep the database ahead of the detailed route, so that a failed route can start again from it.
-write_db $tdi_build/route_start.odb
-
-# route in detail
-# The rows stay open until the antenna stage, which needs room for its diodes and fills after them.
-detailed_route -output_drc [tdi_report route_drc.rpt] -output_maze [tdi_report route_maze.log] \
-  -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file [tdi_report route_antennas.txt]
-
-tdi_save route
+# The slew repair with the diodes as loads runs in the detailed-route stage, in a session
+# of its own: a second repair_design here, after repair_antennas, stopped with EST-0104
+# (inconsistent parasitics state).
+tdi_save groute

@@ -153,13 +153,46 @@ clocks item is on the pending list, because the reason why the capture
 registers are clocked early has not been found, so the verdict of this
 run is SIGNOFF FAIL.
 
+Clocks, found after this run
+----------------------------
+
+The clock figures above, and the clock table of
+runs/closure_e767b70_tables.rst, are wrong. The clock report timed the
+tree straight after extract_parasitics, and that left the wires'
+capacitance out: the trunk read 0.095 pF, its pins alone, where the SPEF
+written from the same extraction holds 0.26 pF of wire. The driving cell
+was not the cause. The report now writes the SPEF, reads it back and
+gives the cuts the kit's resistances, as sign-off does. Run again on this
+run's final database (flow of commit 3bdcb55), it gives::
+
+    corner slow, parasitics extracted (max RC) and read back
+    clock      sinks    min ns    max ns   skew ns  result
+    clk_core    6892     1.912     3.023     1.111  insertion over 3.0, skew over 0.6
+    clk_eq        74     2.207     2.223     0.016  ok
+    clk_dm        38     2.140     2.261     0.121  ok
+
+    corner fast, parasitics extracted (min RC) and read back
+    clk_core    6892     0.715     1.136     0.421  ok
+
+At ss the same figures come from sign-off's own SPEF. So this run missed
+the 3.0 ns insertion cap by 0.023 ns and the 0.6 ns skew limit by
+0.511 ns at ss. Sign-off's extraction gives the trunk 2.4 kohm: driven from
+its bottom end, it reached the lowest branch buffer 0.07 ns and the highest
+0.48 ns after the root, with 0.47 to 1.0 ns of slew at their inputs. By
+tap, the registers of the bottom row came at 1.91 to 2.12 ns, those of the
+rows above at 2.31 to 3.02 ns, and the taps of over 200 registers, whose
+trees have one level more, were the latest. The capture_data registers
+hang on the bottom row's east branch, which is why they were the earliest
+port registers.
+
 Open after this run
 -------------------
 
 - Slew at ss: 40 pins (clock trunk, two diode clusters, about seven cell
   pins); at tt and ff one pin.
 - Clocks: port skew of clk_core at ss (0.77 ns) and clock slew at tt
-  (158.5 ps on two pins), cause not found.
+  (158.5 ps on two pins); insertion 3.023 ns and skew 1.111 ns at ss (see
+  the section above).
 - The timing model at ss gives mem_req_addr[12] 10.6 ps early, over the
   view check's 10 ps (``make views-check``). The abstract, the model at ff
   and the constraints of both modes passed.

@@ -325,3 +325,15 @@ Sign-off caught 29 of 30 mutants over all modules (two more proved
 equivalent) and 18 of 20 in control logic, with the same three survivors
 as above. Two mutants fell in the new registers, and both were caught. The
 placed design has not been taken through the clock tree or routing.
+
+The Icarus run of ``make four-state`` then refused the read engine, which
+used row_product before its declaration and took enum values through a
+ternary. Declaring it earlier and writing the choices out as case
+statements changed no function, but synthesis then gave another netlist:
+66,407 cells (read engine 14,417, input unit 10,749, write engine 18,113),
+still 7,623 flip-flops. Placed by ``make flow-place`` of the closing run,
+it has 73,411 cells at 50.0% utilization, and setup at ss misses by
+0.066 ns (TNS -2.055 ns) on the path from the read engine's freed_row
+through the write engine to the input unit's core_word enables, with
+ideal clocks. The repair after the clock tree gave +0.105 ns. The closing
+run on this netlist is recorded in runs/ with its own record.

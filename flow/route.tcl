@@ -1,0 +1,73 @@
+# Mulanje-TDI detailed routing
+
+source flow/load.tcl
+source flow/settings.tcl
+tdi_open groute
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# the global-route stage's adjustments
+set route_adjustments {met1 0.55 met2 0.45 met3 0.35 met4 0.1}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route globally again, with the diodes in
+# The guides are not kept in the database, and the detailed router needs them.
+pin_access
+if {[catch {global_route -congestion_report_file [tdi_report route_congestion_diodes.rpt] -verbose} message]} {
+  error "global routing with the diodes left overflow ($message), see [tdi_report route_congestion_diodes.rpt]"
+}
+
+# repair slew and capacitance with the diodes as loads
+# The diodes come after the repair of the global-route stage. Each adds 0.5 fF or so,
+# and two nets of eleven diodes each reached 0.81 ns of slew at ss in closure_e767b70.
+# The trunk and branch nets keep their buffers: repair only adds to a net's driver.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report global_route_electrical_diodes.txt]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { set_dont_touch [get_nets [$net getName]] }
+}
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+# The resizing speeds up short paths: on the e767b70 database hold fell to -0.19 ns.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [tdi_report route_congestion_diodes_repair.rpt]
+
+# top up the diodes on the new global routes
+# The routes differ from those that the diodes were placed for: on the e767b70 database
+# 237 nets broke the ratio here, against none after the first repair. No repair_design
+# may follow in this session (EST-0104); the 50% margin covers the new diodes.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { unset_dont_touch [get_nets [$net getName]] }
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+check_placement -verbose
+global_connect
+tdi_check_supplies
+
+# report slew, capacitance and timing before the detailed route
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report global_route_electrical.txt]
+set report [open [tdi_report route_start_summary.txt] w]
+puts $report [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+check_antennas -report_file [tdi_report route_start_antennas.txt]
+
+# Keep the database ahead of the detailed route, so that a failed route can start again from it.
+write_db $tdi_build/route_start.odb
+
+# route in detail
+# The rows stay open until the antenna stage, which needs room for its diodes and fills after them.
+detailed_route -output_drc [tdi_report route_drc.rpt] -output_maze [tdi_report route_maze.log] \
+  -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file [tdi_report route_antennas.txt]
+
+tdi_save route
