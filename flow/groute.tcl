@@ -28,8 +28,14 @@ if {[catch {global_route -congestion_report_file [tdi_report route_congestion.rp
 puts "flow: global routing without overflow"
 
 # repair with global-route parasitics
+# On these parasitics repair_design routes the changed nets again after each buffer that
+# it adds, so its time follows the buffers that the margin asks for: with 50% on the
+# in-place RTL's 79,000 nets it had not ended after 100 minutes. The diodes that came after
+# it were what the 50% covered (closure_b10ff87 lost 313 pins at 20%). The
+# detailed-route stage now repairs with the diodes in, so this repair keeps 20% back.
+set groute_slew_margin 20
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_repair.rpt]
@@ -44,7 +50,7 @@ global_route -end_incremental -congestion_report_file [tdi_report route_congesti
 # The setup repair can move a buffer away from its loads: in closure_e767b70 one of its
 # buf_12 drove loads 383 and 707 um away, at 1.71 ns of slew at ss.
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_electrical.rpt]

@@ -32,7 +32,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_repo
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { set_dont_touch [get_nets [$net getName]] }
 }
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+# The margin covers the gap between global-route parasitics and sign-off's extraction and
+# the few diodes topped up below; the diodes already in are loads here.
+set route_repair_margin 35
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 # The resizing speeds up short paths: on the e767b70 database hold fell to -0.19 ns.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
