@@ -69,9 +69,6 @@ set repair_hold_buffers 20
 # routing
 set route_antenna_iterations 5
 set route_antenna_margin 30
-# Slew and capacitance margin of the repair at global route. The diodes add load after it,
-# and 20 left 313 pins over the limit at sign-off (closure_b10ff87).
-set route_slew_margin 50
 set route_fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route_end_iteration 64
