@@ -36,8 +36,12 @@ foreach net [$block getNets] {
 # the few diodes topped up below; the diodes already in are loads here.
 set route_repair_margin 35
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-# The resizing speeds up short paths: on the e767b70 database hold fell to -0.19 ns.
+# The buffers slow long paths: the global-route stage's second slew repair took the
+# in-place RTL's path from the read engine's freed_row to the input unit from +0.042 to
+# -0.356 ns. The resizing speeds up short paths: on the e767b70 database hold fell to
+# -0.19 ns.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers
 global_route -start_incremental
 detailed_placement
