@@ -103,7 +103,8 @@ Figures
      - 0.100 ns, closure_e767b70
    * - clk_core insertion at ss
      - at most 3.0 ns
-     - 1.309 to 1.773 ns from the clk_core pin, closure_e767b70
+     - 1.912 to 3.023 ns from the clk_core pin (over by 0.023 ns), clock
+       report read back on the closure_e767b70 database
    * - power on the workload, SRAMs at 5 mW each
      -
      - 112.5 mW, closure_e767b70
@@ -138,10 +139,17 @@ The block is not signed off. These items are open.
   nets (signoff/pending).
 - Clocks: the port registers of clk_core spread by 0.77 ns at ss, over
   the 0.5 ns of the sign-off check, and two clock pins exceed 150 ps of
-  clock slew at tt.
-- With the cell interleaver on, or with more than one interleaving unit,
-  an HTI TI block over half of what is left above its base is still
-  refused (case R7 of the Design review).
+  clock slew at tt. Read back with the corrected clock report, the tree of
+  closure_e767b70 also misses the 3.0 ns insertion cap (3.023 ns) and the
+  0.6 ns skew limit (1.111 ns) at ss. The flow now drives the trunk from
+  its middle, splits large taps and trims early ones; no routed tree has
+  been built with it yet.
+- The RTL now lets an HTI TI block fill its whole region with the cell
+  interleaver on, with more than one interleaving unit and with *N* < *M*
+  (case R7 of the Design review, commit 5662e64); a second in-place PLP is
+  still refused. That RTL has been placed but not routed
+  (runs/closure_5662e64.rst), so no figure of the table above comes from
+  it.
 - The cell interleaver's pseudo-random generator has not been checked bit
   for bit against A/322.
 - The timing models refer the cell input and the demapper output to
