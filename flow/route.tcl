@@ -50,11 +50,21 @@ global_route -end_incremental -congestion_report_file [tdi_report route_congesti
 # top up the diodes on the new global routes
 # The routes differ from those that the diodes were placed for: on the e767b70 database
 # 237 nets broke the ratio here, against none after the first repair. No repair_design
-# may follow in this session (EST-0104); the 50% margin covers the new diodes.
+# may follow in this session (EST-0104); the repair's margin covers the new diodes.
+# The wide rule comes off the feed, trunk and branch nets for the top-up and goes back
+# before the detailed route: with it on, the reroute of clock_branch_4_west_net stopped
+# with GRT-0183 (heap underflow during 3D maze routing) on the in-place RTL.
+set wide_rules {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { unset_dont_touch [get_nets [$net getName]] }
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set wide_rules [$net getName] $rule
+  unset_dont_touch [get_nets [$net getName]]
+  $net setNonDefaultRule NULL
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
+puts "flow: the wide rule back on [dict size $wide_rules] nets"
 check_placement -verbose
 global_connect
 tdi_check_supplies
