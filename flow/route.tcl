@@ -22,18 +22,39 @@ if {[catch {global_route -congestion_report_file [tdi_report route_congestion_di
   error "global routing with the diodes left overflow ($message), see [tdi_report route_congestion_diodes.rpt]"
 }
 
+# top up the diodes on the new global routes
+# The routes differ from those that the diodes were placed for. On the in-place RTL the
+# top-up added 1,464 diodes and 186 jumpers; done after the slew repair, it left 112
+# pins over 0.75 ns on global-route parasitics. So the top-up comes first and the repair
+# after it. In a session with no repair before it, repair_design after repair_antennas
+# ran without EST-0104 on the e767b70 database; it was the earlier repairs of the same
+# session that led to it.
+# The wide rule comes off the feed, trunk and branch nets for the top-up and goes back
+# after it: with it on, the reroute of clock_branch_4_west_net stopped with GRT-0183
+# (heap underflow during 3D maze routing) on the in-place RTL.
+set wide_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set wide_rules [$net getName] $rule
+  unset_dont_touch [get_nets [$net getName]]
+  $net setNonDefaultRule NULL
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
+puts "flow: the wide rule back on [dict size $wide_rules] nets"
+check_placement -verbose
+global_connect
+tdi_check_supplies
+
 # repair slew and capacitance with the diodes as loads
-# The diodes come after the repair of the global-route stage. Each adds 0.5 fF or so,
-# and two nets of eleven diodes each reached 0.81 ns of slew at ss in closure_e767b70.
-# The trunk and branch nets keep their buffers: repair only adds to a net's driver.
+# Each diode adds 0.5 fF or so, and two nets of eleven diodes each reached 0.81 ns of
+# slew at ss in closure_e767b70. The trunk and branch nets keep their buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report global_route_electrical_diodes.txt]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { set_dont_touch [get_nets [$net getName]] }
-}
-# The margin covers the gap between global-route parasitics and sign-off's extraction and
-# the few diodes topped up below; the diodes already in are loads here.
+foreach name [dict keys $wide_rules] { set_dont_touch [get_nets $name] }
+# The margin covers the gap between global-route parasitics and sign-off's extraction.
 set route_repair_margin 35
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 # The buffers slow long paths: the global-route stage's second slew repair took the
@@ -46,25 +67,6 @@ repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [tdi_report route_congestion_diodes_repair.rpt]
-
-# top up the diodes on the new global routes
-# The routes differ from those that the diodes were placed for: on the e767b70 database
-# 237 nets broke the ratio here, against none after the first repair. No repair_design
-# may follow in this session (EST-0104); the repair's margin covers the new diodes.
-# The wide rule comes off the feed, trunk and branch nets for the top-up and goes back
-# before the detailed route: with it on, the reroute of clock_branch_4_west_net stopped
-# with GRT-0183 (heap underflow during 3D maze routing) on the in-place RTL.
-set wide_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  dict set wide_rules [$net getName] $rule
-  unset_dont_touch [get_nets [$net getName]]
-  $net setNonDefaultRule NULL
-}
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
-dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
-puts "flow: the wide rule back on [dict size $wide_rules] nets"
 check_placement -verbose
 global_connect
 tdi_check_supplies
