@@ -83,6 +83,15 @@ scripts/check_floorplan.tcl now holds the die to the frozen 2,849.70 x
 Figures through repair
 ----------------------
 
+.. image:: closure_5662e64_place.png
+
+The placed picture (written by ``make flow-place`` with flow/picture.py)
+shows the same arrangement as closure_e767b70: the logic in one cluster
+between the two macro columns, about 1 mm wide, with a few registers along
+the bottom edge beside the demapper and clock pins. The floorplan and the
+placement settings were not changed for this run.
+
+
 ==================================== =============================
 stage                                figure
 ==================================== =============================
