@@ -7,7 +7,7 @@ floorplan, power grid, placement, clock tree, scan and repair on 8 threads
 with the flow of commit f02bc30, then the global-route and detailed-route
 stages on 6 threads, with the changes that this record describes (commits
 5c15c68, 50bc3bb and 3e4720c of the flow). The detailed route was in its
-first iteration when the session had to land, so nothing of this RTL has
+second iteration when the session had to land, so nothing of this RTL has
 been routed in detail or judged by ``signoff run`` on a layout. The flow
 at the head of the repository (commit af5a542) changes the order of the
 detailed-route stage once more, and has not been run.
@@ -166,9 +166,9 @@ global-route parasitics gave::
 So the top-up undid much of the repair, and its diodes on the critical
 path cost 0.27 ns. Commit af5a542 puts the top-up first and the repairs
 after it, in the order that ran without EST-0104 in a fresh session on the
-e767b70 database. The detailed route of this run started at 11:23 from
-route_start.odb and had 10,330 violations at 60% of its first iteration
-when the run was stopped.
+e767b70 database. The detailed route of this run started from route_start.odb,
+ended its first iteration with 13,461 violations (22,223 in
+closure_e767b70), and was in its second when the run was stopped.
 
 Open after this run
 -------------------

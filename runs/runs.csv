@@ -20,4 +20,4 @@ hti_rtl_before_handover,2026-12-20,rtl of e767b70 without its handover step (flo
 closure_b10ff87,2026-12-20,commit b10ff87 netlist (flow d5a31e4),antenna stage GDS and sign-off of every layout group,0.716,0.000,0.079,0,0,487185,58147
 closure_b10ff87_eco,2026-12-20,commit b10ff87 netlist (flow 4b383a3),ECO and antenna rounds (slew worse; not kept),0.755,0.000,0.076,0,not run,488118,58303
 closure_e767b70,2026-12-21,commit e767b70 netlist (flow 186ab93),GDS and full sign-off (SIGNOFF FAIL: clocks; slew open),0.470,0.000,0.100,0,0,589868,69194
-closure_5662e64,2026-12-21,commit 5662e64 netlist (flow f02bc30 to 3e4720c),detailed route started (stopped in its first iteration),-0.266,not measured,0.014,0,not run,not measured,not measured
+closure_5662e64,2026-12-21,commit 5662e64 netlist (flow f02bc30 to 3e4720c),detailed route started (stopped in its second iteration),-0.266,not measured,0.014,0,not run,not measured,not measured
