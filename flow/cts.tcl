@@ -73,7 +73,7 @@ proc row_line {row} {
 }
 
 set branch_sinks {}
-foreach iterm [concat $sinks $gates] {
+foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -81,11 +81,14 @@ foreach iterm [concat $sinks $gates] {
   dict lappend branch_sinks [list [row_of $y] $side] [list $iterm $x $y]
 }
 
-# Move the sinks of a branch too small for one tap to the nearest branch on its side
-# in the next row up or down.
+# Move the sinks of a branch smaller than one leaf to the nearest branch on its side
+# in the next row up or down. A branch of fewer sinks than a full tap keeps them: the
+# 84 registers of the bottom row's west side, moved up to the next row, hung 250 um
+# below their tap and came 0.2 ns after the reference tap on placement parasitics.
+set cts_branch_min_sinks $cts_leaf_cluster_size
 foreach key [dict keys $branch_sinks] {
   set entries [dict get $branch_sinks $key]
-  if {[llength $entries] >= $cts_tap_min_sinks} continue
+  if {[llength $entries] >= $cts_branch_min_sinks} continue
   lassign $key row side
   set neighbours [lmap other [list [list [expr {$row - 1}] $side] [list [expr {$row + 1}] $side]] {
     expr {[dict exists $branch_sinks $other] ? $other : [continue]}
@@ -161,6 +164,32 @@ set tap_nets {}
 set stragglers {}
 set fixed [list $root $lower $upper]
 
+# feed each divider gate from the root
+# The gates sit beside their registers at the bottom corners, 0.9 to 1.1 mm from the
+# trunk, and their trees take two stages more than a tap's registers (gate and root).
+# Hung on a register branch, the clk_eq gate loaded it with 1.4 mm of wire and clocked
+# clk_eq 0.45 ns and clk_dm up to 0.7 ns after the clk_core registers; fed from the
+# trunk by a buffer of its own, clk_eq came at 3.04 ns and clk_dm at up to 3.12 ns, over
+# the 3.0 ns cap (placement parasitics at ss). So each gate's feed leaves the root's own
+# net beside the root, one trunk stage ahead of the branches, and one buffer beside the
+# gate drives it over a short wire.
+foreach gate $gates {
+  set gate_inst [$gate getInst]
+  lassign [$gate getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  regsub {^u_(.*)_gate$} [lindex [split [$gate_inst getName] /.] end-1] {\1} short_name
+  set name clock_gate_$short_name
+  set offset [expr {$x < $trunk_x ? -12.0 : 12.0}]
+  set gate_net [add_clock_net $name]
+  set local_net [add_clock_net ${name}_local]
+  lappend fixed [add_clock_buffer $name [expr {$trunk_x + $offset}] [expr {$core_bottom + 2.72}] $feed_net $gate_net]
+  lappend fixed [add_clock_buffer ${name}_local $x [expr {$y + 2.72}] $gate_net $local_net]
+  $gate connect $local_net
+  lappend wide_nets $gate_net
+  puts [format "flow: %s fed from the root by %s" [$gate_inst getName] $name]
+}
+
 # build the branches and taps
 foreach key [lsort -dictionary [dict keys $branch_sinks]] {
   lassign $key row side
@@ -192,13 +221,6 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
     set count 0
     foreach entry $tap {
       lassign $entry iterm x y
-      if {[lsearch -exact $gates $iterm] >= 0} {
-        # Hang each divider gate on its branch, level with the taps, so that the gate
-        # and its own small tree stand in for a tap and its leaves.
-        $iterm connect $branch_net
-        puts [format "flow: %s on clock_branch_%s_%s" [[$iterm getInst] getName] $row $side]
-        continue
-      }
       set sum_x [expr {$sum_x + $x}]
       incr count
     }
@@ -206,17 +228,14 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
 
     # Hang a group too small to get a tree of its own on a leaf, as the SRAMs are.
     if {$count < $cts_tap_least_sinks} {
-      foreach entry $tap {
-        if {[lsearch -exact $gates [lindex $entry 0]] < 0} { lappend stragglers [lindex $entry 0] }
-      }
+      foreach entry $tap { lappend stragglers [lindex $entry 0] }
       continue
     }
     set name clock_tap_${row}_${side}_$index
     set tap_net [add_clock_net $name]
     lappend fixed [add_clock_buffer $name [expr {$sum_x / $count}] $line $branch_net $tap_net]
     foreach entry $tap {
-      set iterm [lindex $entry 0]
-      if {[lsearch -exact $gates $iterm] < 0} { $iterm connect $tap_net }
+      [lindex $entry 0] connect $tap_net
     }
     lappend tap_nets [$tap_net getName]
     incr index
@@ -237,6 +256,34 @@ clock_tree_synthesis -clk_nets $tree_roots -buf_list $cts_leaf_buffers -sink_clu
   -sink_clustering_size $cts_leaf_cluster_size -sink_clustering_max_diameter $cts_leaf_cluster_diameter \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# take out the tree builder's root buffer below each tap
+# The tree builder starts every tree with a buffer of its own, which the tap buffer
+# drives alone: one more level, 0.29 to 0.31 ns at ss in closure_e767b70. On the
+# placement of closure_5662e64 the registers then read 2.821 to 3.332 ns at ss on
+# placement parasitics, over the 3.0 ns insertion cap. The tap buffer drives the tree's
+# next level directly instead. The gates keep the root, which stands beside them: a
+# divider gate (sdlclkp_4, the largest) that drove its leaves itself took 0.9 to 1.0 ns.
+set dropped_roots 0
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {[string match clock_* [$inst getName]]} continue
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+  set output_net [[$inst findITerm X] getNet]
+  if {$output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
+  set moved [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr dropped_roots
+}
+puts "flow: the tree builder's root buffer taken out below $dropped_roots of [llength $tap_nets] taps"
 
 # hang each SRAM and each straggler on the nearest leaf
 # The tree builder gives a macro its own short branch and puts the registers beside it

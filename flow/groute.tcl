@@ -96,8 +96,8 @@ foreach inst [$block getInsts] {
 }
 
 # repair antennas
-# The feed, trunk and branch nets were kept from repair until now, but diodes must join them.
-unset_dont_touch [get_nets {clock_feed_net clock_trunk_*_net clock_branch_*_net}]
+# The feed, trunk, branch and gate-feed nets were kept from repair until now, but diodes must join them.
+unset_dont_touch [get_nets {clock_feed_net clock_trunk_*_net clock_branch_*_net clock_gate_*_net}]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
 check_placement -verbose
 
