@@ -83,4 +83,4 @@ while {$violations && $violations < $previous && $round < $route_antenna_rounds}
 
 check_antennas -report_file [tdi_report antenna.txt]
 
-tdi_save antenna
+tdi_save [expr {[info exists ::env(TDI_ANTENNA_TO)] ? $::env(TDI_ANTENNA_TO) : "antenna"}]

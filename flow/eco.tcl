@@ -1,4 +1,4 @@
-# Mulanje-TDI timing ECO on the routed database
+# Mulanje-TDI slew ECO on the routed database
 
 source flow/load.tcl
 source flow/settings.tcl
@@ -10,12 +10,21 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# read sign-off's parasitics
-foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  read_spef -corner $corner $::env(TDI_SPEF_DIR)/$name.spef
+# extract the routed wires at both corners
+# The cuts get the kit's resistances, which the technology LEF leaves out, and each
+# corner is written and read back, as sign-off and the clock report do.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+define_process_corner -ext_model_index 0 X
+foreach {corner rc} {slow max fast min} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $tdi_build/eco_$corner.spef
+}
+foreach corner {slow fast} { read_spef -corner $corner $tdi_build/eco_$corner.spef }
 puts [format "flow: before the ECO, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report eco_electrical_before.txt]
 
 # note every cell as routed
 set before {}
@@ -23,12 +32,114 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# repair
-# The antenna stage's database has no fill yet, so new and resized cells find room.
+# list the nets over the slew limit less the margin
+# The report gives one pin per line. A line that names a pin and does not parse stops
+# the stage, so that no miss is passed over.
+set eco_slew_margin 0.10
+set eco_slew_target [expr {0.75 * (1.0 - $eco_slew_margin)}]
+proc over_target_nets {target} {
+  set nets {}
+  set report_file [tdi_report eco_slew_scan.txt]
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $report_file
+  set_max_transition 0.75 [current_design]
+  set handle [open $report_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      error "eco: cannot read the slew report line '$line'"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set bterm [[ord::get_db_block] findBTerm $pin_name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: no pin or port $pin_name" }
+      set net [get_nets [[$bterm getNet] getName]]
+    } else {
+      set net [get_nets -of_objects $pin]
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+# The stronger cells of the same function share the pin names, so replace_cell
+# keeps every connection and the extracted wires still apply.
+proc stronger_masters {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> base drive]} { return {} }
+  set found {}
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $name -> other] && $other > $drive} { dict set found $other $name }
+  }
+  return [lmap other [lsort -integer [dict keys $found]] { dict get $found $other }]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# resize the drivers
+# In closure_b10ff87 the ECO's repair_design placed long-wire buffers from its own
+# estimate of the new routes, and they drove far more wire than it had planned (up
+# to 4.5 ns of slew at ss). Here each driver of a net over the target is only made
+# stronger, one size at a time, and timed on the extracted wires.
 global_route -start_incremental
-repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_timing -hold -hold_margin $repair_hold_margin -skip_buffer_removal
+set resized {}
+set unfixed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set nets [over_target_nets $eco_slew_target]
+  puts "flow: ECO pass $pass, [llength $nets] nets over [format %.3f $eco_slew_target] ns"
+  if {![llength $nets]} break
+  foreach net_name $nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      dict set unfixed $net_name "driven by a port or by [llength $driver] pins"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    set odb_inst [sta::sta_to_db_inst $inst]
+    if {[$odb_inst isDoNotTouch] || [[$odb_inst getMaster] isBlock]} {
+      dict set unfixed $net_name "driver $inst_name is fixed"
+      continue
+    }
+    set original [get_property $inst ref_name]
+    set fixed 0
+    foreach master [stronger_masters $original] {
+      replace_cell $inst $master
+      dict set resized $inst_name $master
+      if {[net_slew $net] <= $eco_slew_target} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      dict unset unfixed $net_name
+    } else {
+      dict set unfixed $net_name [format "driver %s at %s, %.3f ns" $inst_name [get_property $inst ref_name] [net_slew $net]]
+    }
+  }
+}
+puts "flow: ECO resized [dict size $resized] drivers"
+dict for {net_name reason} $unfixed { puts "flow: ECO left $net_name over the target, $reason" }
+puts [format "flow: after resizing, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report eco_electrical_resized.txt]
+
+# repair hold where the stronger drivers broke it
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent 1
+  puts [format "flow: after the hold repair, setup %.3f ns, hold %.3f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 # Let only new and resized cells move.
 foreach inst [$block getInsts] {
@@ -39,11 +150,12 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
 }
 
-# unroute the nets of every new, moved or resized cell
+# unroute the nets of every moved or resized cell
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -62,7 +62,9 @@ $(eval $(call flow_stamp,repair,$(FLOW_COMMON) flow/repair.tcl $(FLOW_BUILD)/sca
 $(eval $(call flow_stamp,groute,$(FLOW_COMMON) flow/groute.tcl $(FLOW_BUILD)/repair.odb))
 $(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/groute.odb))
 $(eval $(call flow_stamp,antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/route.odb))
-$(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/antenna.odb))
+$(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco.tcl $(FLOW_BUILD)/antenna.odb))
+$(eval $(call flow_stamp,eco_antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/eco.odb))
+$(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/eco_antenna.odb))
 
 .PHONY: flow_always flow-kit flow-synth flow-floorplan flow-pdn flow-global-place flow-place \
         flow-ci flow-check flow-cts-trial flow-test flow-clean flow-cts flow-scan flow-repair \
@@ -174,10 +176,17 @@ flow-route: $(FLOW_BUILD)/route.odb
 flow-antenna: $(FLOW_BUILD)/antenna.odb
 	grep -h "violations" $(FLOW_LOGS)/antenna.log | tail -2
 
+# antenna rounds again on the slew ECO's database
+$(FLOW_BUILD)/eco_antenna.odb: $(FLOW_STAMPS)/eco_antenna.md5
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(FLOW_ENV) TDI_ANTENNA_FROM=eco TDI_ANTENNA_TO=eco_antenna $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
+	  flow/antenna.tcl > $(FLOW_LOGS)/eco_antenna.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco_antenna.log; exit 1)
+	@grep -h "^flow:" $(FLOW_LOGS)/eco_antenna.log || true
+
 # final views
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/finish.md5
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
+	$(FLOW_ENV) TDI_FINISH_FROM=eco_antenna $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
 	  > $(FLOW_LOGS)/finish.log 2>&1 || (tail -40 $(FLOW_LOGS)/finish.log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/finish.log || true
 
@@ -203,21 +212,9 @@ flow-final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	grep -h "^check_floorplan: \(PASS\|FAIL\)" $(FLOW_LOGS)/check_floorplan_final.log
 	$(call flow_clock_report,$(FLOW_BUILD)/final.odb,clock_final)
 
-# ECO on the routed database with sign-off's parasitics, then the final views again
-# The antenna rounds run again on the ECO's database, which then replaces antenna.odb.
-flow-eco: $(FLOW_BUILD)/final.gds
-	signoff run signoff/tdi.toml --only parasitics -j $(FLOW_THREADS) --out $(FLOW_BUILD)/eco_parasitics \
-	  > $(FLOW_LOGS)/eco_parasitics.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_parasitics.log; exit 1)
-	$(FLOW_ENV) TDI_SPEF_DIR=$(FLOW_BUILD)/eco_parasitics/parasitics $(OPENROAD) -exit -no_init \
-	  -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco.log; exit 1)
-	@grep -h "^flow:" $(FLOW_LOGS)/eco.log
-	$(FLOW_ENV) TDI_ANTENNA_FROM=eco $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/antenna.tcl \
-	  > $(FLOW_LOGS)/eco_antenna.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco_antenna.log; exit 1)
-	@grep -h "^flow:" $(FLOW_LOGS)/eco_antenna.log
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
-	  > $(FLOW_LOGS)/finish.log 2>&1 || (tail -40 $(FLOW_LOGS)/finish.log; exit 1)
-	rm -f $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
-	$(MAKE) $(FLOW_BUILD)/final.png
+# slew ECO on the extracted routed database
+flow-eco: $(FLOW_BUILD)/eco_antenna.odb
+	grep -h "^flow: ECO\|^flow: after\|^flow: before" $(FLOW_LOGS)/eco.log
 
 # layout groups of sign-off on the final database
 FLOW_SIGNOFF_LAYOUT := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
