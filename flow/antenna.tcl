@@ -10,6 +10,17 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# let the diodes join the wide-rule clock nets
+# The route stage marks them dont_touch to keep repair off them, and repair_antennas
+# then stops on the first diode for one of them (ODB-0373).
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  incr released
+}
+puts "flow: dont_touch taken off $released wide-rule nets"
+
 # repair in rounds
 # Detailed routes differ from the global ones, so some nets break the ratio again. Each
 # round puts diodes on the failing nets in the open rows and lets the router connect
