@@ -10,18 +10,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# extract the routed wires at both corners
-# The cuts get the kit's resistances, which the technology LEF leaves out, and each
-# corner is written and read back, as sign-off and the clock report do.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# read the extracted wires of both corners
+foreach corner {slow fast} {
+  set spef $tdi_build/eco_$corner.spef
+  if {![file exists $spef]} { error "eco: $spef is missing" }
+  read_spef -corner $corner $spef
 }
-define_process_corner -ext_model_index 0 X
-foreach {corner rc} {slow max fast min} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $tdi_build/eco_$corner.spef
-}
-foreach corner {slow fast} { read_spef -corner $corner $tdi_build/eco_$corner.spef }
 puts [format "flow: before the ECO, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report eco_electrical_before.txt]
@@ -129,7 +123,54 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 puts "flow: ECO resized [dict size $resized] drivers"
-dict for {net_name reason} $unfixed { puts "flow: ECO left $net_name over the target, $reason" }
+dict for {net_name reason} $unfixed { puts "flow: ECO found $net_name over the target, $reason" }
+
+# split the nets that the strongest driver cannot carry
+# The loads in the far half of the net, by distance from the driver, move to a new
+# buffer at their centre, which the net drives. Their wires are routed again below,
+# so these nets are only timed again by sign-off.
+set eco_split_buffer sky130_fd_sc_hd__buf_8
+set split_master [[ord::get_db] findMaster $eco_split_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set splits 0
+foreach net_name [dict keys $unfixed] {
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set far [lmap entry $loads { expr {[lindex $entry 3] > 0.5 * $farthest ? $entry : [continue]} }]
+  if {![llength $far]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set name eco_split_$splits
+  set inst [odb::dbInst_create $block $split_master $name]
+  $inst setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $inst setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $split_net
+  foreach entry $far {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $split_net
+  }
+  puts [format "flow: ECO split %d of %d loads of %s onto %s, %.0f um from the driver" [llength $far] \
+    [llength $loads] $net_name $name [expr {$farthest / double($dbu)}]]
+  incr splits
+}
+puts "flow: ECO split $splits nets"
 puts [format "flow: after resizing, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [tdi_report eco_electrical_resized.txt]

@@ -62,7 +62,7 @@ $(eval $(call flow_stamp,repair,$(FLOW_COMMON) flow/repair.tcl $(FLOW_BUILD)/sca
 $(eval $(call flow_stamp,groute,$(FLOW_COMMON) flow/groute.tcl $(FLOW_BUILD)/repair.odb))
 $(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/groute.odb))
 $(eval $(call flow_stamp,antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/route.odb))
-$(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco.tcl $(FLOW_BUILD)/antenna.odb))
+$(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl $(FLOW_BUILD)/antenna.odb))
 $(eval $(call flow_stamp,eco_antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/eco.odb))
 $(eval $(call flow_stamp,finish,$(FLOW_COMMON) flow/finish.tcl $(FLOW_BUILD)/eco_antenna.odb))
 
@@ -175,6 +175,15 @@ flow-route: $(FLOW_BUILD)/route.odb
 # antenna repair after detailed routing
 flow-antenna: $(FLOW_BUILD)/antenna.odb
 	grep -h "violations" $(FLOW_LOGS)/antenna.log | tail -2
+
+# slew ECO, after an extraction in a session of its own
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.md5
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/eco_extract.tcl \
+	  > $(FLOW_LOGS)/eco_extract.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco_extract.log; exit 1)
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
+	  > $(FLOW_LOGS)/eco.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco.log; exit 1)
+	@grep -h "^flow:" $(FLOW_LOGS)/eco.log || true
 
 # antenna rounds again on the slew ECO's database
 $(FLOW_BUILD)/eco_antenna.odb: $(FLOW_STAMPS)/eco_antenna.md5
