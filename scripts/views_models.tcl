@@ -266,6 +266,38 @@ foreach line [split $report \n] {
   if {[regexp {^(rise|fall) -> } $line -> transition]} { set section $transition }
   if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> low high]} { dict set latency $section [list $low $high] }
 }
+
+# take in the divided clocks' registers
+# The model traces clk_core through the two divider gates, so its earliest and latest
+# figures cover the registers of clk_eq and clk_dm too. With the gates fed from the
+# root, those registers are the earliest of the block. Each arrival is taken less the
+# time of its clock's edge.
+sta::redirect_string_begin
+report_clock_properties
+set clock_report [sta::redirect_string_end]
+set gated 0
+foreach clock {clk_eq clk_dm} {
+  if {![regexp -line "^$clock\\s+\[0-9.\]+\\s+(\[0-9.\]+)\\s+(\[0-9.\]+)" $clock_report -> rise_edge fall_edge]} {
+    fail "no waveform of $clock in report_clock_properties"
+    continue
+  }
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    incr gated
+    foreach transition {rise fall} edge [list $rise_edge $fall_edge] {
+      if {![dict exists $latency $transition]} continue
+      lassign [dict get $latency $transition] low high
+      set early [get_property $pin arrival_min_$transition]
+      set late [get_property $pin arrival_max_$transition]
+      if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "INF"} {
+        fail "no $transition clock arrival at $clock register pin [get_full_name $pin]"
+        continue
+      }
+      dict set latency $transition [list [expr {min($low, $early - $edge)}] [expr {max($high, $late - $edge)}]]
+    }
+  }
+}
+if {!$gated} { fail "no registers of clk_eq or clk_dm in the flat block" }
+
 foreach transition {rise fall} {
   if {![dict exists $latency $transition]} {
     fail "no $transition latency of clk_core in the flat report"

@@ -115,6 +115,13 @@ copy_views wrong_corner tdi_ss_100C_1v60.lib
 sed 's/^library (tdi_ff_n40C_1v95)/library (tdi_ss_100C_1v60)/' "$views/tdi_ff_n40C_1v95.lib" > "$work/wrong_corner/tdi_ss_100C_1v60.lib"
 expect_failure wrong_corner --only models --corner ss_100C_1v60 -- "mem_req_valid rise output is .* in the model and"
 
+# give the model's earliest clock the latency of the clk_core registers alone
+copy_views clock_tree tdi_ss_100C_1v60.lib
+awk '/timing_type : min_clock_tree_path;/ { inside = 1 }
+     inside && /values\("/ { sub(/values\("[0-9.]+"\)/, "values(\"2.16590\")"); inside = 0 } { print }' \
+  "$views/tdi_ss_100C_1v60.lib" > "$work/clock_tree/tdi_ss_100C_1v60.lib"
+expect_failure clock_tree --only models --corner ss_100C_1v60 -- "clk_core rise min_clock_tree_path is 2.1659 ns in the model"
+
 # break the Liberty syntax of one line
 copy_views model_syntax tdi_ss_100C_1v60.lib
 sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' "$views/tdi_ss_100C_1v60.lib" > "$work/model_syntax/tdi_ss_100C_1v60.lib"
