@@ -73,8 +73,8 @@ Clocks and sync
 ---------------
 
 The chip distributes only clk_core (80 MHz). The block makes clk_eq
-(40 MHz) and clk_dm (20 MHz) with two clock gates on branches of its own
-clk_core tree.
+(40 MHz) and clk_dm (20 MHz) with two clock gates fed from the root of
+its own clk_core tree.
 
 clk_core is the block's only clock pin, on met2 at the centre of the south
 edge. The insertion delay must be at most 3.0 ns for every clock at every
@@ -85,9 +85,9 @@ neighbours' clock pins. The skew within each clock is held to 0.6 ns,
 and each divided clock stays within 0.4 ns of clk_core at the registers
 where the two exchange data.
 
-The last recorded figures are those of the second routing of commit
-b10ff87 (runs/route_antenna_b10ff87.rst), measured with the platform's
-nominal RC.
+The last recorded figures are those of the closing run on the netlist of
+commit 5662e64 (runs/closure_adbc3a4.rst), extracted with the kit's rules
+at each corner and read back by scripts/clock_report.tcl.
 
 .. list-table::
    :header-rows: 1
@@ -97,24 +97,23 @@ nominal RC.
      - Insertion at ff_n40C_1v95 (ns)
      - Skew at ss (ns)
    * - clk_core
-     - 1.312 to 1.708
-     - 0.511 to 0.673
-     - 0.396
+     - 2.358 to 2.821
+     - 0.899 to 1.063
+     - 0.463
    * - clk_eq
-     - 1.525 to 1.528
-     - 0.567 to 0.570
-     - 0.003
+     - 2.233 to 2.244
+     - 0.822 to 0.826
+     - 0.011
    * - clk_dm
-     - 1.478 to 1.481
-     - 0.549 to 0.551
-     - 0.003
+     - 2.213 to 2.303
+     - 0.814 to 0.855
+     - 0.090
 
-In that run 11 wide-rule trunk and branch nets of the tree were open after
-the antenna stage and were only partly extracted, so these figures are not
-final. The figures of the delivered layout are in the clock table of
-``build/views/tables.rst``. The timing models also carry the earliest and
-latest insertion to the registers as clock tree arcs on clk_core, taken
-from the views' own SPEF.
+At the registers where the clocks exchange data, clk_eq and clk_dm are
+within 0.290 ns of clk_core at ss and 0.149 ns at ff. The figures of the
+delivered layout are in the clock table of ``build/views/tables.rst``.
+The timing models also carry the earliest and latest insertion to the
+registers as clock tree arcs on clk_core, taken from the views' own SPEF.
 
 sync is a one-cycle pulse on clk_core with a 5.0 ns input budget. When
 the block samples sync high at edge *s*, clk_eq rises at edges *s* + 2,

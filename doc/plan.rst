@@ -616,17 +616,26 @@ lowest branch 0.41 ns before the highest at ss in sign-off's extraction
 (closure_e767b70). A clkbuf_16 on the trunk drives a branch east and one
 west for each 250 um row of the core, and each branch feeds taps placed at
 the centroids of groups of 100 to 190 registers; a larger group is split
-by height, so that no tap's tree gets an extra level. The tree builder
-then adds the leaves below each tap and below each divider gate. The two
-gates hang on the south branches at the level of the taps, so each
-divided clock reaches its port stage through the same number of trunk
-levels as the clk_core registers beside it. The SRAM clock pins are hung
-on the nearest leaf after the leaves are built, and any sinks more than
-250 um from their leaf's buffer move to a sibling buffer placed among
-them. Last, with placement parasitics, each tap whose registers are on
-average more than 0.18 ns earlier than those of the tap at the 90th
-percentile gets one more clkbuf_16 after it. The feed, trunk and branches
-use a double-width, double-spacing rule.
+by height, so that no tap's tree gets an extra level. A row side with
+fewer than 30 registers gives them to the next row; a larger one keeps
+its own branch, even with a single small tap. The tree builder then adds
+the leaves below each tap and below each divider gate, and the buffer
+that it puts at the root of each tap's tree is taken out again, because
+the tap buffer drove it alone and it only added a level.
+
+The two divider gates sit beside their registers near the south-west and
+south-east corners, about 1 mm from the trunk. Each gate is fed from the
+root's own net by a clkbuf_16 beside the root and a second one beside
+the gate, and keeps the root buffer of its tree. The feed skips the trunk
+stage, so the gated registers come through as many stages after the root
+as the clk_core registers (two feed buffers, gate, root and leaf against
+trunk, branch, tap and leaf). The SRAM clock pins are hung on the nearest
+leaf after the leaves are built, and any sinks more than 250 um from
+their leaf's buffer move to a sibling buffer placed among them. Last,
+with placement parasitics, each tap whose registers are on average more
+than 0.18 ns earlier than those of the tap at the 90th percentile gets one
+more clkbuf_16 after it. The feed, trunk, branches and the gates' long
+feeds use a double-width, double-spacing rule.
 
 Scan chains are stitched by location after the tree (flow/scan.tcl), in
 eight chains of 836 or 837 flip-flops. A lockup latch (dlxtn) stands
