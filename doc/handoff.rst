@@ -174,7 +174,9 @@ verdict is a failure. The logs go to ``build/views/check/``.
        within 10 ps of the flat block's, and every port with a path in the
        flat block has its arcs. Tables are read at the 20 fF load of the
        block's constraints. The clock tree figures of clk_core agree with
-       the flat clock latency.
+       the flat block's earliest and latest clock arrival over the
+       registers of all three clocks, since the model traces clk_core
+       through the divider gates.
    * - sdc
      - ``scripts/views_sdc.tcl`` (OpenSTA), once per mode
      - The SDC reads back on ``tdi.v`` without a warning. Its clocks,

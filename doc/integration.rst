@@ -269,36 +269,23 @@ A/322.
 Known limitations and open items
 --------------------------------
 
-The latest full sign-off run, on the second routing of commit b10ff87
-(runs/route_antenna_b10ff87.rst), ended in SIGNOFF FAIL. The netlist,
-slack, clock, power and drop checks passed, and these remain open, each
-listed in signoff/pending.
+The latest full sign-off run, on the closing run of commit 5662e64
+(runs/closure_adbc3a4.rst), passed every layout and netlist group:
+routing, LVS, DRC, antennas, parasitics, slew, setup and hold in both modes
+at every corner, the clocks check, power and static drop. These items
+remain open.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - State in route_antenna_b10ff87
-   * - routing
-     - 11 wide-rule clock trunk and branch nets open, and 13 Min_Area
-       markers on met3 and met4 on the same nets
-   * - LVS
-     - 12 opens: the same 11 clock nets, and VDD in 8 pieces
-   * - parasitics
-     - the same 11 nets partly extracted at every corner, so every timing
-       and clock figure of the run rests on a partly extracted trunk
-   * - antenna
-     - 94 nets over the ratio after detailed routing
-   * - slew
-     - 68 pins over 0.75 ns at ss, worst 0.968 ns at an SRAM data pin
-   * - DRC
-     - 405 markers in 6 rules, 356 of them nwell.2a beside the macros
-
-The limits of the block given above also stay open: the refused HTI
-configurations (case R2 of the Design review) and the pseudo-random
-generator that has not been checked against A/322. So do the SRAM
-estimates, and the divided edges of the cell input and the demapper output,
-which the timing models cannot express and which you set at the top.
+- The timing model at ss gives two output ports (scan_out[6] and
+  dm_data[10]) 10.4 to 10.7 ps earlier than the flat block, because
+  write_timing_model leaves out the port's own net. Add that margin to the
+  block's output budgets at ss, or time the block from its SPEF.
+- A second in-place HTI PLP is refused with cfg_error (case R7 of the
+  Design review).
+- The cell interleaver's pseudo-random generator has not been checked
+  against A/322.
+- Every figure on an SRAM path is an estimate from the typical view.
+- The divided edges of the cell input and the demapper output cannot be
+  expressed by the timing models, so you set them at the top.
 
 The block is signed off only when one full ``make signoff`` run passes at
 every level, which the README records.
