@@ -73,6 +73,19 @@ try stopped in its detailed route with DRT-1010 (non-orthogonal wire),
 because extract_parasitics rewrites the routed wires; the extraction now
 runs in a session of its own (flow/eco_extract.tcl).
 
+Floorplan and placement. Neither was changed for this run, and the placed
+picture is that of closure_5662e64 (runs/closure_5662e64_place.png): the
+logic in one cluster about 1 mm wide between the macro columns, at a
+placement density of 0.60. Global routing ended without overflow, and its
+congestion report listed 23 GCells one track over their capacity (11 or
+12) during the search, along the lines of branch rows 2 and 3 (y = 635 and
+883 um) between x = 1,200 and 1,590 um, where the wide-rule branches cross
+the cluster beside the trunk. The nets that the slew ECO had to split lie
+in the same area.
+A lower placement density or a guide for the memory-port and macro-side
+registers, which could shorten the north and macro-mouth nets, was not
+tried in this run.
+
 Figures by stage
 ----------------
 
