@@ -6,11 +6,9 @@ sky130hd. The block undoes the time interleaving of ATSC 3.0 for up to
 four PLPs at 80 MHz, with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros,
 in a die of 2,849.70 by 2,042.72 um.
 
-This draft describes the closure run on the netlist of commit e767b70
-(the single-slot HTI map), with the flow at commit 186ab93
-(runs/closure_e767b70.rst), which is the latest run with a full sign-off.
-Every figure below names its run. They are replaced by those of the
-closing run on the RTL of the release before the release is made.
+This draft describes the closing run on the netlist of commit 5662e64
+(the in-place HTI map), with the flow at commit adbc3a4
+(runs/closure_adbc3a4.rst). Every figure below names its run.
 
 Contents
 --------
@@ -88,32 +86,35 @@ Figures
      - Value, run
    * - cells written, core cycles per cell
      - at most 11
-     - 8.165, bench workload at f116f64
+     - 8.165, signoff bench in closure_adbc3a4
    * - cells released, core cycles per cell
      - at most 11
-     - 8.061, bench workload at f116f64
+     - 8.061, signoff bench in closure_adbc3a4
    * - release latency, core cycles
      - at most 12
-     - 9, bench latency at f116f64
+     - 9, signoff bench in closure_adbc3a4
    * - worst setup slack, every mode and corner
      - not negative
-     - 0.470 ns, closure_e767b70
+     - 0.271 ns (func, ss), closure_adbc3a4
    * - worst hold slack, every mode and corner
      - not negative
-     - 0.100 ns, closure_e767b70
-   * - clk_core insertion at ss
+     - 0.115 ns (shift, ff), closure_adbc3a4
+   * - insertion delay at ss, every clock
      - at most 3.0 ns
-     - 1.912 to 3.023 ns from the clk_core pin (over by 0.023 ns), clock
-       report read back on the closure_e767b70 database
+     - 2.213 to 2.821 ns from the clk_core pin, clock report read back on
+       the closure_adbc3a4 database
+   * - skew within each clock at ss
+     - at most 0.6 ns
+     - 0.463 ns (clk_core), closure_adbc3a4
    * - power on the workload, SRAMs at 5 mW each
      -
-     - 112.5 mW, closure_e767b70
+     - 116.4 mW at tt, closure_adbc3a4
    * - static drop on VDD and VSS
      - at most 3%
-     - 0.0845%, closure_e767b70
+     - 0.0845%, closure_adbc3a4
    * - cells, leaving out fill, decap and taps
      - planned 37,000
-     - 69,194 with antenna diodes, closure_e767b70
+     - 84,279 with antenna diodes and ECO cells, closure_adbc3a4
 
 Every figure on an SRAM path is an estimate, because the SRAM macros have
 only a typical Liberty view.
@@ -121,41 +122,35 @@ only a typical Liberty view.
 What is closed
 --------------
 
-In closure_e767b70 the sign-off command passed routing, LVS, DRC with no
-marker, antennas, parasitics, setup and hold slack in both modes at every
-corner, power, static drop, the grid, the macros, the constraint checks
-and the netlist checks (size, structure, crossings, equivalence, RTL
-match, gate simulation). The testbench passed every run, and 30 of 30
-mutants over all modules and 19 of 20 in control logic were caught. Scan
-shift passed through all 8 chains of the final netlist.
+In closure_adbc3a4 the sign-off command passed routing, LVS, DRC with no
+marker, antennas, parasitics, slew, capacitance and fanout at every corner,
+setup and hold slack in both modes at every corner, the clocks check, power,
+static drop, the grid, the macros, the constraint checks and the netlist
+checks (size, structure, crossings, equivalence, RTL match, gate
+simulation). The testbench passed every run, and 30 of 30 mutants over all
+modules and 19 of 20 in control logic were caught. Scan shift passed
+through all 8 chains of the final netlist. The clock tree meets the 3.0 ns
+insertion cap, the 0.6 ns skew limit and the 0.4 ns alignment of the
+divided clocks at ss and ff.
+``signoff run signoff/tdi.toml --release`` on that layout, at commit
+697146d, ended in SIGNOFF PASS with 31 groups passed and the record's
+figures matched.
 
 What is open
 ------------
 
-The block is not signed off. These items are open.
-
-- Slew at ss: 40 pins over 0.75 ns in closure_e767b70, on the clock
-  trunk, on two nets with eleven antenna diodes each and on a few long
-  nets (signoff/pending).
-- Clocks: the port registers of clk_core spread by 0.77 ns at ss, over
-  the 0.5 ns of the sign-off check, and two clock pins exceed 150 ps of
-  clock slew at tt. Read back with the corrected clock report, the tree of
-  closure_e767b70 also misses the 3.0 ns insertion cap (3.023 ns) and the
-  0.6 ns skew limit (1.111 ns) at ss. The flow now drives the trunk from
-  its middle, splits large taps and trims early ones; no routed tree has
-  been built with it yet.
-- The RTL now lets an HTI TI block fill its whole region with the cell
-  interleaver on, with more than one interleaving unit and with *N* < *M*
-  (case R7 of the Design review, commit 5662e64); a second in-place PLP is
-  still refused. That RTL has been placed but not routed
-  (runs/closure_5662e64.rst), so no figure of the table above comes from
-  it.
+- The timing model at ss gives scan_out[6] 10.7 ps and dm_data[10] 10.4 ps
+  earlier than the flat block, over the view check's 10 ps, because
+  write_timing_model leaves out the port's own net (signoff/pending). The
+  model at ff passes.
+- ``make signoff`` from a fresh clone has not been run and timed on the
+  flow of this release.
+- A second in-place PLP is still refused by the RTL (case R7 of the Design
+  review).
 - The cell interleaver's pseudo-random generator has not been checked bit
   for bit against A/322.
 - The timing models refer the cell input and the demapper output to
   clk_core edges, so the chip must set their divided edges with multicycle
   paths (Integration notes).
-- The views, tables and the small views in ``views/`` come from
-  closure_e767b70, not from a database of the current RTL, and its timing
-  model at ss gives mem_req_addr[12] 10.6 ps early, over the view check's
-  10 ps.
+- The read engine's PREPARE_STEPS mutant survives; the testbench argues it
+  cannot reach a port.

@@ -192,6 +192,20 @@ alone, while the model traces clk_core through the divider gates and the
 gated registers are now the earliest; the check now takes them in and
 matches to 0.0000 ns (commit e4bb1b0).
 
+Release run
+-----------
+
+``signoff run signoff/tdi.toml -j 8 --release --out build/signoff/release``
+on the same database, at commit 697146d, took 31 minutes::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS tdi: 31 passed; not applicable: frozen, levels, faults
+
 Open after this run
 -------------------
 

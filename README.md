@@ -11,58 +11,58 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/closure_e767b70.png)
+![Routed layout](runs/closure_adbc3a4.png)
 
-The block is **not signed off**. The RTL of the repository (commit 5662e64, the
-in-place HTI map, which lets an HTI TI block fill its whole region with the cell
-interleaver on, with *U* > 1 and with *N* < *M*) has been simulated, synthesized and
-placed, but not yet routed: its closing run did not reach the GDS (runs/closure_5662e64.rst).
-The latest layout sign-off was made on the netlist of commit e767b70 (the single-slot
-HTI map) through the flow of commit 186ab93 (runs/closure_e767b70.rst). It passes
-routing, LVS, antennas, parasitics and slack in every mode and corner, and misses slew at
-ss (40 pins) and two items of the clocks check. Its clock tree also misses the 3.0 ns
-insertion cap and the 0.6 ns skew limit at ss, which the project's clock report hid
-until it was corrected (see below). The flow now drives the trunk from its middle and
-repairs slew with the antenna diodes in; neither change has reached a routed database
-yet. The table below gives each target against the latest measured figure, with the run
-that made it. Runs are recorded in [runs/](runs/), and the open items in
-[signoff/pending](signoff/pending).
+The RTL of the repository (commit 5662e64, the in-place HTI map, which lets an HTI TI
+block fill its whole region with the cell interleaver on, with *U* > 1 and with
+*N* < *M*) has been taken to a GDS by the flow of commit adbc3a4
+(runs/closure_adbc3a4.rst). On that layout `signoff run signoff/tdi.toml` passed every
+layout and netlist group: routing, LVS, DRC, antennas, parasitics, slew, capacitance and
+fanout, setup and hold in both modes at every corner, the clocks check, power, static
+drop, and the netlist checks. That run ended in SIGNOFF FAIL on the rebuilt check alone,
+because the views of the run were committed after it had started; the check passed
+when run again. `signoff run signoff/tdi.toml --release` on the same layout and commit 697146d then
+ended in **SIGNOFF PASS** (31 groups passed, the record's figures matched, nothing
+pending under a sign-off key). The block counts as signed off only when `make signoff`
+from a clean checkout passes, with the project's own scripts, and that has not been run
+on this flow yet. One of those scripts, the view check, still misses by 0.7 ps on two
+output ports of the timing model at ss (signoff/pending). The table gives each target
+against its latest figure, with the run that made it. Runs are recorded in
+[runs/](runs/), and the open items in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells written, core cycles per cell | at most 11 | 8.165 | bench workload, f116f64 and f02bc30 |
-| Cells released, core cycles per cell | at most 11 | 8.061 | bench workload, f116f64 and f02bc30 |
-| Release latency, core cycles | at most 12 | 9 | bench latency, f116f64 and f02bc30 |
-| Throughput, one real and four virtual FEC blocks | at most 11 | 8.251 and 8.278 | bench fec5, b6f2fca |
-| Throughput, TI blocks filling the whole region | at most 11 | 8.999 and 9.031 | bench hti_full, f116f64 |
-| Throughput, in-place HTI map (interleaved, *U* > 1, *N* < *M*), written and released | at most 11 | worst 9.165 and 9.637 (interleaved, 600-cell FEC blocks); 7.859 to 8.648 and 8.033 to 8.618 in the other phases | bench hti_full phases hti_interleaved, hti_units, hti_narrow, f02bc30 |
-| RTL line and branch coverage | at least 90% | 99.8% and 99.6% | signoff coverage in CI, f02bc30 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants in CI, f02bc30 |
-| Placed cells (estimate 37,000) | estimate | 73,411 (+98%) for 5662e64; 62,425 (+69%) for e767b70 | closure_5662e64 placement; closure_e767b70; runs/rtl_freeze.rst |
-| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 45.9% for b10ff87, 46.9% for e767b70, 47.7% for 5662e64 (over 46%, outline frozen) | floorplan, synthesis |
-| Clock insertion, ss and ff | at most 3.0 ns | clk_core 1.912 to 3.023 ns at ss (over by 0.023 ns), 0.715 to 1.136 ns at ff | clock report read back, closure_e767b70 database, flow 3bdcb55 |
-| Clock skew within each clock, ss | at most 0.6 ns | clk_core 1.111 (over), clk_eq 0.016, clk_dm 0.121 ns | clock report read back, closure_e767b70 database |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.281 ns at ss, 0.111 ns at ff | clock report read back, closure_e767b70 database |
-| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.470 ns func ss, hold +0.100 ns ff | signoff slack, closure_e767b70 |
-| Port registers near the mean clock arrival | sign-off clocks check | fail, clk_core port registers spread by 0.771 ns at ss (35 of 172 over 0.5 ns); clock slew 158.5 ps at tt on 2 pins | signoff clocks, closure_e767b70 |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass on e767b70 | signoff, closure_e767b70 |
-| Static IR drop per rail | at most 3% | 0.0845% (1.521 mV), fed over the met5 pins | signoff ir, closure_e767b70 |
-| Scan shift through all 8 chains | no error | pass, 14,489 scan_out comparisons | make scan-shift, closure_e767b70 |
-| Routing | no open, no marker | pass | signoff routing, closure_e767b70 |
-| LVS | clean | pass (10 of 10) | signoff lvs, closure_e767b70 |
-| Antenna | none | pass, 0 nets | signoff antenna, closure_e767b70 |
-| Slew at ss | 0.75 ns | 40 pins over (10 clock trunk loads, 23 diodes), worst 1.71 ns (open) | signoff electrical, closure_e767b70 |
-| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_e767b70 |
+| Cells written, core cycles per cell | at most 11 | 8.165 | signoff bench (workload), closure_adbc3a4 |
+| Cells released, core cycles per cell | at most 11 | 8.061 | signoff bench (workload), closure_adbc3a4 |
+| Release latency, core cycles | at most 12 | 9 | signoff bench (latency), closure_adbc3a4 |
+| Throughput, one real and four virtual FEC blocks | at most 11 | 8.237 and 8.256 | bench fec5, 316f0f4 |
+| Throughput, TI blocks filling the whole region | at most 11 | 8.999 and 9.031 | bench hti_full, 316f0f4 |
+| Throughput, in-place HTI map (interleaved, *U* > 1, *N* < *M*), written and released | at most 11 | worst 9.165 and 9.637 (interleaved, 600-cell FEC blocks); 7.859 to 8.648 and 8.033 to 8.618 in the other phases | bench hti_full phases hti_interleaved, hti_units, hti_narrow, f02bc30 and 316f0f4 |
+| RTL line and branch coverage | at least 90% | 99.84% and 99.60% | signoff coverage, closure_adbc3a4 |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 19 of 20 (survivor: read-engine PREPARE_STEPS, argued unobservable) | signoff mutants, closure_adbc3a4 |
+| Placed cells (estimate 37,000) | estimate | 73,411 after placement (+98%), 84,279 routed with diodes and ECO cells | closure_adbc3a4; runs/rtl_freeze.rst |
+| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 47.7% starting utilization for 5662e64 (over 46%, outline frozen) | floorplan, closure_adbc3a4 |
+| Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.358 to 2.821 ns at ss, 0.899 to 1.063 ns at ff; clk_eq and clk_dm 2.213 to 2.303 ns at ss | clock report read back, closure_adbc3a4 |
+| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.463, clk_eq 0.011, clk_dm 0.090 ns | clock report read back, closure_adbc3a4 |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.290 ns at ss, 0.149 ns at ff | clock report read back, closure_adbc3a4 |
+| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.271 ns func ss, hold +0.115 ns shift ff | signoff slack, closure_adbc3a4 |
+| Port registers near the mean clock arrival | sign-off clocks check | pass, clk_core port registers within 0.208 ns of their mean at ss; clock slew 134 ps at tt | signoff clocks, closure_adbc3a4 |
+| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 0 pins over | signoff electrical, closure_adbc3a4 |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, closure_adbc3a4 |
+| Power on the workload, SRAMs at 5 mW each | reported | 116.4 mW at tt | signoff power, closure_adbc3a4 |
+| Static IR drop per rail | at most 3% | 0.0845% (1.52 mV), fed over the met5 pins | signoff ir, closure_adbc3a4 |
+| Scan shift through all 8 chains | no error | pass | make scan-shift, closure_adbc3a4 |
+| Routing | no open, no marker | pass (0 of 75,372 nets open) | signoff routing, closure_adbc3a4 |
+| LVS | clean | pass (10 of 10) | signoff lvs, closure_adbc3a4 |
+| Antenna | none | pass, 0 nets | signoff antenna, closure_adbc3a4 |
+| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_adbc3a4 |
+| Hand-off view checks | each passes | abstract, constraints and ff model pass; ss model 10.7 ps over on scan_out[6] against 10 ps (open) | make views-check, closure_adbc3a4 |
 
-The slew misses of closure_e767b70 are on the clock trunk, which one buffer at the
-bottom edge drove over 1.6 mm, on two nets with eleven antenna diodes each, and on a few
-long nets that the setup repair left after the slew repair (runs/closure_e767b70.rst).
-The flow's ECO on sign-off's parasitics made slew worse in closure_b10ff87, so it is not
-part of the flow's default path. The clock report of that run timed the tree straight
-after extraction, which left the wires' capacitance out and gave clk_core 1.309 to
-1.773 ns at ss; it now writes the SPEF and reads it back, and agrees with sign-off's
-arrivals. The clock table in runs/closure_e767b70_tables.rst carries the old, wrong
-figures.
+The slew ECO (flow/eco.tcl) is part of the flow: on the extracted antenna-stage
+database it resizes the drivers of nets over 0.675 ns and splits the few nets that the
+strongest driver cannot carry. The clock report writes the SPEF and reads it back, and
+agrees with sign-off's arrivals. The clock table in runs/closure_e767b70_tables.rst, from
+before that fix, carries wrong figures; runs/closure_adbc3a4_tables.rst is current.
 
 ## RTL freeze
 
@@ -104,8 +104,8 @@ on the placed database, and the floorplan rules with their bad-input case.
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report |
-| `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in, antenna rounds, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
-| `make flow-eco` | repair on sign-off's parasitics of the routed design, antenna rounds and the GDS again (not in `make signoff`, see runs/closure_b10ff87.rst) |
+| `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in, antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
+| `make flow-eco` | the flow up to the slew ECO and the antenna rounds after it, with the ECO's summary |
 | `make flow-clock-test` | the clock report on the tree, on a copy with one late register and on a database without a tree |
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
@@ -127,4 +127,4 @@ on the placed database, and the floorplan rules with their bad-input case.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
-| views/ | the abstract, timing models and constraints of the latest routed run (closure_e767b70), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_adbc3a4), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
