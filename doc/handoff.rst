@@ -173,7 +173,8 @@ verdict is a failure. The logs go to ``build/views/check/``.
      - Every setup, hold and clock to output figure of the model lies
        within 10 ps of the flat block's, and every port with a path in the
        flat block has its arcs. Tables are read at the 20 fF load of the
-       block's constraints. The clock tree figures of clk_core agree with
+       block's constraints, and an output table at that load plus the
+       pin's own capacitance, which STA adds to the load. The clock tree figures of clk_core agree with
        the flat block's earliest and latest clock arrival over the
        registers of all three clocks, since the model traces clk_core
        through the divider gates.

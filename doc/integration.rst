@@ -275,10 +275,6 @@ routing, LVS, DRC, antennas, parasitics, slew, setup and hold in both modes
 at every corner, the clocks check, power and static drop. These items
 remain open.
 
-- The timing model at ss gives two output ports (scan_out[6] and
-  dm_data[10]) 10.4 to 10.7 ps earlier than the flat block, because
-  write_timing_model leaves out the port's own net. Add that margin to the
-  block's output budgets at ss, or time the block from its SPEF.
 - A second in-place HTI PLP is refused with cfg_error (case R7 of the
   Design review).
 - The cell interleaver's pseudo-random generator has not been checked

@@ -131,7 +131,9 @@ simulation). The testbench passed every run, and 30 of 30 mutants over all
 modules and 19 of 20 in control logic were caught. Scan shift passed
 through all 8 chains of the final netlist. The clock tree meets the 3.0 ns
 insertion cap, the 0.6 ns skew limit and the 0.4 ns alignment of the
-divided clocks at ss and ff.
+divided clocks at ss and ff. The hand-off view checks pass on the views
+of this run: the abstract, the constraints of both modes and the timing
+models at ss and ff.
 ``signoff run signoff/tdi.toml --release`` on that layout, at commit
 697146d, ended in SIGNOFF PASS with 31 groups passed and the record's
 figures matched.
@@ -139,10 +141,6 @@ figures matched.
 What is open
 ------------
 
-- The timing model at ss gives scan_out[6] 10.7 ps and dm_data[10] 10.4 ps
-  earlier than the flat block, over the view check's 10 ps, because
-  write_timing_model leaves out the port's own net (signoff/pending). The
-  model at ff passes.
 - ``make signoff`` from a fresh clone has not been run and timed on the
   flow of this release.
 - A second in-place PLP is still refused by the RTL (case R7 of the Design

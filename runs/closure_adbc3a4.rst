@@ -184,9 +184,8 @@ The hand-off steps on this database: ``make views`` and ``make views-copy``
 copy of the generated build/views/tables.rst), ``make scan-shift`` (SCAN-SHIFT
 PASS through the 8 chains) and ``make views-check``. The view check passed
 the abstract, the constraints of both modes and the timing model at ff. At
-ss the model gives scan_out[6] 10.7 ps and dm_data[10] 10.4 ps earlier than
-the flat block, over the check's 10 ps, for the reason given in
-signoff/pending. It first also failed the model's earliest clock-tree
+ss it first gave scan_out[6] 10.7 ps and dm_data[10] 10.4 ps earlier than
+the flat block, over the check's 10 ps (see View check below). It first also failed the model's earliest clock-tree
 figure by 0.138 ns at ss, because the check took the clk_core registers
 alone, while the model traces clk_core through the divider gates and the
 gated registers are now the earliest; the check now takes them in and
@@ -206,11 +205,23 @@ on the same database, at commit 697146d, took 31 minutes::
     PASS  record       17 of 17 items passed
     SIGNOFF PASS tdi: 31 passed; not applicable: frozen, levels, faults
 
+View check
+----------
+
+The view check first missed by 0.7 ps at ss on two output ports
+(scan_out[6] at 10.7 ps, dm_data[10] at 10.4 ps). The buf_4 that drives
+each stands within 25 um of its pin, so the port net is short. The model
+gives the output pin a capacitance of its own (3.0 fF on scan_out[6]),
+and OpenSTA, reading the model at a top level with a 20 fF set_load,
+timed that output at 23.0 fF. The check read the table at
+20 fF alone. It now reads an output table at the load plus the pin's
+capacitance, as STA does, and the outputs agree within 0.4 ps at both
+corners. A bad-input case that zeroes the pin's capacitance fails with
+the old 10.7 ps. The tolerance stays 10 ps.
+
 Open after this run
 -------------------
 
-- The timing model at ss misses the view check by 0.7 ps on two output
-  ports (signoff/pending).
 - ``make signoff`` from a fresh clone has not been run on this flow.
 - The ECO split five nets whose loads lay near the trunk's middle, where
   the trunk and branch rows cross the dense logic and global routing found

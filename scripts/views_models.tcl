@@ -11,8 +11,7 @@ set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 
-# The model may differ from the flat block by 10 ps. An output arc leaves out the port's
-# own net of about 2 fF, which at ss moves the output buffer by about 7 ps.
+# The model may differ from the flat block by 10 ps.
 set tolerance 0.010
 set period 12.5
 set load 0.020
@@ -90,9 +89,16 @@ if {$failures} finish
 puts "views_models: parsed $line_number lines of [file tail $model], [dict size $pins] pins"
 
 # take one figure of the model for a pin, transition and kind
-# A table is read at the 20 fF load of the block's own constraints.
+# A table is read at the 20 fF load of the block's own constraints. An output table is
+# read at that load plus the capacitance that write_timing_model gives the pin, because
+# STA adds it to the load: OpenSTA timed scan_out[6] of the ss model at 23.0 fF under a
+# 20 fF set_load.
 proc model_figure {pin kind transition} {
-  global arcs load
+  global arcs load pins
+  set table_load $load
+  if {$kind eq "output" && [dict exists $pins $pin capacitance]} {
+    set table_load [expr {$load + [dict get $pins $pin capacitance]}]
+  }
   set type [dict get {setup setup_rising hold hold_rising output rising_edge} $kind]
   set table [expr {$kind eq "output" ? "cell_$transition" : "${transition}_constraint"}]
   set found {}
@@ -109,12 +115,12 @@ proc model_figure {pin kind transition} {
       continue
     }
     set index [dict get $arc $table index_1]
-    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $table_load} {incr i} {}
     set x0 [lindex $index [expr {$i - 1}]]
     set x1 [lindex $index $i]
     set y0 [lindex $values [expr {$i - 1}]]
     set y1 [lindex $values $i]
-    lappend found [expr {$y0 + ($load - $x0) / ($x1 - $x0) * ($y1 - $y0)}]
+    lappend found [expr {$y0 + ($table_load - $x0) / ($x1 - $x0) * ($y1 - $y0)}]
   }
   if {[llength $found] > 1} { fail "$pin has [llength $found] $type arcs" }
   return [lindex $found 0]

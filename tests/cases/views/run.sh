@@ -122,6 +122,13 @@ awk '/timing_type : min_clock_tree_path;/ { inside = 1 }
   "$views/tdi_ss_100C_1v60.lib" > "$work/clock_tree/tdi_ss_100C_1v60.lib"
 expect_failure clock_tree --only models --corner ss_100C_1v60 -- "clk_core rise min_clock_tree_path is 2.1659 ns in the model"
 
+# take the port's own net off one output pin of the model
+copy_views pin_capacitance tdi_ss_100C_1v60.lib
+awk '/pin\("scan_out\[6\]"\)/ { inside = 1 }
+     inside && /capacitance :/ { sub(/capacitance : [0-9.]+;/, "capacitance : 0.0000;"); inside = 0 } { print }' \
+  "$views/tdi_ss_100C_1v60.lib" > "$work/pin_capacitance/tdi_ss_100C_1v60.lib"
+expect_failure pin_capacitance --only models --corner ss_100C_1v60 -- "scan_out\[6\] rise output is .* in the model"
+
 # break the Liberty syntax of one line
 copy_views model_syntax tdi_ss_100C_1v60.lib
 sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' "$views/tdi_ss_100C_1v60.lib" > "$work/model_syntax/tdi_ss_100C_1v60.lib"
