@@ -110,7 +110,8 @@ at each corner and read back by scripts/clock_report.tcl.
      - 0.090
 
 At the registers where the clocks exchange data, clk_eq and clk_dm are
-within 0.290 ns of clk_core at ss and 0.149 ns at ff. The figures of the
+within 0.306 ns of clk_core at ss and 0.149 ns at ff, the worst over the
+four exchange pairs (both at clk_core to clk_dm). The figures of the
 delivered layout are in the clock table of ``build/views/tables.rst``.
 The timing models also carry the earliest and latest insertion to the
 registers as clock tree arcs on clk_core, taken from the views' own SPEF.

@@ -110,6 +110,10 @@ Figures
    * - skew within each clock at ss
      - at most 0.6 ns
      - 0.463 ns (clk_core), closure_adbc3a4
+   * - divided clocks against clk_core at the exchange registers
+     - within 0.4 ns
+     - 0.306 ns at ss and 0.149 ns at ff, worst over the four exchange
+       pairs (clk_core to clk_dm), closure_adbc3a4
    * - power on the workload, SRAMs at 5 mW each
      -
      - 116.4 mW at tt, closure_adbc3a4

@@ -116,8 +116,11 @@ scripts/clock_report.tcl::
     ff      clk_eq       74    0.822    0.826    0.005
     ff      clk_dm       38    0.814    0.855    0.041
 
-The exchange registers of clk_eq and clk_dm are within 0.290 ns of
-clk_core at ss and 0.149 ns at ff.
+The exchange registers of clk_eq and clk_dm are within 0.306 ns of
+clk_core at ss and 0.149 ns at ff, the worst over the four exchange pairs
+(clk_core to clk_dm at both corners; runs/closure_adbc3a4_tables.rst). An
+earlier version of this record gave 0.290 ns, which is the clk_core to
+clk_eq pair alone.
 
 .. image:: closure_adbc3a4.png
 

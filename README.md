@@ -49,7 +49,7 @@ against its latest figure, with the run that made it. Runs are recorded in
 | Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 47.7% starting utilization for 5662e64 (over 46%, outline frozen) | floorplan, closure_adbc3a4 |
 | Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.358 to 2.821 ns at ss, 0.899 to 1.063 ns at ff; clk_eq and clk_dm 2.213 to 2.303 ns at ss | clock report read back, closure_adbc3a4 |
 | Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.463, clk_eq 0.011, clk_dm 0.090 ns | clock report read back, closure_adbc3a4 |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst 0.290 ns at ss, 0.149 ns at ff | clock report read back, closure_adbc3a4 |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst over the four exchange pairs 0.306 ns at ss (clk_core to clk_dm, 70 register pairs) and 0.149 ns at ff | clock report read back, closure_adbc3a4 |
 | Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.271 ns func ss, hold +0.115 ns shift ff | signoff slack, closure_adbc3a4 |
 | Port registers near the mean clock arrival | sign-off clocks check | pass, clk_core port registers within 0.208 ns of their mean at ss; clock slew 134 ps at tt | signoff clocks, closure_adbc3a4 |
 | Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 0 pins over | signoff electrical, closure_adbc3a4 |
