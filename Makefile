@@ -11,6 +11,7 @@ all: ci
 -include flow/flow.mk
 -include model/model.mk
 -include scripts/four_state.mk
+-include scripts/handover.mk
 -include scripts/signoff.mk
 
 # everything that CI runs

@@ -304,6 +304,14 @@ PLP that takes it is handled before the PLP that gives it up, its new
 settings take effect only once both PLPs are drained. Its check is made
 as above, with the other PLP counted with its pending settings.
 
+CTI can pass from one PLP to another at a marker in the same way, and an
+HTI PLP can start at the marker where the CTI PLP stops. A PLP that enters
+CTI is checked with every other PLP counted with its pending settings, and
+its new settings take effect only once every other PLP whose current
+settings are not off is drained. A PLP that enters HTI while another PLP's
+current settings are CTI waits in the same way for that PLP. Until then
+the CTI PLP still uses the delay-line state and the whole reorder buffer.
+
 A PLP restarts at the marker: its first cell afterwards is the first cell
 of frame 0 (HTI) or of commutator step 0 (CTI), and its release sequence
 starts at 0.

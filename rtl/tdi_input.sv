@@ -406,6 +406,7 @@ module tdi_input
   logic        own_single;
   logic        other_single;
   logic [3:0]  single_held;
+  logic [3:0]  mode_held;
 
   pending_t        proposed;
   logic [1:0]      first_changed;
@@ -495,6 +496,19 @@ module tdi_input
       single_held[plp] = (2'(plp) != plp_index)
                        & settings[plp].single_slot
                        & ~(plp_idle[plp] & staging_empty[plp]);
+    end
+  end
+
+  // other PLPs still working in a mode that excludes the new one
+  // A PLP leaving CTI, or leaving every mode before another enters CTI, at
+  // this marker counts with its pending mode, but its cells and reads stay
+  // in flight until it drains.
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      mode_held[plp] = (2'(plp) != plp_index)
+                     & ~(plp_idle[plp] & staging_empty[plp])
+                     & ((proposed.mode == MODE_CTI) ? (settings[plp].mode != MODE_OFF)
+                                                    : (settings[plp].mode == MODE_CTI));
     end
   end
 
@@ -605,8 +619,9 @@ module tdi_input
 
         // check the ranges, and start the arithmetic for an HTI or CTI PLP
         PHASE_CLASSIFY: begin
-          refuse <= 1'b1;
-          phase  <= PHASE_LOAD;
+          refuse     <= 1'b1;
+          own_single <= 1'b0;
+          phase      <= PHASE_LOAD;
           case (proposed.mode)
             MODE_OFF: begin
               refuse <= bad[plp_index];
@@ -747,9 +762,12 @@ module tdi_input
 
         // Hold a PLP that takes the in-place map until the PLP giving it up
         // at this marker has drained, because both engines keep one set of
-        // in-place registers and the new owner's start clears them.
+        // in-place registers and the new owner's start clears them. Hold a
+        // PLP entering CTI, or HTI beside a CTI PLP, until the PLPs leaving
+        // at this marker have drained, because CTI shares the write engine's
+        // delay-line state and the whole reorder buffer.
         PHASE_HANDOVER: begin
-          if (refuse | ~own_single | (single_held == 4'b0000)) begin
+          if (refuse | ((~own_single | (single_held == 4'b0000)) & (mode_held == 4'b0000))) begin
             phase <= PHASE_LOAD;
           end
         end
@@ -785,7 +803,7 @@ module tdi_input
         // base(0) is 0
         PHASE_START_ROW: begin
           work_cells <= (operand == 20'd0) ? 19'd0 : triangle;
-          phase      <= PHASE_LOAD;
+          phase      <= PHASE_HANDOVER;
         end
 
         PHASE_LOAD: begin

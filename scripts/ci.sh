@@ -40,6 +40,8 @@ step design-bench signoff_verdict build/ci/bench.log --only lock,design,bench,co
 step model python3 -m pytest -q model
 step four-state make -s four-state
 step four-state-bad-input make -s four-state-broken
+step handover make -s handover
+step handover-bad-input make -s handover-broken
 step flow make -s flow-ci THREADS="${threads}"
 step early signoff_verdict build/ci/early.log --early build/flow/global_place.odb --out build/signoff/ci-early
 step floorplan-bad-input make -s flow-test THREADS="${threads}"

@@ -24,25 +24,12 @@ while [ $# -gt 0 ]; do
 done
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-cells_dir="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-sram_model="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 rm -rf "$out"
 mkdir -p "$out/rtl" "$out/models"
 
-# Collect the RTL named in design.json
-# A file of the same name in the override folder replaces the one in rtl/.
-sources=()
-for file in $(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); do
-  name=$(basename "$file")
-  if [ -n "$override" ] && [ -f "$override/$name" ]; then
-    cp "$override/$name" "$out/rtl/$name"
-    echo "four_state: $name from $override"
-  else
-    cp "$file" "$out/rtl/$name"
-  fi
-  sources+=("$out/rtl/$name")
-done
+source scripts/icarus_rtl.sh
+icarus_collect_rtl "$out" "$override"
 
 # Remove the reset of dm_last and dm_plp in the broken run
 if [ "$broken" = 1 ]; then
@@ -57,16 +44,7 @@ if [ "$broken" = 1 ]; then
   diff -u "$out/tdi_release.sv.orig" "$release" || true
 fi
 
-# Prepare the SRAM model
-# The model uses mem in a $display before declaring it, which Icarus cannot
-# bind, so the run-time copy declares it first. VERBOSE 0 drops the access log.
-declaration='reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];'
-grep -qF "$declaration" "$sram_model"
-grep -vF "$declaration" "$sram_model" \
-  | sed -e "s/^\(  parameter T_HOLD = .*\)$/\1\n  $declaration/" \
-        -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
-  > "$out/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-grep -qF "$declaration" "$out/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+icarus_sram_model "$out"
 
 # Compile
 # The cell files need FUNCTIONAL for the zero-delay models and UNIT_DELAY,
