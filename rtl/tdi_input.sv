@@ -879,18 +879,73 @@ module tdi_input
   end
 
   // settings load
+  settings_t [3:0] active;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      settings  <= '0;
+      active    <= '0;
       cfg_error <= 4'b0000;
       plp_start <= 4'b0000;
     end else begin
       plp_start <= 4'b0000;
       if (phase == PHASE_LOAD) begin
-        settings[plp_index]  <= loaded;
+        active[plp_index]    <= loaded;
         cfg_error[plp_index] <= refuse;
         plp_start[plp_index] <= 1'b1;
       end
+    end
+  end
+
+  // Keep one copy of the CTI and in-place fields
+  // Only one PLP at a time can be in CTI or use the in-place map, and its
+  // fields are loaded with its settings. Every PLP's settings show the copy,
+  // and the engines read those fields only for the PLP in that mode.
+  logic [10:0] cti_rows;
+  logic [10:0] cti_start_row;
+  logic [14:0] cti_fec_start;
+  logic [19:0] cti_warmup_cells;
+  logic [18:0] cti_first_row_base;
+  logic [18:0] cti_start_row_base;
+  logic [18:0] single_block_cells;
+  logic [18:0] single_landing_words;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      cti_rows             <= 11'd0;
+      cti_start_row        <= 11'd0;
+      cti_fec_start        <= 15'd0;
+      cti_warmup_cells     <= 20'd0;
+      cti_first_row_base   <= 19'd0;
+      cti_start_row_base   <= 19'd0;
+      single_block_cells   <= 19'd0;
+      single_landing_words <= 19'd0;
+    end else if (phase == PHASE_LOAD) begin
+      if (loaded.mode == MODE_CTI) begin
+        cti_rows           <= loaded.rows;
+        cti_start_row      <= loaded.start_row;
+        cti_fec_start      <= loaded.fec_start;
+        cti_warmup_cells   <= loaded.warmup_cells;
+        cti_first_row_base <= loaded.first_row_base;
+        cti_start_row_base <= loaded.start_row_base;
+      end
+      if (loaded.single_slot) begin
+        single_block_cells   <= loaded.block_cells;
+        single_landing_words <= loaded.landing_words;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int plp = 0; plp < PLPS; plp++) begin
+      settings[plp]                = active[plp];
+      settings[plp].rows           = cti_rows;
+      settings[plp].start_row      = cti_start_row;
+      settings[plp].fec_start      = cti_fec_start;
+      settings[plp].warmup_cells   = cti_warmup_cells;
+      settings[plp].first_row_base = cti_first_row_base;
+      settings[plp].start_row_base = cti_start_row_base;
+      settings[plp].block_cells    = single_block_cells;
+      settings[plp].landing_words  = single_landing_words;
     end
   end
 
