@@ -53,6 +53,18 @@ module tdi_read_engine
     return {state[13:0], ^(state & lfsr_taps(width))} & width_mask;
   endfunction
 
+  // Sum modulo a region size, as add_modulo
+  // Take the modulus off the finished sum, so that the operands are added
+  // once. add_modulo adds them twice, once beside the modulus.
+  function automatic logic [18:0] reduce_sum(input logic [18:0] left, input logic [18:0] right,
+                                             input logic [18:0] modulus);
+    logic [20:0] sum;
+    logic [20:0] reduced;
+    sum     = {2'b00, left} + {2'b00, right};
+    reduced = sum - {2'b00, modulus};
+    return reduced[20] ? sum[18:0] : reduced[18:0];
+  endfunction
+
   typedef struct packed {
     logic [14:0] cell_index;
     logic [7:0]  fec_index;
@@ -175,8 +187,6 @@ module tdi_read_engine
   logic [18:0] shear;
   logic [18:0] shear_first;
   logic [18:0] column_first;
-  logic [18:0] column_next;
-  logic [18:0] block_first;
 
   // Sheared read of an interleaved row
   // Row L = L_0 + c - fold N of FEC block c is read at column offset
@@ -195,45 +205,100 @@ module tdi_read_engine
     end
     single_work  = single_plps[work_plp];
     sheared_work = interleaved_plps[work_plp];
-    column_next  = add_modulo(column_first, 19'(work.cells), work.block_words);
     slot_wrap    = current.slot_offset == work.last_slot_base;
-    block_first  = slot_wrap ? add_modulo(shear_first, work.block_cells, work.block_words) : shear_first;
   end
 
   // Step to the next cell
+  // Compare cell_index + 1 and fec_index + 1 with their limits without
+  // forming the carry, because cell_end and block_end choose the operands of
+  // the step adders.
   logic [15:0] cell_next;
   logic        cell_end;
   logic [8:0]  fec_next;
+  logic        fec_last;
   logic        block_end;
   logic [15:0] shift_next;
-  position_t   stepped;
+  logic        shift_end;
 
   always_comb begin
     cell_next  = {1'b0, current.cell_index} + 16'd1;
-    cell_end   = cell_next == {1'b0, work.cells};
+    cell_end   = ({1'b0, current.cell_index} ^ {1'b0, work.cells}) == {current.cell_index & ~work.cells, 1'b1};
     fec_next   = {1'b0, current.fec_index} + 9'd1;
-    block_end  = cell_end & fec_next == {1'b0, work.fec_actual};
+    fec_last   = ({1'b0, current.fec_index} ^ {1'b0, work.fec_actual}) == {current.fec_index & ~work.fec_actual, 1'b1};
+    block_end  = cell_end & fec_last;
     shift_next = {1'b0, current.fec_shift} + 16'd1;
+    shift_end  = shift_next == {1'b0, work.cells};
+  end
+
+  // Share the step adders
+  // A block end, an FEC-block end and any other cell exclude each other, and
+  // none needs more than two sums modulo M x N. The first adder also takes
+  // the shear off along an FEC block and forms the plain sums of the
+  // spare-slot map.
+  logic [18:0] step_left;
+  logic [18:0] step_right;
+  logic        step_subtract;
+  logic [20:0] step_operand;
+  logic [20:0] step_sum;
+  logic [20:0] step_wrapped;
+  logic [18:0] step_modular;
+  logic [18:0] block_column;
+  logic [18:0] advance_left;
+  logic [18:0] advance_right;
+  logic [18:0] advance_sum;
+
+  always_comb begin
+    step_left     = current.fec_offset;
+    step_right    = 19'(work.cells);
+    step_subtract = 1'b0;
+    if (block_end) begin
+      step_left  = slot_wrap ? shear_first : current.slot_offset;
+      step_right = slot_wrap ? work.block_cells : work.block_words;
+    end else if (cell_end) begin
+      if (single_work) begin
+        step_left = column_first;
+      end
+    end else begin
+      step_right    = shear;
+      step_subtract = 1'b1;
+    end
+
+    // Add or subtract, then wrap by the modulus
+    step_operand = step_subtract ? ~{2'b00, step_right} : {2'b00, step_right};
+    step_sum     = {2'b00, step_left} + step_operand + 21'(step_subtract);
+    step_wrapped = step_sum + (step_subtract ? {2'b00, work.block_words} : -{2'b00, work.block_words});
+    if (step_subtract ? step_sum[20] : !step_wrapped[20]) begin
+      step_modular = step_wrapped[18:0];
+    end else begin
+      step_modular = step_sum[18:0];
+    end
+    block_column = slot_wrap ? step_modular : shear_first;
+
+    // Move the shear at a block end, or the sheared column at an FEC-block end
+    advance_left  = block_end ? shear : current.fec_offset;
+    advance_right = block_end ? 19'(work.cells) : shift_end ? column_wrap_step : column_step;
+    advance_sum   = reduce_sum(advance_left, advance_right, work.block_words);
+  end
+
+  position_t stepped;
+
+  always_comb begin
     stepped            = current;
     stepped.cell_index = cell_end ? 15'd0 : cell_next[14:0];
     if (block_end) begin
       stepped.fec_index   = 8'd0;
       stepped.fec_shift   = 15'd0;
-      stepped.fec_offset  = (current.slot_offset == work.last_slot_base) ? 19'd0 : current.slot_offset + work.block_words;
-      stepped.slot_offset = stepped.fec_offset;
-      if (single_work) begin
-        stepped.fec_offset = block_first;
-      end
+      stepped.slot_offset = slot_wrap ? 19'd0 : step_sum[18:0];
+      stepped.fec_offset  = single_work ? block_column : stepped.slot_offset;
     end else if (cell_end) begin
       stepped.fec_index  = fec_next[7:0];
-      stepped.fec_shift  = (shift_next == {1'b0, work.cells}) ? 15'd0 : shift_next[14:0];
-      stepped.fec_offset = single_work ? column_next : current.fec_offset + 19'(work.cells);
+      stepped.fec_shift  = shift_end ? 15'd0 : shift_next[14:0];
+      stepped.fec_offset = single_work ? step_modular : step_sum[18:0];
       if (sheared_work) begin
-        stepped.fec_offset = add_modulo(current.fec_offset, (shift_next == {1'b0, work.cells}) ? column_wrap_step : column_step,
-                                        work.block_words);
+        stepped.fec_offset = advance_sum;
       end
     end else if (single_work & ~sheared_work) begin
-      stepped.fec_offset = subtract_modulo(current.fec_offset, shear, work.block_words);
+      stepped.fec_offset = step_modular;
     end
   end
 
@@ -242,12 +307,12 @@ module tdi_read_engine
     if (address_valid && single_work) begin
       if (block_end) begin
         if (slot_wrap) begin
-          shear <= add_modulo(shear, 19'(work.cells), work.block_words);
+          shear <= advance_sum;
         end
-        shear_first  <= block_first;
-        column_first <= block_first;
+        shear_first  <= block_column;
+        column_first <= block_column;
       end else if (cell_end) begin
-        column_first <= column_next;
+        column_first <= step_modular;
       end
     end
     for (int plp = 0; plp < PLPS; plp++) begin
@@ -505,6 +570,19 @@ module tdi_read_engine
     end
   end
 
+  // Share the address adder of the sheared and the plain read
+  logic [18:0] slot_base;
+  logic [19:0] fold_operand;
+  logic [19:0] fold_sum;
+  logic [18:0] fold_wrapped;
+
+  always_comb begin
+    slot_base    = work.base + current.slot_offset;
+    fold_operand = sheared_work ? ~{1'b0, current_product} : {1'b0, single_work ? slot_base : work.base};
+    fold_sum     = {1'b0, current.fec_offset} + fold_operand + 20'(sheared_work);
+    fold_wrapped = fold_sum[18:0] + work.block_words;
+  end
+
   // Form L_0 + (c mod N) from the register, which holds L_0 + 1
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
@@ -517,10 +595,9 @@ module tdi_read_engine
     fold_plp             <= work_plp;
     fold_value           <= work.cell_interleaver ? {1'b0, current_state} + {1'b0, current.fec_shift} - 16'd1
                                                   : {1'b0, current.cell_index};
-    fold_block_address   <= sheared_work ? subtract_modulo(current.fec_offset, current_product, work.block_words)
-                                         : work.base + current.fec_offset + (single_work ? current.slot_offset : 19'd0);
+    fold_block_address   <= (sheared_work & fold_sum[19]) ? fold_wrapped : fold_sum[18:0];
     fold_sheared         <= sheared_work;
-    fold_base            <= work.base + current.slot_offset;
+    fold_base            <= slot_base;
     fold_tag             <= next_tag[work_plp];
     fold_block_end       <= block_end;
   end
@@ -528,14 +605,18 @@ module tdi_read_engine
   // Fold the sum back below N
   // work still holds this cell's settings here, because the next load lands
   // a cycle later.
-  logic fold_over;
+  logic [16:0] fold_less;
+  logic        fold_over;
 
-  assign fold_over = fold_value >= {1'b0, work.cells};
+  always_comb begin
+    fold_less = {1'b0, fold_value} - {2'b00, work.cells};
+    fold_over = ~fold_less[16];
+  end
 
   always_ff @(posedge clk_core) begin
     push_plp           <= fold_plp;
-    push_row           <= fold_over ? 15'(fold_value - {1'b0, work.cells}) : fold_value[14:0];
-    push_block_address <= (fold_sheared & fold_over) ? add_modulo(fold_block_address, wrap_product, work.block_words)
+    push_row           <= fold_over ? fold_less[14:0] : fold_value[14:0];
+    push_block_address <= (fold_sheared & fold_over) ? reduce_sum(fold_block_address, wrap_product, work.block_words)
                                                      : fold_block_address;
     push_base          <= fold_sheared ? fold_base : 19'd0;
     push_tag           <= fold_tag;
