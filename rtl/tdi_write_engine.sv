@@ -117,6 +117,12 @@ module tdi_write_engine
   logic [7:0]  target_column;
   logic        target_virtual;
   logic [3:0]  single_clear;
+  logic        landing_due;
+
+  // shared placement lanes
+  logic [18:0] offset_sum;
+  logic [18:0] place_sum;
+  logic [18:0] zero_sum;
 
   // Pick the next PLP
   // A cell takes four cycles: load the context, wait for the staged data,
@@ -331,13 +337,28 @@ module tdi_write_engine
     end
   end
 
-  // F N modulo M x N, where the use offset of row 0 starts
-  logic [3:0][18:0] start_offset;
+  // Select the PLP that restarts the in-place context
+  // The last PLP in index order wins when several start together.
+  logic        start_single;
+  logic [1:0]  start_plp;
+  /* verilator lint_off UNUSEDSIGNAL */
+  settings_t   start_settings;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [18:0] start_offset;
 
   always_comb begin
+    start_single = 1'b0;
+    start_plp    = 2'd0;
     for (int plp = 0; plp < PLPS; plp++) begin
-      start_offset[plp] = (settings[plp].fec_actual == settings[plp].fec_max) ? 19'd0 : settings[plp].block_cells;
+      if (plp_start[plp] && settings[plp].single_slot) begin
+        start_single = 1'b1;
+        start_plp    = 2'(plp);
+      end
     end
+    start_settings = settings[start_plp];
+
+    // F N modulo M x N, where the use offset of row 0 starts
+    start_offset = (start_settings.fec_actual == start_settings.fec_max) ? 19'd0 : start_settings.block_cells;
   end
 
   // Step the in-place placement with the walk
@@ -346,45 +367,143 @@ module tdi_write_engine
   // later. use_offset is (F - r) N at the row of the next cell, and
   // crossing_offset is ((F + a) mod M) N, its value where diagonal a meets
   // column 0.
-  logic [18:0] diagonal_next;
-  logic [18:0] crossing_next;
   logic [18:0] row_zero_offset;
   logic [7:0]  virtual_columns;
   logic        single_step;
   logic        single_skip;
+  logic        row_last;
 
   assign single_work     = single_plps[work_plp] & ~work_cti;
   assign single_step     = stage_valid & single_work;
   assign single_skip     = skip_valid & single_work;
-  assign diagonal_next   = add_modulo(place_diagonal, 19'(work.cells), work.block_words);
-  assign crossing_next   = add_modulo(crossing_offset, 19'(work.cells), work.block_words);
   assign row_zero_offset = (work.fec_actual == work.fec_max) ? 19'd0 : work.block_cells;
   assign virtual_columns = work.fec_max - work.fec_actual;
   assign use_end         = frame_phase == work.units - 5'd1;
+  assign row_last        = current.row == limits.last_row;
+
+  // Add or subtract modulo the region size
+  // The result equals add_modulo or subtract_modulo for every operand value.
+  // With reduce low the plain sum is returned.
+  function automatic logic [18:0] lane_modulo(input logic [18:0] left, input logic [18:0] right,
+                                              input logic subtract, input logic reduce,
+                                              input logic [18:0] modulus);
+    logic [19:0] first;
+    logic [20:0] second;
+    logic        wrapped;
+    first   = {1'b0, left} + (subtract ? ~{1'b0, right} : {1'b0, right}) + {19'd0, subtract};
+    second  = {1'b0, first} + (subtract ? {2'b00, modulus} : ~{2'b00, modulus}) + {20'd0, ~subtract};
+    wrapped = subtract ? first[19] : ~second[20];
+    return (reduce & wrapped) ? second[18:0] : first[18:0];
+  endfunction
+
+  // Share three modular lanes among the in-place sums
+  // A lane serves one step or skip cycle at a time. This relies on
+  // stage_valid and skip_valid never being high together, which holds
+  // because stage_pop waits until load_valid, data_wait and stage_valid are
+  // low, and the staged data arrives three cycles after stage_pop. The load
+  // keeps its own subtractor, because its sum lies on the path into
+  // cell_offset.
+  // A frame end that closes a use has four sums, so landing_zero takes its
+  // sum in the next cycle (landing_due). No load or step falls in that cycle,
+  // and its skip takes the reseed branch, which does not read landing_zero.
+  logic [18:0] offset_left;
+  logic        offset_subtract;
+  logic [18:0] place_left;
+  logic [18:0] place_right;
+  logic        place_subtract;
+  logic        place_reduce;
+  logic [18:0] zero_left;
+  logic [18:0] zero_right;
+  logic [18:0] landing_base;
+  logic        step_frame_end;
+  logic        step_row_last;
+
+  // Decode the step case a cycle early
+  // This keeps the compares of current with limits off the lane inputs.
+  // current and limits hold still from the load to the step, so the flags
+  // equal frame_end and row_last in the step cycle.
+  always_ff @(posedge clk_core) begin
+    step_frame_end <= frame_end;
+    step_row_last  <= row_last;
+  end
+
+  always_comb begin
+    landing_base    = (skip_landing & empty_diagonal) ? landing_zero : place_zero_next;
+    offset_left     = crossing_offset;
+    offset_subtract = 1'b0;
+    place_left      = place_diagonal;
+    place_right     = 19'(work.cells);
+    place_subtract  = 1'b0;
+    place_reduce    = 1'b1;
+    zero_right      = shear;
+
+    // Step at a frame end, a row end or an ordinary cell
+    if (stage_valid) begin
+      if (step_frame_end) begin
+        offset_left    = shear;
+        place_left     = place_step;
+        place_subtract = 1'b1;
+        zero_left      = shear_first;
+        zero_right     = work.block_cells;
+      end else if (step_row_last) begin
+        zero_left = place_zero_next;
+      end else begin
+        offset_left     = use_offset;
+        offset_subtract = 1'b1;
+        zero_left       = place;
+        zero_right      = place_step;
+      end
+
+    // Skip, or finish the frame end
+    end else begin
+      zero_left = reseed ? shear_first : landing_base;
+      if (landing_due) begin
+        place_left  = landing_zero;
+        place_right = work.landing_words;
+      end else if (skip_wrap) begin
+        place_left   = place_zero;
+        place_right  = 19'(current.wrap_row);
+        place_reduce = 1'b0;
+      end else if (!skip_diagonal) begin
+        place_left   = landing_base;
+        place_right  = 19'(landing_row);
+        place_reduce = 1'b0;
+      end
+    end
+  end
+
+  assign offset_sum = lane_modulo(offset_left, 19'(work.cells), offset_subtract, 1'b1, work.block_words);
+  assign place_sum  = lane_modulo(place_left, place_right, place_subtract, place_reduce, work.block_words);
+  assign zero_sum   = lane_modulo(zero_left, zero_right, 1'b0, 1'b1, work.block_words);
 
   always_ff @(posedge clk_core) begin
+    landing_due <= 1'b0;
+    if (landing_due) begin
+      landing_zero <= place_sum;
+    end
+
     if (single_step) begin
       if (frame_end) begin
         if (use_end) begin
-          shear        <= add_modulo(shear, 19'(work.cells), work.block_words);
-          shear_first  <= add_modulo(shear_first, work.block_cells, work.block_words);
-          place_step   <= subtract_modulo(place_step, 19'(work.cells), work.block_words);
-          landing_zero <= add_modulo(landing_zero, work.landing_words, work.block_words);
+          shear       <= offset_sum;
+          shear_first <= zero_sum;
+          place_step  <= place_sum;
+          landing_due <= 1'b1;
         end
         frame_phase     <= use_end ? 5'd0 : frame_phase + 5'd1;
         reseed          <= 1'b1;
         use_offset      <= row_zero_offset;
         crossing_offset <= row_zero_offset;
-      end else if (current.row == limits.last_row) begin
-        place           <= diagonal_next;
-        place_diagonal  <= diagonal_next;
+      end else if (row_last) begin
+        place           <= place_sum;
+        place_diagonal  <= place_sum;
         place_zero      <= place_zero_next;
-        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+        place_zero_next <= zero_sum;
         use_offset      <= row_zero_offset;
-        crossing_offset <= crossing_next;
+        crossing_offset <= offset_sum;
       end else begin
-        place      <= add_modulo(place, place_step, work.block_words);
-        use_offset <= subtract_modulo(use_offset, 19'(work.cells), work.block_words);
+        place      <= zero_sum;
+        use_offset <= offset_sum;
       end
     end
 
@@ -397,50 +516,49 @@ module tdi_write_engine
         place           <= shear_first;
         place_diagonal  <= shear_first;
         place_zero      <= shear_first;
-        place_zero_next <= add_modulo(shear_first, shear, work.block_words);
+        place_zero_next <= zero_sum;
       end else if (skip_wrap) begin
-        place      <= place_zero + 19'(current.wrap_row);
+        place      <= place_sum;
         use_offset <= crossing_offset;
       end else if (skip_diagonal) begin
-        place           <= diagonal_next;
-        place_diagonal  <= diagonal_next;
+        place           <= place_sum;
+        place_diagonal  <= place_sum;
         place_zero      <= place_zero_next;
-        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
+        place_zero_next <= zero_sum;
         use_offset      <= row_zero_offset;
-        crossing_offset <= crossing_next;
+        crossing_offset <= offset_sum;
       end else if (skip_landing && empty_diagonal) begin
-        place           <= landing_zero + 19'(landing_row);
+        place           <= place_sum;
         place_zero      <= landing_zero;
-        place_zero_next <= add_modulo(landing_zero, shear, work.block_words);
+        place_zero_next <= zero_sum;
         use_offset      <= work.landing_words;
         crossing_offset <= work.landing_words;
       end else if (skip_landing) begin
-        place           <= place_zero_next + 19'(landing_row);
+        place           <= place_sum;
         place_zero      <= place_zero_next;
-        place_zero_next <= add_modulo(place_zero_next, shear, work.block_words);
-        use_offset      <= crossing_next;
-        crossing_offset <= crossing_next;
+        place_zero_next <= zero_sum;
+        use_offset      <= offset_sum;
+        crossing_offset <= offset_sum;
       end
     end
 
     // start use 0, where the placement is column-major
-    for (int plp = 0; plp < PLPS; plp++) begin
-      if (plp_start[plp] && settings[plp].single_slot) begin
-        shear           <= 19'd0;
-        shear_first     <= 19'd0;
-        place_step      <= (settings[plp].fec_max == 8'd1) ? 19'd1 : 19'(settings[plp].cells) + 19'd1;
-        place           <= 19'd0;
-        place_diagonal  <= 19'd0;
-        place_zero      <= 19'd0;
-        place_zero_next <= 19'd0;
-        landing_zero    <= 19'd0;
-        use_offset      <= start_offset[plp];
-        crossing_offset <= start_offset[plp];
-        reseed          <= 1'b0;
-        frame_phase     <= 5'd0;
-        target_column   <= 8'd0 - (settings[plp].fec_max - settings[plp].fec_actual);
-        target_virtual  <= settings[plp].fec_max != settings[plp].fec_actual;
-      end
+    if (start_single) begin
+      shear           <= 19'd0;
+      shear_first     <= 19'd0;
+      place_step      <= (start_settings.fec_max == 8'd1) ? 19'd1 : 19'(start_settings.cells) + 19'd1;
+      place           <= 19'd0;
+      place_diagonal  <= 19'd0;
+      place_zero      <= 19'd0;
+      place_zero_next <= 19'd0;
+      landing_zero    <= 19'd0;
+      landing_due     <= 1'b0;
+      use_offset      <= start_offset;
+      crossing_offset <= start_offset;
+      reseed          <= 1'b0;
+      frame_phase     <= 5'd0;
+      target_column   <= 8'd0 - (start_settings.fec_max - start_settings.fec_actual);
+      target_virtual  <= start_settings.fec_max != start_settings.fec_actual;
     end
   end
 
