@@ -43,9 +43,11 @@ module tdi_bank_scheduler
   output logic [3:0]      plp_pending
 );
 
-  localparam int BANKS = 4;
+  localparam int BANKS     = 4;
+  localparam int RANK_BITS = $clog2(QUEUE_DEPTH);
 
   typedef logic [QUEUE_DEPTH-1:0] positions_t;
+  typedef logic [RANK_BITS-1:0]   rank_t;
 
   function automatic logic [1:0] bank_of(input logic [18:0] address);
     logic [1:0] bank;
@@ -66,30 +68,39 @@ module tdi_bank_scheduler
     return wide ? ~distance_high[2] : ~|distance_high;
   endfunction
 
-  // queue state, position 0 oldest
+  // queue state
+  // An entry stays where it was written. Its rank counts the older entries
+  // of its PLP in the same bank, so the PLP's candidate is its entry of rank 0.
   logic        queue_write   [BANKS][QUEUE_DEPTH];
   logic [1:0]  queue_plp     [BANKS][QUEUE_DEPTH];
   logic [16:0] queue_row     [BANKS][QUEUE_DEPTH];
   logic [31:0] queue_payload [BANKS][QUEUE_DEPTH];
+  rank_t       queue_rank    [BANKS][QUEUE_DEPTH];
   positions_t  occupied      [BANKS];
-  positions_t  eligible      [BANKS];
+  logic [BANKS-1:0] queue_full;
+
+  // A count of QUEUE_DEPTH wraps to 0 when that is a power of two. It is
+  // never used as a rank, because a full queue takes no new entry.
+  rank_t       plp_count     [BANKS][PLPS];
+
+  // release windows of the last cycle
+  // The pointer is registered, so the pick sees it one cycle late. That only
+  // delays a read, because the pointer never moves backwards.
+  logic [3:0][9:0] pointer_seen;
+  logic [3:0]      wide_seen;
 
   // registered picks
+  // A choice is made on the ranks as they will be after the edge, so the
+  // chosen entry is the one of rank 0 of pick_plp and no position is kept.
+  logic        pick_chosen   [BANKS];
   logic        pick_valid    [BANKS];
-  logic        pick_write    [BANKS];
   logic [1:0]  pick_plp      [BANKS];
-  logic [16:0] pick_row      [BANKS];
-  logic [31:0] pick_payload  [BANKS];
-  positions_t  pick_position [BANKS];
   logic [1:0]  last_served   [BANKS];
 
   // entry leaving this cycle
   // The issued entry leaves one cycle after its request, from registers,
   // so that mem_slot_* reaches nothing but the request and pick registers.
   logic        leave_here    [BANKS];
-  positions_t  leaving       [BANKS];
-  positions_t  leave_through [BANKS];
-  positions_t  collapsing    [BANKS];
 
   logic       prefer_read;
 
@@ -106,14 +117,13 @@ module tdi_bank_scheduler
   logic [1:0]  enqueue_plp;
   logic [16:0] enqueue_row;
   logic [31:0] enqueue_payload;
-  logic        enqueue_eligible;
 
   always_comb begin
     // take one entry, ports in turn
     write_bank = bank_of(wr_address);
     read_bank  = bank_of(rd_address);
-    write_room = ~occupied[write_bank][QUEUE_DEPTH-1];
-    read_room  = ~occupied[read_bank][QUEUE_DEPTH-1];
+    write_room = ~queue_full[write_bank];
+    read_room  = ~queue_full[read_bank];
     wr_ready   = write_room & ~(rd_valid & read_room & prefer_read);
     rd_ready   = read_room & ~(wr_valid & write_room & ~prefer_read);
     write_take = wr_valid & wr_ready;
@@ -126,13 +136,6 @@ module tdi_bank_scheduler
     enqueue_plp     = write_take ? wr_plp : rd_plp;
     enqueue_row     = write_take ? wr_address[18:2] : rd_address[18:2];
     enqueue_payload = write_take ? wr_data : {22'd0, rd_tag};
-
-    // check both ports against their windows before the grant is known
-    if (write_take) begin
-      enqueue_eligible = wr_write | in_window(wr_data[9:0], release_pointer[wr_plp], window_wide[wr_plp]);
-    end else begin
-      enqueue_eligible = in_window(rd_tag, release_pointer[rd_plp], window_wide[rd_plp]);
-    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -143,51 +146,71 @@ module tdi_bank_scheduler
     end
   end
 
-  // Load the thermometer code in every cycle and gate it here, to keep
-  // mem_slot_* out of the prefix OR that builds it.
+  always_ff @(posedge clk_core) begin
+    pointer_seen <= release_pointer;
+    wide_seen    <= window_wide;
+  end
+
+  // move the leaving PLP up
+  // last_served names the PLP of the leaving entry, because both load at the
+  // edge that ends the slot cycle. The leaving entry is that PLP's rank 0.
+  logic [PLPS-1:0] moving_up [BANKS];
+  rank_t           count_now [BANKS][PLPS];
+  positions_t      leaving   [BANKS];
+  rank_t           rank_now  [BANKS][QUEUE_DEPTH];
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      collapsing[bank] = leave_here[bank] ? leave_through[bank] : '0;
+      for (int plp = 0; plp < PLPS; plp++) begin
+        moving_up[bank][plp] = leave_here[bank] && last_served[bank] == 2'(plp);
+        count_now[bank][plp] = plp_count[bank][plp] - RANK_BITS'(moving_up[bank][plp]);
+      end
+      for (int position = 0; position < QUEUE_DEPTH; position++) begin
+        leaving[bank][position]  = occupied[bank][position]
+                                 & moving_up[bank][queue_plp[bank][position]]
+                                 & (queue_rank[bank][position] == '0);
+        rank_now[bank][position] = queue_rank[bank][position] - RANK_BITS'(moving_up[bank][queue_plp[bank][position]]);
+      end
     end
   end
 
-  // check every entry against its window
-  // The result is registered, so the pick sees the release pointer one cycle
-  // late. That only delays a read, because the pointer never moves backwards.
-  positions_t in_window_now [BANKS];
+  // find the candidate of each PLP
+  // While the entry of rank 0 leaves, the entry of rank 1 is already the
+  // candidate.
+  positions_t head [BANKS][PLPS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        in_window_now[bank][position] = queue_write[bank][position]
-                                      | in_window(queue_payload[bank][position][9:0],
-                                                  release_pointer[queue_plp[bank][position]],
-                                                  window_wide[queue_plp[bank][position]]);
+      for (int plp = 0; plp < PLPS; plp++) begin
+        for (int position = 0; position < QUEUE_DEPTH; position++) begin
+          head[bank][plp][position] = occupied[bank][position]
+                                    & (queue_plp[bank][position] == 2'(plp))
+                                    & (queue_rank[bank][position] == RANK_BITS'(moving_up[bank][plp]));
+        end
       end
     end
   end
 
   // find where a new entry lands
-  positions_t first_free    [BANKS];
-  positions_t last_occupied [BANKS];
-  positions_t append        [BANKS];
+  logic [BANKS-1:0] enqueue_here;
+  logic [BANKS-1:0] last_free;
+  positions_t       first_free [BANKS];
+  positions_t       append     [BANKS];
+  rank_t            enqueue_rank;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      enqueue_here[bank] = enqueue_valid && enqueue_bank == 2'(bank);
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        first_free[bank][position]    = ~occupied[bank][position]
-                                      & (position == 0 || occupied[bank][(position + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
-        last_occupied[bank][position] = occupied[bank][position]
-                                      & (position == QUEUE_DEPTH - 1 || ~occupied[bank][(position + 1) % QUEUE_DEPTH]);
+        first_free[bank][position] = ~occupied[bank][position] & &(occupied[bank] | ~below(position));
       end
-      append[bank] = '0;
-      if (enqueue_valid && enqueue_bank == 2'(bank)) begin
-        append[bank] = collapsing[bank][QUEUE_DEPTH-1] ? last_occupied[bank] : first_free[bank];
-      end
+      last_free[bank] = &(occupied[bank] | first_free[bank]);
+      append[bank]    = enqueue_here[bank] ? first_free[bank] : '0;
     end
+    enqueue_rank = count_now[enqueue_bank][enqueue_plp];
   end
 
-  // append, collapse or hold each entry
+  // write new entries and step the ranks
   always_ff @(posedge clk_core) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
@@ -196,15 +219,9 @@ module tdi_bank_scheduler
           queue_plp[bank][position]     <= enqueue_plp;
           queue_row[bank][position]     <= enqueue_row;
           queue_payload[bank][position] <= enqueue_payload;
-          eligible[bank][position]      <= enqueue_eligible;
-        end else if (collapsing[bank][position] && position < QUEUE_DEPTH - 1) begin
-          queue_write[bank][position]   <= queue_write[bank][(position + 1) % QUEUE_DEPTH];
-          queue_plp[bank][position]     <= queue_plp[bank][(position + 1) % QUEUE_DEPTH];
-          queue_row[bank][position]     <= queue_row[bank][(position + 1) % QUEUE_DEPTH];
-          queue_payload[bank][position] <= queue_payload[bank][(position + 1) % QUEUE_DEPTH];
-          eligible[bank][position]      <= in_window_now[bank][(position + 1) % QUEUE_DEPTH];
+          queue_rank[bank][position]    <= enqueue_rank;
         end else begin
-          eligible[bank][position] <= in_window_now[bank][position];
+          queue_rank[bank][position]    <= rank_now[bank][position];
         end
       end
     end
@@ -217,30 +234,44 @@ module tdi_bank_scheduler
           occupied[bank][position] <= 1'b0;
         end else if (append[bank][position]) begin
           occupied[bank][position] <= 1'b1;
-        end else if (collapsing[bank][position]) begin
-          occupied[bank][position] <= position < QUEUE_DEPTH - 1 && occupied[bank][(position + 1) % QUEUE_DEPTH];
+        end else if (leaving[bank][position]) begin
+          occupied[bank][position] <= 1'b0;
+        end
+      end
+      // A leave always frees an entry, and a full queue takes none.
+      if (core_rst) begin
+        queue_full[bank] <= 1'b0;
+      end else begin
+        queue_full[bank] <= ~leave_here[bank] & (queue_full[bank] | (last_free[bank] & enqueue_here[bank]));
+      end
+      for (int plp = 0; plp < PLPS; plp++) begin
+        if (core_rst) begin
+          plp_count[bank][plp] <= '0;
+        end else begin
+          plp_count[bank][plp] <= count_now[bank][plp] + RANK_BITS'(enqueue_here[bank] && enqueue_plp == 2'(plp));
         end
       end
     end
   end
 
-  // find the oldest entry of each PLP
-  positions_t member [BANKS][PLPS];
-  positions_t head   [BANKS][PLPS];
-  logic [PLPS-1:0] head_eligible [BANKS];
+  // check each candidate against its window
+  logic [PLPS-1:0] candidate_eligible [BANKS];
+  logic [9:0]      candidate_tag;
+  logic            candidate_write;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int plp = 0; plp < PLPS; plp++) begin
+        candidate_tag   = 10'd0;
+        candidate_write = 1'b0;
         for (int position = 0; position < QUEUE_DEPTH; position++) begin
-          member[bank][plp][position] = occupied[bank][position]
-                                      & ~leaving[bank][position]
-                                      & (queue_plp[bank][position] == 2'(plp));
+          if (head[bank][plp][position]) begin
+            candidate_tag   = candidate_tag | queue_payload[bank][position][9:0];
+            candidate_write = candidate_write | queue_write[bank][position];
+          end
         end
-        for (int position = 0; position < QUEUE_DEPTH; position++) begin
-          head[bank][plp][position] = member[bank][plp][position] & ~|(member[bank][plp] & below(position));
-        end
-        head_eligible[bank][plp] = |(head[bank][plp] & eligible[bank]);
+        candidate_eligible[bank][plp] = |head[bank][plp]
+                                      & (candidate_write | in_window(candidate_tag, pointer_seen[plp], wide_seen[plp]));
       end
     end
   end
@@ -248,11 +279,6 @@ module tdi_bank_scheduler
   // choose round robin after the PLP served last
   logic        choice_valid    [BANKS];
   logic [1:0]  choice_plp      [BANKS];
-  positions_t  choice_position [BANKS];
-  logic        choice_write    [BANKS];
-  logic [16:0] choice_row      [BANKS];
-  logic [31:0] choice_payload  [BANKS];
-  positions_t  choice_settled  [BANKS];
   logic [PLPS-1:0] ahead;
   logic [PLPS-1:0] grant;
   logic [1:0]      turn [PLPS];
@@ -263,8 +289,7 @@ module tdi_bank_scheduler
     for (int bank = 0; bank < BANKS; bank++) begin
       // Grant from masks of the PLPs that come earlier in turn. The masks
       // depend only on last_served, which keeps the turn off the long path.
-      choice_plp[bank]      = 2'd0;
-      choice_position[bank] = '0;
+      choice_plp[bank] = 2'd0;
       for (int plp = 0; plp < PLPS; plp++) begin
         turn[plp] = 2'(plp) - last_served[bank] - 2'd1;
       end
@@ -272,74 +297,68 @@ module tdi_bank_scheduler
         for (int other = 0; other < PLPS; other++) begin
           ahead[other] = turn[other] < turn[plp];
         end
-        grant[plp] = head_eligible[bank][plp] & ~|(head_eligible[bank] & ahead);
+        grant[plp] = candidate_eligible[bank][plp] & ~|(candidate_eligible[bank] & ahead);
         if (grant[plp]) begin
-          choice_plp[bank]      = choice_plp[bank] | 2'(plp);
-          choice_position[bank] = choice_position[bank] | head[bank][plp];
+          choice_plp[bank] = choice_plp[bank] | 2'(plp);
         end
       end
       choice_valid[bank] = |grant;
-
-      // select the chosen entry
-      choice_write[bank]    = 1'b0;
-      choice_row[bank]      = 17'd0;
-      choice_payload[bank]  = 32'd0;
-      for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        if (choice_position[bank][position]) begin
-          choice_write[bank]   = choice_write[bank] | queue_write[bank][position];
-          choice_row[bank]     = choice_row[bank] | queue_row[bank][position];
-          choice_payload[bank] = choice_payload[bank] | queue_payload[bank][position];
-        end
-      end
-
-      // Move the position down with the collapse at the same edge, so that a
-      // pick made while an entry leaves is usable by a slot two cycles later.
-      for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        if (collapsing[bank][position]) begin
-          choice_settled[bank][position] = position < QUEUE_DEPTH - 1 && choice_position[bank][(position + 1) % QUEUE_DEPTH];
-        end else begin
-          choice_settled[bank][position] = choice_position[bank][position];
-        end
-      end
     end
   end
 
   // load the pick registers
   logic [BANKS-1:0] slot_here;
-  positions_t       pick_through [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       slot_here[bank] = mem_slot_valid && mem_slot_bank == 2'(bank);
-      for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        pick_through[bank][position] = |(pick_position[bank] & below(position + 1));
-      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      pick_write[bank]    <= choice_write[bank];
-      pick_plp[bank]      <= choice_plp[bank];
-      pick_row[bank]      <= choice_row[bank];
-      pick_payload[bank]  <= choice_payload[bank];
-      pick_position[bank] <= choice_settled[bank];
-      leave_through[bank] <= pick_through[bank];
+      pick_plp[bank] <= choice_plp[bank];
       if (core_rst) begin
+        pick_chosen[bank] <= 1'b0;
         pick_valid[bank]  <= 1'b0;
         last_served[bank] <= 2'd0;
         leave_here[bank]  <= 1'b0;
-        leaving[bank]     <= '0;
       end else begin
+        pick_chosen[bank] <= choice_valid[bank];
+
         // Drop the pick after its slot, because this cycle's choice was made
         // before the issued entry was marked as leaving.
-        pick_valid[bank] <= choice_valid[bank] & ~slot_here[bank];
-        leave_here[bank] <= slot_here[bank] & pick_valid[bank];
+        pick_valid[bank]  <= choice_valid[bank] & ~slot_here[bank];
+        leave_here[bank]  <= slot_here[bank] & pick_valid[bank];
         if (slot_here[bank] && pick_valid[bank]) begin
           last_served[bank] <= pick_plp[bank];
-          leaving[bank]     <= pick_position[bank];
-        end else begin
-          leaving[bank]     <= '0;
+        end
+      end
+    end
+  end
+
+  // read the picked entries
+  // Gate with pick_chosen and not pick_valid, so that issue_tag shows the
+  // chosen entry also in the cycle after its slot.
+  positions_t  picked         [BANKS];
+  logic        picked_write   [BANKS];
+  logic [16:0] picked_row     [BANKS];
+  logic [31:0] picked_payload [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      picked_write[bank]   = 1'b0;
+      picked_row[bank]     = 17'd0;
+      picked_payload[bank] = 32'd0;
+      for (int position = 0; position < QUEUE_DEPTH; position++) begin
+        picked[bank][position] = pick_chosen[bank]
+                               & occupied[bank][position]
+                               & (queue_plp[bank][position] == pick_plp[bank])
+                               & (queue_rank[bank][position] == '0);
+        if (picked[bank][position]) begin
+          picked_write[bank]   = picked_write[bank] | queue_write[bank][position];
+          picked_row[bank]     = picked_row[bank] | queue_row[bank][position];
+          picked_payload[bank] = picked_payload[bank] | queue_payload[bank][position];
         end
       end
     end
@@ -354,10 +373,10 @@ module tdi_bank_scheduler
 
   always_comb begin
     selected_valid   = mem_slot_valid & pick_valid[mem_slot_bank];
-    selected_write   = pick_write[mem_slot_bank];
+    selected_write   = picked_write[mem_slot_bank];
     selected_plp     = pick_plp[mem_slot_bank];
-    selected_row     = pick_row[mem_slot_bank];
-    selected_payload = pick_payload[mem_slot_bank];
+    selected_row     = picked_row[mem_slot_bank];
+    selected_payload = picked_payload[mem_slot_bank];
   end
 
   always_ff @(posedge clk_core) begin
@@ -387,7 +406,7 @@ module tdi_bank_scheduler
     for (int plp = 0; plp < PLPS; plp++) begin
       pending[plp] = enqueue_valid && enqueue_plp == 2'(plp);
       for (int bank = 0; bank < BANKS; bank++) begin
-        pending[plp] = pending[plp] | (|member[bank][plp]);
+        pending[plp] = pending[plp] | (|head[bank][plp]);
       end
     end
   end
