@@ -257,3 +257,152 @@ macro columns.
 
 R7 is the only open item, for a second in-place PLP. Note that such a
 configuration is refused with cfg_error and never accepted in part.
+
+Release 1.1 area plan
+---------------------
+
+The area plan of release 1.1 (runs/area_1p0.rst) keeps the function and
+cuts the logic. Its job was reviewed before it started (A1 to A5), and the
+plan itself was then read by a reviewer who had no part in it, against the
+specification, the 1.0 RTL and the budgets (A6 to A13). Timing figures in
+A10 and A11 were estimated on the 1.0 routed database and not on a new
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - high
+     - The cell's 32 bits are taken out of the bank queue entries and read
+       from staging at issue. A staging slot is freed when the write
+       engine reads it, and writes leave the four queues out of staging
+       order, so held slots drop in_ready with fewer than 512 cells staged.
+     - The 1,024 payload flip-flops stay in the entries.
+     - backpressure
+   * - A2
+     - medium
+     - "At most 11 cycles per cell in every phase" cannot hold, because
+       the latency run feeds one cell per 48 cycles and the backpressure
+       run holds dm_ready low.
+     - At most 11 in every window that the testbench measures, latency at
+       most 12. Configurations that no window measures are listed in
+       runs/rtl_freeze.rst.
+     - make bench
+   * - A3
+     - medium
+     - A plan whose estimates fall short blocks every RTL edit, and a
+       floorplan ceiling lowered to 46% before a netlist reaches it fails
+       CI on a release that misses it.
+     - A short plan is carried out as the first attempt, and the ceiling
+       drops only once 46% is reached.
+     - floorplan rules in CI
+   * - A4
+     - medium
+     - The best of three attempts that miss 46% could start above 1.0's
+       47.8% or draw more power and still ship.
+     - An attempt ships only below 47.8%, passing all that 1.0 passes,
+       with no more power on the workload than 1.0.
+     - release run, power on the workload
+   * - A5
+     - medium
+     - Arithmetic shared for one cell per 11 cycles becomes the
+       bottleneck. The workload is store-bound at about 8 cycles per cell,
+       and a CTI write makes two requests per cell.
+     - Each engine keeps a request at least every 4 core cycles. No item
+       of the plan adds a cycle to a cell.
+     - throughput windows of make bench
+   * - A6
+     - high
+     - PLP 1 runs CTI with 276 cells staged when one marker sets PLP 0 to
+       CTI and PLP 1 off. PLP 0 is handled first and counts PLP 1 as off,
+       so its start restarts the delay-line state while PLP 1 still uses
+       it. The input hangs in its drain and cells of PLP 1 leave as
+       PLP 0's. This is a fault of 1.0.
+     - A PLP entering CTI waits until every other PLP whose current
+       settings are not off has drained, and a PLP entering HTI waits for
+       a PLP whose current settings are CTI (Interface specification,
+       settings changes). Fixed in the RTL at commit 07ce8da.
+     - make handover (tests/cases/handover, in CI), which passes with the
+       fix and fails without it. The HTI case was not simulated.
+   * - A7
+     - high
+     - With entries kept in place (B1), PLP 0 enqueues into a bank in
+       the cycle after its oldest entry there issues. Counted with the
+       leaving entry, the new entry's rank is one too high and the PLP
+       loses its candidate, or counted twice it gets two.
+     - A new entry's rank is the count of its PLP's entries less the one
+       leaving in that cycle, and only entries present before the edge
+       move up.
+     - lockstep run against 1.0 (below), make bench
+   * - A8
+     - medium
+     - With B1, slots for one bank two cycles apart. 1.0's candidate is
+       the next entry already in the leave cycle, so the second slot is
+       used. Ranks that move only after the leave leave it unused.
+     - The candidate is taken on the ranks as they will be after the
+       edge, so the entry of rank 1 is the candidate in the leave cycle.
+     - lockstep run against 1.0 (below). The testbench does not flag an
+       unused slot.
+   * - A9
+     - medium
+     - A 3-bit rank wraps at QUEUE_DEPTH 32, where one PLP can hold more
+       than 8 entries of a bank, and gives two candidates.
+     - The rank has $clog2(QUEUE_DEPTH) bits.
+     - lockstep run against 1.0 (below). The testbench runs depth 8 only.
+   * - A10
+     - medium
+     - B2 puts the window compare, a rank decode and an 8:1 tag select
+       ahead of the round robin. Estimated on 1.0's paths, the pick path
+       misses setup by 0.5 to 1.5 ns.
+     - The release pointer is registered, as in 1.0, and the pick holds
+       only the PLP, so the chosen entry is read in place behind the pick.
+     - placed timing at ss of the new netlist
+   * - A11
+     - medium
+     - W1 chooses the operands of the shared adders by case, and the case
+       decisions come late in the cycle, so the in-place sums start about
+       2.4 ns later. Estimated slack about -2 ns on use_offset and place.
+     - The step's case flags are registered a cycle early, and the load's
+       subtraction keeps its own adder. Placed slack at ss of the RTL with
+       W1 was -0.231 ns against 1.0's -0.066 ns.
+     - placed timing at ss (runs/rtl_freeze.rst)
+   * - A12
+     - medium
+     - With one FEC-block restart adder in the release unit (L1), a PLP
+       restarted in CTI at the cycle where another PLP releases the last
+       cell of an FEC block gets no restart value, and its dm_last is
+       wrong.
+     - L1 would need a restart-pending bit per PLP and a second sum at the
+       first release. L1 was not carried out.
+     - none, as L1 was dropped
+   * - A13
+     - low
+     - Placed slack within 5% of the period accepts a netlist that
+       sign-off fails, and M1's saving was labelled measured before its
+       timing was.
+     - M1 is kept only if it meets timing. Placed, its worst slack was
+       -3.979 ns and its placed area only 19,580 um2 below 1.0's, so it
+       was withdrawn (runs/area_mapping.rst).
+     - placement of both mappings
+
+The reviewer also found these sound: the plan's figures add up, load,
+step and skip cycles of the write engine never overlap, deferring
+landing_zero's sum is safe, the read engine's step cases exclude each
+other, order within a PLP holds with entries kept in place (CTI read
+before write, the zero-delay row, HTI region reuse), and a single in-place
+copy of the settings is safe with the handover wait.
+
+The lockstep run drove the new bank scheduler and the 1.0 module side by
+side in Verilator with random requests, slot patterns (the same bank two
+cycles apart among them), resets and pointer jumps, at QUEUE_DEPTH 8, 9,
+12, 16, 24 and 32, and compared every port and every pick in every cycle.
+It found no difference (for example 0 mismatches in 200,000 cycles and
+15,271 requests at depth 8). The run was made during development and is
+not kept in the repository. The Murphi scheduler model still describes
+1.0's queue, whose entries collapse, and was not updated.

@@ -48,28 +48,28 @@ from ABC's own buffering, about 15,400 um2.
 By structure
 ------------
 
-======================= ===================================== ======= ======== =========
-unit                     structure                             flops  flops um2 total um2
-======================= ===================================== ======= ======== =========
-bank scheduler           queue entries (4 x 8 x 52 bits)        1,696   50,929    71,984
-bank scheduler           pick registers and their select          320    6,807    25,286
-bank scheduler           window check, one per entry               32      921    21,120
-bank scheduler           memory port and enqueue                   71    1,421     3,463
-write engine             in-place placement sums                  205    4,384    44,914
-write engine             cell pipeline and request queue          511   14,724    39,011
-write engine             walk contexts, per PLP                   540   10,810    20,604
-write engine             delay-line commutator                     80    2,012     7,585
-read engine              in-place sums and sequencer              403    9,779    32,924
-read engine              read contexts, per PLP                   432    8,648    31,680
-read engine              cell pipeline and request queue          397   10,180    26,938
-input unit               active settings, per PLP               1,012   20,259    32,889
-input unit               configuration arithmetic                 230    6,706    22,447
-input unit               port buffers and staging                 435   11,711    17,651
-input unit               pending settings, per PLP                388    7,767    13,127
-release unit             reorder valid bits and lookup            526   10,620    25,528
-release unit             release positions, per PLP               100    2,602     8,391
-release unit             data path and port                       209    5,325     6,308
-======================= ===================================== ======= ======== =========
+============== =============================== ===== ========= =========
+unit           structure                       flops flops um2 total um2
+============== =============================== ===== ========= =========
+bank scheduler queue entries (4 x 8 x 52 bits) 1,696    50,929    71,984
+bank scheduler pick registers and their select   320     6,807    25,286
+bank scheduler window check, one per entry        32       921    21,120
+bank scheduler memory port and enqueue            71     1,421     3,463
+write engine   in-place placement sums           205     4,384    44,914
+write engine   cell pipeline and request queue   511    14,724    39,011
+write engine   walk contexts, per PLP            540    10,810    20,604
+write engine   delay-line commutator              80     2,012     7,585
+read engine    in-place sums and sequencer       403     9,779    32,924
+read engine    read contexts, per PLP            432     8,648    31,680
+read engine    cell pipeline and request queue   397    10,180    26,938
+input unit     active settings, per PLP        1,012    20,259    32,889
+input unit     configuration arithmetic          230     6,706    22,447
+input unit     port buffers and staging          435    11,711    17,651
+input unit     pending settings, per PLP         388     7,767    13,127
+release unit   reorder valid bits and lookup     526    10,620    25,528
+release unit   release positions, per PLP        100     2,602     8,391
+release unit   data path and port                209     5,325     6,308
+============== =============================== ===== ========= =========
 
 The largest register groups:
 
@@ -157,45 +157,47 @@ Plan
 Estimates are against the 1.0 mapping. The mapping item (M1) was measured;
 the others are estimates from the groups above.
 
-==== ================================================================== ============
-id    change                                                             saves um2
-==== ================================================================== ============
-M1    ABC maps for area (strash, dch, amap) and adds no buffers;          65,961
-      placement repair buffers against the real wires. Measured on the    (measured)
-      1.0 RTL: 389,928 um2 and 44,767 cells. Holds only if placed
-      timing at ss stays within 5% of the period.
-B1    Bank queue entries stay where they were written. Each entry keeps   16,000
-      its rank among its PLP's entries in the bank (3 bits); a new entry
-      takes the count of its PLP's entries, and when a PLP's head issues,
-      its other entries' ranks drop by one. The head of a PLP is the
-      entry of rank 0, so the collapse, the prefix search and the moving
-      pick position go away.
-B2    The window check moves from every entry to the four heads of each   13,000
-      bank: the head's tag is selected from its entry and compared with
-      its PLP's own pointer, with no pointer select.
-W1    The write engine's in-place sums share three modular adders, with   29,000
-      operands chosen by case. Frame end, the only case with four sums,
-      moves landing_zero's sum to the skip cycle that follows, where no
-      other sum is formed and nothing reads it before the next frame.
-R1    The read engine's cell step (column_next, block_first, the sheared  8,000
-      column step, the shear subtraction and the plain FEC-block sums)
-      becomes one modular adder with operands by case.
-==== ================================================================== ============
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - change
+     - saves um2
+   * - M1
+     - ABC maps for area (strash, dch, amap) and adds no buffers; placement repair buffers against the real wires. Measured on the 1.0 RTL: 389,928 um2 and 44,767 cells. Holds only if placed timing at ss stays within 5% of the period.
+     - 65,961 (measured)
+   * - B1
+     - Bank queue entries stay where they were written. Each entry keeps its rank among its PLP's entries in the bank (3 bits); a new entry takes the count of its PLP's entries, and when a PLP's head issues its other entries' ranks drop by one. The head of a PLP is the entry of rank 0, so the collapse, the prefix search and the moving pick position go away.
+     - 16,000
+   * - B2
+     - The window check moves from every entry to the four heads of each bank: the head's tag is selected from its entry and compared with its PLP's own pointer, with no pointer select.
+     - 13,000
+   * - W1
+     - The write engine's in-place sums share three modular adders, with operands chosen by case. Frame end, the only case with four sums, moves landing_zero's sum to the skip cycle that follows, where no other sum is formed and nothing reads it before the next frame.
+     - 29,000
+   * - R1
+     - The read engine's cell step (column_next, block_first, the sheared column step, the shear subtraction and the plain FEC-block sums) becomes one modular adder with operands by case.
+     - 8,000
+
 
 M1 to R1 add up to 131,961 um2 at the 1.0 mapping. The RTL items (66,000)
 shrink with the area mapping, which gave 14.5% less area overall; counted at
 85% they give about 56,100 um2 on top of M1, 122,000 um2 in all, against
 the 101,796 um2 needed. The reserve, if the measured savings fall short:
 
-==== ================================================================== ============
-id    change                                                             saves um2
-==== ================================================================== ============
-S1    One copy of the CTI-only settings (95 bits) and of the in-place-    12,700
-      only settings (38 bits), loaded with the PLP that owns CTI or the
-      in-place map, instead of four.
-L1    One FEC-block restart adder in the release unit for the PLP being    3,000
-      released, instead of four.
-==== ================================================================== ============
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - change
+     - saves um2
+   * - S1
+     - One copy of the CTI-only settings (95 bits) and of the in-place-only settings (38 bits), loaded with the PLP that owns CTI or the in-place map, instead of four.
+     - 12,700
+   * - L1
+     - One FEC-block restart adder in the release unit for the PLP being released, instead of four.
+     - 3,000
+
 
 Nothing in the plan changes the cycle in which a request is made, a cell
 is released or a configuration is refused, except B2, which lets a head
@@ -203,3 +205,12 @@ read become eligible one cycle earlier than 1.0 (its window is checked
 against the pointer of this cycle, not the last). That can only bring an
 eligible read forward, because the release pointer never moves back.
 QUEUE_DEPTH stays 8.
+
+Result
+------
+
+The plan was carried out as the first RTL attempt at 46%. M1 was
+withdrawn after placement (runs/area_mapping.rst), and the RTL items with
+S1 took the synthesized area to 396,427 um2, 46.74% starting utilization
+(runs/rtl_freeze.rst, section Release 1.1 area recovery). L1 was not
+carried out (A12 of the Design review).

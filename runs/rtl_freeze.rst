@@ -337,3 +337,147 @@ it has 73,411 cells at 50.0% utilization, and setup at ss misses by
 through the write engine to the input unit's core_word enables, with
 ideal clocks. The repair after the clock tree gave +0.105 ns. The closing
 run on this netlist is recorded in runs/ with its own record.
+
+Release 1.1 area recovery
+-------------------------
+
+Release 1.1 recovers area in the RTL with the function unchanged, the
+testbench locked (tb/tdi_tb.sv equals the locked copy, which
+``signoff lock`` compares) and the outline, macros and constraints of
+1.0. runs/area_1p0.rst has the area of 1.0 by register and the plan, and
+runs/area_mapping.rst the mapping trial that the plan began with. The
+design review keeps the plan's review (A1 to A13).
+
+Each change below was made on its own and kept only once the locked
+testbench passed on it. Every one of the twelve throughput windows that
+the testbench prints gave exactly 1.0's counts of cycles, writes and
+releases after each change, and the latency run 9 cycles (make bench on
+the commits named). Synthesis is ``make flow-synth`` with the 1.0
+mapping, in um2 of the ss Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change (commit)
+     - unit
+     - area after (um2)
+     - check beside the testbench
+   * - 1.0 (6325839)
+     - total
+     - 455,889
+     - closure_adbc3a4
+   * - CTI handover wait (07ce8da)
+     - input
+     - with S1
+     - make handover, which fails without the wait
+   * - one copy of the CTI and in-place settings, S1 (1a8af8a)
+     - input
+     - 76,702
+     - none beyond the testbench (the unit's ports are unchanged)
+   * - shared step, fold and push adders, R1 (a3d9bb6)
+     - read
+     - 84,433
+     - Yosys equivalence, every register in every cycle (1,659 cells proved)
+   * - three in-place lanes, W1 (1572c86)
+     - write
+     - 93,352
+     - SBY k-induction, every port in every cycle
+   * - entries in place with ranks, window check at the candidates, B1
+       and B2 (af62f5c)
+     - bank
+     - 98,641
+     - lockstep run against 1.0, every port and pick in every cycle,
+       QUEUE_DEPTH 8 to 32
+
+By unit, from 1.0 to af62f5c:
+
+==================== ============ ============ ============ ============ ======== ========
+unit                 cells before cells after  area before  area after   flops    flops
+                                                                         before   after
+==================== ============ ============ ============ ============ ======== ========
+tdi (top)                     165          165          802          802        0        0
+tdi_bank_scheduler         16,815       10,868      121,882       98,641    2,119    1,987
+tdi_clocking                   66           66          579          579       13       13
+tdi_input                  10,749        9,712       86,064       76,702    2,065    1,666
+tdi_pointer_table             494          494        2,631        2,633       23       23
+tdi_read_engine            14,417       12,702       91,504       83,415    1,232    1,232
+tdi_release                 5,588        5,597       40,276       40,450      835      835
+tdi_write_engine           18,113       14,076      112,150       93,205    1,336    1,339
+total                      66,407       53,680      455,889      396,427    7,623    7,095
+==================== ============ ============ ============ ============ ======== ========
+
+The release unit and the pointer table did not change, and their figures
+move by a few hundred um2 with edits elsewhere, as before.
+
+The synthesized area is 59,462 um2 (13.0%) less than 1.0 and 12,727 cells
+fewer. With the macros it starts at 46.74% utilization in the frozen
+core, against 47.78% for 1.0 and the specification's 46%: 42,334 um2 of
+cells over the 354,093 um2 that 46% allows. The plan's RTL items came to
+57,447 um2 of the 78,700 estimated (S1, which was in reserve, included):
+
+===== ============ ==========
+item   estimate     measured
+===== ============ ==========
+S1     12,700        9,362
+R1      8,000        6,847
+W1     29,000       18,400
+B1+B2  29,000       22,838
+===== ============ ==========
+
+The measured figure of each item is the area of its own unit in the
+synthesis before its commit less that after it. W1 fell short because the operand selects ahead of the three
+lanes take much of what the nine separate sums took. B2 fell short
+because each candidate's tag select and compare cost about 10,000 um2 in
+all, against the plan's 7,200.
+
+The changes in detail:
+
+* CTI handover wait. Not an area item. The plan's review found that 1.0
+  let CTI pass from one PLP to another at one marker while the old PLP
+  still had cells staged (A6 of the Design review). A PLP entering CTI now
+  waits in the input unit until every other PLP whose current settings are
+  not off has drained, and one entering HTI waits for a CTI PLP. The
+  testbench is locked, so the case is checked by tests/cases/handover
+  (``make handover``, in CI), which fails on a copy without the wait.
+* S1. The input unit keeps one copy of the settings that only a CTI PLP
+  uses (rows, start row, FEC-block start, warm-up count and the two row
+  bases) and of the two that only the in-place PLP uses, loaded with that
+  PLP's settings, and every PLP's settings show the copy. 399 flip-flops
+  fewer. The engines read those fields only for the PLP in that mode.
+* R1. The read engine's cell step forms its sums in one modular adder and
+  a second one for the cases that need two sums at once, the fold stage
+  shares one adder between the sheared and the plain address, and the push
+  stage takes its compare from the sign of its subtraction.
+* W1. The write engine forms its in-place sums in three shared modular
+  lanes, the step's case flags are registered a cycle early, and
+  landing_zero takes its sum in the cycle after the frame end that closes
+  a use, which no load or step shares. The load keeps its own subtractor,
+  because its sum feeds cell_offset.
+* B1 and B2. A bank queue entry stays where it is written and keeps its
+  rank among its PLP's entries in the bank. The rank-0 entry is the PLP's
+  candidate, and in the cycle when it leaves, the rank-1 entry already is.
+  Each bank checks its four candidates against their windows, with the
+  release pointer registered as in 1.0, and a pick keeps only its PLP, so
+  the request registers read the chosen entry in place through the 4:1
+  select by mem_slot_bank.
+
+The equivalence proofs and the lockstep run were made during development
+with Yosys 0.69 (equiv_simple and equiv_induct), SBY with Yices and
+Verilator, each also run once on a broken copy, which failed. They are not
+kept in the repository.
+
+Sign-off's coverage and mutants on the changed units, run with each
+change: line and branch coverage 99.84% to 99.85% and 99.60% to 99.62%.
+With B1 and B2, 29 of 30 mutants over all modules and 19 of 20 in control
+logic were caught. The new survivor inverts last_free in the bank
+scheduler's full flag for bank 1 (``last_free[bank] & enqueue_here[bank]``
+in the logic of queue_full), which marks bank 1 full too early and only
+throttles the ports, so no testbench check sees it. It needs a better test,
+which waits until the testbench is unlocked after 1.1. The read engine's
+PREPARE_STEPS survivor of 1.0 remains.
+
+The throughput windows that the testbench measures are the workload, the
+two fec5 windows, both phases of hti_full, hti_interleaved, hti_units and
+hti_narrow, and the 600-cell hti_interleaved window. No window measures
+single-PLP CTI, FEC blocks of more than 600 cells, or a PLP that restarts
+at a marker while others run.
