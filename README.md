@@ -13,7 +13,7 @@ with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](runs/closure_adbc3a4.png)
 
-The RTL of the repository (commit 5662e64, the in-place HTI map, which lets an HTI TI
+Release 1.0 is commit 6325839. Its RTL (commit 5662e64, the in-place HTI map, which lets an HTI TI
 block fill its whole region with the cell interleaver on, with *U* > 1 and with
 *N* < *M*) has been taken to a GDS by the flow of commit adbc3a4
 (runs/closure_adbc3a4.rst). On that layout `signoff run signoff/tdi.toml` passed every
@@ -31,9 +31,30 @@ threads, `make signoff` passed every step in 2 h 37 min, its sign-off command en
 SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's
 layout: every database but the two of global routing byte for byte, the GDS equal by
 geometry, and the reports, views and tables unchanged (runs/clean_rebuild_e02106b.rst). The
-commits after it change no flow, RTL, constraint, bench or view file. The table gives each target
-against its latest figure, with the run that made it. Runs are recorded in
-[runs/](runs/), and the open items in [signoff/pending](signoff/pending).
+table gives each target against release 1.0's figure, with the run that made it. Runs are
+recorded in [runs/](runs/), and the open items in [signoff/pending](signoff/pending).
+To rebuild release 1.0, clone the repository, check out commit 6325839 and run `make signoff`
+(about 2.5 hours on 8 threads).
+
+## Release 1.1, in progress
+
+The RTL on main has changed since release 1.0 to recover area with the same function, and it
+has not yet been taken through the flow to a GDS, so it is not signed off. The testbench is the
+one of release 1.0, unchanged and locked, and it passes on the new RTL with every throughput
+window equal to 1.0's. The changes are a fix of a CTI handover at one marker that 1.0 got
+wrong (A6 of the Design review, checked by `make handover`), one copy of the CTI-only and
+in-place-only settings, shared adders in both engines, and bank queue entries that stay where
+they are written (runs/rtl_freeze.rst). views/ still holds release 1.0's views, so sign-off's
+rebuilt check fails on a build of main until 1.1's views are committed.
+
+The specification's 46% starting utilization in the frozen core allows 354,093 um2 of
+synthesized cells. Two attempts have missed it so far:
+
+| Attempt | Synthesized area | Starting utilization | What limits it | Record |
+|---|---|---|---|---|
+| release 1.0 | 455,889 um2, 66,407 cells | 47.78% | | runs/area_1p0.rst |
+| area mapping in ABC, 1.0 RTL | 389,928 um2, 44,767 cells | 46.6% | 3.98 ns late at placement, and only 19,580 um2 smaller once placed; withdrawn | runs/area_mapping.rst |
+| RTL items of the plan (commit af62f5c) | 396,427 um2, 53,680 cells | 46.74% | 42,334 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay | runs/rtl_freeze.rst |
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -79,6 +100,11 @@ Open items (none of them a sign-off check; signoff/pending is empty):
   of places, the most in tb/tdi_tb.sv (one pair with 62 more shared runs) and between the
   read and write engines' modular-arithmetic functions (23 more runs). The signed-off RTL
   was not refactored for it.
+- On the RTL of main, not in release 1.0: a second mutant survives, which inverts last_free
+  in the bank scheduler's full flag for bank 1 and only throttles the ports. Its test waits
+  until the testbench is unlocked after 1.1. The Murphi scheduler model still describes
+  1.0's collapsing queue. `make handover` simulates CTI passing between PLPs, not an HTI
+  PLP starting where a CTI PLP stops.
 
 The slew ECO (flow/eco.tcl) is part of the flow: on the extracted antenna-stage
 database it resizes the drivers of nets over 0.675 ns and splits the few nets that the
@@ -114,7 +140,8 @@ protocol models need rumur, which `make model` installs.
 
 The test command is `make ci`. It runs the lock, the testbench, coverage and
 mutants through `signoff run --only`, the reference model's self-test, the
-four-state reset check and its bad-input case, the flow from synthesis through
+four-state reset check and its bad-input case, the CTI handover check and its
+bad-input case, the flow from synthesis through
 global placement with its constraint and supply checks, `signoff run --early`
 on the placed database, the floorplan rules with their bad-input case, and the GDS
 compare's bad-input cases.
@@ -125,6 +152,7 @@ compare's bad-input cases.
 | `make bench` | lock, design and bench through `signoff run --only` |
 | `make model` | the Murphi models of the memory protocol and the scheduler (outside CI) |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
+| `make handover` | Icarus run in which CTI passes from one PLP to another at one marker, checked cell by cell; `make handover-broken` shows it failing without the handover wait |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report |
 | `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in, antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
