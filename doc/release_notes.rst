@@ -12,6 +12,11 @@ views committed at 786e460 (runs/closure_adbc3a4.rst). A ``make signoff``
 from a fresh clone of commit e02106b rebuilt that layout and passed
 (runs/clean_rebuild_e02106b.rst). Every figure below names its run.
 
+Release 1.0 is commit 6325839. To rebuild it, clone the repository, check
+out that commit and run ``make signoff`` (about 2.5 hours on 8 threads).
+Later commits on main change the RTL for release 1.1, which these notes
+do not cover.
+
 Contents
 --------
 
