@@ -97,8 +97,20 @@ foreach inst [$block getInsts] {
 
 # repair antennas
 # The feed, trunk, branch and gate-feed nets were kept from repair until now, but diodes must join them.
+# Their wide rule comes off for the repair and goes back after it, as in the route stage:
+# with it on, the reroute after the first diodes stopped with GRT-0183 (heap underflow
+# during 3D maze routing) on clock_branch_5_west_net of the 1.1 RTL at af62f5c.
 unset_dont_touch [get_nets {clock_feed_net clock_trunk_*_net clock_branch_*_net clock_gate_*_net}]
+set wide_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set wide_rules [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
+dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
+puts "flow: the wide rule back on [dict size $wide_rules] nets"
 check_placement -verbose
 
 check_antennas -report_file [tdi_report global_route_antennas.txt]
