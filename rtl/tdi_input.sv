@@ -935,17 +935,21 @@ module tdi_input
     end
   end
 
+  // Fill each PLP's fields through a whole struct, because Icarus cannot
+  // write a member of an array element chosen by a loop variable.
   always_comb begin
     for (int plp = 0; plp < PLPS; plp++) begin
-      settings[plp]                = active[plp];
-      settings[plp].rows           = cti_rows;
-      settings[plp].start_row      = cti_start_row;
-      settings[plp].fec_start      = cti_fec_start;
-      settings[plp].warmup_cells   = cti_warmup_cells;
-      settings[plp].first_row_base = cti_first_row_base;
-      settings[plp].start_row_base = cti_start_row_base;
-      settings[plp].block_cells    = single_block_cells;
-      settings[plp].landing_words  = single_landing_words;
+      settings_t shown;
+      shown                = active[plp];
+      shown.rows           = cti_rows;
+      shown.start_row      = cti_start_row;
+      shown.fec_start      = cti_fec_start;
+      shown.warmup_cells   = cti_warmup_cells;
+      shown.first_row_base = cti_first_row_base;
+      shown.start_row_base = cti_start_row_base;
+      shown.block_cells    = single_block_cells;
+      shown.landing_words  = single_landing_words;
+      settings[plp]        = shown;
     end
   end
 
