@@ -290,12 +290,27 @@ puts "flow: the tree builder's root buffer taken out below $dropped_roots of [ll
 # one level deeper, which clocked an SRAM 1 ns before its neighbours. A tap of a single
 # register gets no tree and clocked it 0.4 ns before any other. Hung on a leaf of the
 # register tree after it is built, each is clocked with the registers around it.
+# Leaves below a clock gate are left out, because their clock is a divided one. On the
+# 1.1 RTL a trial hung a staging SRAM on a clk_eq leaf.
+proc below_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match *sdlclkp* $master]} { return 1 }
+    if {![string match sky130_fd_sc_hd__clkbuf_* $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} continue
   if {![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {[below_gate $net]} continue
   set registers [lsearch -all -inline [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }] CLK]
   if {![llength $registers]} continue
   lassign [$driver getAvgXY] found x y
