@@ -23,3 +23,9 @@ closure_e767b70,2026-12-21,commit e767b70 netlist (flow 186ab93),GDS and full si
 closure_5662e64,2026-12-21,commit 5662e64 netlist (flow f02bc30 to 3e4720c),detailed route started (stopped in its second iteration),-0.266,not measured,0.014,0,not run,not measured,not measured
 closure_adbc3a4,2026-12-21,commit 5662e64 netlist (flow adbc3a4),GDS and full sign-off (every layout and netlist group passed; rebuilt failed on the views of the run before and passed after views-copy),0.271,0.000,0.115,0,0,659003,84279
 clean_rebuild_e02106b,2026-12-21,fresh clone of e02106b (netlist 5662e64; flow adbc3a4),make signoff from an empty build/: GDS and every step (SIGNOFF PASS; 156 min 50 s on 8 threads; layout equal to closure_adbc3a4),0.271,0.000,0.115,0,0,659003,84279
+area_map_1p0,2026-12-22,RTL 6325839 with ABC's area map (not kept),placement (withdrawn: 3.98 ns late),-3.979,-2754.128,0.070,0,not run,563777,58146
+speed_map_1p0,2026-12-22,RTL 6325839 with ORFS's speed script (not kept),placement (not kept: 2.31 ns late),-2.308,-1843.021,0.051,not read,not run,587546,55189
+place_a3d9bb6,2026-12-22,commit a3d9bb6 (handover wait; S1; R1),placement,-0.006,-0.016,0.051,0,not run,563956,70915
+place_w1_lanes,2026-12-22,a3d9bb6 with W1 sharing the load's subtraction (not committed),placement,-0.231,-5.522,0.052,0,not run,549133,67224
+place_af62f5c,2026-12-22,commit af62f5c (plan's RTL items),placement (closure run continues),-0.251,-3.720,0.052,0,not run,524016,61425
+clock_gating_add8718,2026-12-22,branch area-attempt-3 commit add8718 (94 register gates),placement and six clock-tree trials (insertion over 3.0 ns in every trial),-0.090,-0.532,0.052,0,not run,464397,56206
