@@ -76,7 +76,7 @@ taps on the branches and the tree builder's leaves below the taps. On 1.0
 the registers came 2.36 to 2.82 ns after the clk_core pin at ss, so a gate
 stage of about 0.3 ns has no room under the 3.0 ns cap unless it replaces a
 stage. flow/cts.tcl and flow/scan.tcl on the branch tell the two divider
-gates (in tdi_clocking) from register gates. Six arrangements were tried
+gates (in tdi_clocking) from register gates. Seven arrangements were tried
 on the same placement, each measured by the flow's clock report at ss with
 placement parasitics:
 
@@ -93,6 +93,8 @@ try   arrangement                                                 clk_core at ss
       root buffer taken out
 6     a copy of each gate per leaf cluster, moved up beside the    not measured
       leaf buffers (1,102 copies)
+7     as 3, a gate cloned only where its group has more than 70    2.539 to 4.226 ns
+      registers or spreads over 500 um (53 copies)
 ==== ============================================================ =================
 
 In try 3 the bank entries' gates, 52 registers each in a compact group,
@@ -102,7 +104,8 @@ and the release unit's landing and head groups and one captured read data
 group, whose registers lie 700 to 1,000 um apart, at 3.9 to 5.3 ns.
 Cloning by place (try 4) brought the latest to 3.6 ns, but the 245 gates on
 the branch lines loaded them, so that the taps too came later (reference
-tap 3.33 ns, against 2.85 ns on 1.0). Try 6 stopped in the script on a gate
+tap 3.33 ns, against 2.85 ns on 1.0). With fewer copies (try 7) the large
+groups came late again. The branch keeps try 4. Try 6 stopped in the script on a gate
 that had been left on no net, and its 1,102 copies would have added about
 23,000 um2 of gates, which the attempt cannot afford.
 
