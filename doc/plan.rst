@@ -541,6 +541,14 @@ Each step of QUEUE_DEPTH costs about 1,000 cells (4 x 53 flip-flops and
 their selection), so the allowed range spans about 25,000 to 49,000 cells
 before repair.
 
+The first synthesis gave 63,567 cells at depth 16, so QUEUE_DEPTH is 8,
+the smallest legal depth. The in-place HTI map then took release 1.0 to
+66,407 synthesized cells (455,889 um2) and 73,411 placed, which start at
+47.8% in the frozen core. Release 1.1 recovers area with the same function,
+toward the 46% that the outline was sized for (354,093 um2 of synthesized
+cells). The RTL on main synthesizes to 53,680 cells and 396,427 um2
+(46.74%), and runs/rtl_freeze.rst gives the figures by unit.
+
 Floorplan
 ---------
 

@@ -97,8 +97,14 @@ uses the in-place map, block_words = *N* x *M*, last_slot_base =
 ((*F* + 1 - *N*) mod *M*) x *N* when *N* < *M* and 0 otherwise,
 warmup_cells = *R* (*R* - 1), first_row_base = base(*R* - 1) and
 start_row_base = base(*R* - 1 - *s*), where base(*d*) = *d* (*d* - 1) / 2 + 1
-for *d* >= 1 and base(0) = 0, and lfsr_width = *W*. Fields that a mode
-does not use are 0. The arithmetic is sequential (shift and add, shift and
+for *d* >= 1 and base(0) = 0, and lfsr_width = *W*. Only one PLP can be
+in CTI and only one can use the in-place map, so the input unit keeps one
+copy of the CTI fields (rows, start_row, fec_start, warmup_cells,
+first_row_base and start_row_base) and of the in-place fields
+(block_cells and landing_words), loaded with the settings of the PLP that
+takes that mode. Every PLP's settings show the copy, and the engines read
+those fields only for the PLP in that mode. Other fields that a mode does
+not use are 0. The arithmetic is sequential (shift and add, shift and
 subtract), since it runs only at a marker. The region end of a PLP is
 first computed with *U* + 1 slots. When that end lies above 2^19, it is
 computed again from *U* x *N* x *M* for the in-place map, for the PLP
@@ -258,14 +264,20 @@ valid and the target queue has room. The bank is computed from the
 address. An entry holds the direction, the PLP, the row *A*\ [18:2] and the
 write data or the tag.
 
-Each bank has a queue of QUEUE_DEPTH entries kept in age order. For every
-bank and PLP the oldest entry of that PLP is its candidate. A read
-candidate is eligible while (tag - release_pointer[p]) mod 1,024 is below
-512 when window_wide[p] is high and below 128 otherwise. A registered pick
-for each bank holds the chosen candidate (round robin over the PLPs after
-the one served last in that bank), with its queue position and the request
-as it will leave. The pick is recomputed every cycle and is invalid in the
-cycle after it was used. When mem_slot_valid is high in cycle *t*, the
+Each bank has a queue of QUEUE_DEPTH entries. An entry is written into the
+lowest free place and stays there until it leaves. It keeps its rank, the
+number of older entries of its PLP in the bank, so for every bank and PLP
+the entry of rank 0 is the oldest of that PLP and its candidate. When an
+entry leaves, the other entries of its PLP in that bank move up one rank,
+and in the cycle when it leaves, the entry of rank 1 is already the
+candidate. A read candidate is eligible while (tag - release_pointer[p])
+mod 1,024 is below 512 when window_wide[p] is high and below 128
+otherwise, with the pointer and window_wide of the cycle before. A
+registered pick for each bank holds the PLP of the chosen candidate (round
+robin over the PLPs after the one served last in that bank), and the
+request is read from that PLP's entry of rank 0, which cannot move before
+its slot. The pick is recomputed every cycle and is invalid in the cycle
+after it was used. When mem_slot_valid is high in cycle *t*, the
 request registers load the pick of mem_slot_bank at edge *t* + 1 (or zeros
 if it is invalid), the entry leaves its queue, and issue_read, issue_plp
 and issue_tag are registered together with the request. plp_pending[p] is
