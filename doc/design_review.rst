@@ -369,8 +369,9 @@ netlist.
        decisions come late in the cycle, so the in-place sums start about
        2.4 ns later. Estimated slack about -2 ns on use_offset and place.
      - The step's case flags are registered a cycle early, and the load's
-       subtraction keeps its own adder. Placed slack at ss of the RTL with
-       W1 was -0.231 ns against 1.0's -0.066 ns.
+       subtraction keeps its own adder. Placed at ss with ideal clocks, the
+       RTL of af62f5c gave -0.251 ns on the path that was also 1.0's worst
+       (-0.066 ns there) and -0.10 ns on the write engine's place.
      - placed timing at ss (runs/rtl_freeze.rst)
    * - A12
      - medium
