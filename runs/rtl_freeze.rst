@@ -495,7 +495,7 @@ unit's staging_level. The worst path that W1 added ends at the write
 engine's place, at -0.10 ns. Both are within 5% of the period (0.625 ns),
 and the repair with the tree and routing is left to recover them, as it
 recovered 1.0's. A version of W1 that also shared the load's subtraction
-placed at -0.231 ns on its cell_offset path and was not kept.
+placed at -0.231 ns, with -0.22 ns on its cell_offset path, and was not kept.
 
 The throughput windows that the testbench measures are the workload, the
 two fec5 windows, both phases of hti_full, hti_interleaved, hti_units and
