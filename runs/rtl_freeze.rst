@@ -466,15 +466,25 @@ with Yosys 0.69 (equiv_simple and equiv_induct), SBY with Yices and
 Verilator, each also run once on a broken copy, which failed. They are not
 kept in the repository.
 
-Sign-off's coverage and mutants on the changed units, run with each
-change: line and branch coverage 99.84% to 99.85% and 99.60% to 99.62%.
-With B1 and B2, 29 of 30 mutants over all modules and 19 of 20 in control
-logic were caught. The new survivor inverts last_free in the bank
-scheduler's full flag for bank 1 (``last_free[bank] & enqueue_here[bank]``
-in the logic of queue_full), which marks bank 1 full too early and only
-throttles the ports, so no testbench check sees it. It needs a better test,
-which waits until the testbench is unlocked after 1.1. The read engine's
-PREPARE_STEPS survivor of 1.0 remains.
+Sign-off's coverage and mutants ran with each change, and CI ran them on
+commit 8c50462 with the RTL of af62f5c and the Icarus fix: line coverage
+99.86% (1,399 of 1,401 lines) and branch coverage 99.64% (550 of 552), and
+28 of 30 mutants over all modules (one more proved equivalent) and 19 of
+20 in control logic caught, against 30 of 30 and 19 of 20 on 1.0. The
+survivors:
+
+* the bank scheduler's full flag for bank 1 with last_free inverted
+  (``last_free[bank] & enqueue_here[bank]`` in the logic of queue_full),
+  new with B1. It marks bank 1 full too early and only throttles the
+  ports, so no testbench check sees it.
+* bit 10 of subtract_modulo's result stuck at 0 in the write engine's
+  single_place (tdi_pkg.sv), new in this sample. The load's subtraction
+  is the same as in 1.0, whose sample did not hold this mutant. Why the
+  testbench misses it was not analysed.
+* the read engine's PREPARE_STEPS case match stuck at 1, 1.0's survivor.
+
+The first two need better tests, which wait until the testbench is
+unlocked after 1.1.
 
 Placed timing at ss, with scan flops, clock gates, 5% derate, 0.4 ns
 uncertainty and ideal clocks (``make flow-place`` on 8 threads, flow of

@@ -102,9 +102,11 @@ Open items (none of them a sign-off check; signoff/pending is empty):
   of places, the most in tb/tdi_tb.sv (one pair with 62 more shared runs) and between the
   read and write engines' modular-arithmetic functions (23 more runs). The signed-off RTL
   was not refactored for it.
-- On the RTL of main, not in release 1.0: a second mutant survives, which inverts last_free
-  in the bank scheduler's full flag for bank 1 and only throttles the ports. Its test waits
-  until the testbench is unlocked after 1.1. The Murphi scheduler model still describes
+- On the RTL of main, not in release 1.0: sign-off catches 28 of 30 mutants (19 of 20 in
+  control logic). Two survivors are new: last_free inverted in the bank scheduler's full
+  flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
+  single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
+  unlocked after 1.1. The Murphi scheduler model still describes
   1.0's collapsing queue. `make handover` simulates CTI passing between PLPs, not an HTI
   PLP starting where a CTI PLP stops.
 
