@@ -479,7 +479,7 @@ survivors:
   ports, so no testbench check sees it.
 * bit 10 of subtract_modulo's result stuck at 0 in the write engine's
   single_place (tdi_pkg.sv), new in this sample. The load's subtraction
-  is the same as in 1.0, whose sample did not hold this mutant. Why the
+  is the same as in 1.0. Why the
   testbench misses it was not analysed.
 * the read engine's PREPARE_STEPS case match stuck at 1, 1.0's survivor.
 
