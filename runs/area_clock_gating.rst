@@ -76,7 +76,7 @@ taps on the branches and the tree builder's leaves below the taps. On 1.0
 the registers came 2.36 to 2.82 ns after the clk_core pin at ss, so a gate
 stage of about 0.3 ns has no room under the 3.0 ns cap unless it replaces a
 stage. flow/cts.tcl and flow/scan.tcl on the branch tell the two divider
-gates (in tdi_clocking) from register gates. Seven arrangements were tried
+gates (in tdi_clocking) from register gates. Nine arrangements were tried
 on the same placement, each measured by the flow's clock report at ss with
 placement parasitics:
 
@@ -95,6 +95,10 @@ try   arrangement                                                 clk_core at ss
       leaf buffers (1,102 copies)
 7     as 3, a gate cloned only where its group has more than 70    2.539 to 4.226 ns
       registers or spreads over 500 um (53 copies)
+8     as 4, the gates of each row side on a branch of their own    2.505 to 3.626 ns
+      fed from the trunk
+9     as 8, the gate branches fed from the root's own net, ahead   2.370 to 3.484 ns
+      of the trunk
 ==== ============================================================ =================
 
 In try 3 the bank entries' gates, 52 registers each in a compact group,
@@ -105,7 +109,13 @@ group, whose registers lie 700 to 1,000 um apart, at 3.9 to 5.3 ns.
 Cloning by place (try 4) brought the latest to 3.6 ns, but the 245 gates on
 the branch lines loaded them, so that the taps too came later (reference
 tap 3.33 ns, against 2.85 ns on 1.0). With fewer copies (try 7) the large
-groups came late again. The branch keeps try 4. Try 6 stopped in the script on a gate
+groups came late again. With the gates on branches of their own (try 8)
+the taps were back at 2.36 to 2.90 ns, but half of the gated groups came
+after 3.06 ns, because the gate and the tree builder's root buffer below it
+are one stage more than a tap. Feeding the gate branches from the root's
+own net (try 9) saved that stage for the gates (median 2.89 ns) but loaded
+the net that feeds the trunk, so the taps came at 2.82 to 3.36 ns and
+clk_eq and clk_dm at 3.08 and 3.14 ns. The branch keeps try 4. Try 6 stopped in the script on a gate
 that had been left on no net, and its 1,102 copies would have added about
 23,000 um2 of gates, which the attempt cannot afford.
 

@@ -28,4 +28,4 @@ speed_map_1p0,2026-12-22,RTL 6325839 with ORFS's speed script (not kept),placeme
 place_a3d9bb6,2026-12-22,commit a3d9bb6 (handover wait; S1; R1),placement,-0.006,-0.016,0.051,0,not run,563956,70915
 place_w1_lanes,2026-12-22,a3d9bb6 with W1 sharing the load's subtraction (not committed),placement,-0.231,-5.522,0.052,0,not run,549133,67224
 place_af62f5c,2026-12-22,commit af62f5c (plan's RTL items),placement (closure run continues),-0.251,-3.720,0.052,0,not run,524016,61425
-clock_gating_add8718,2026-12-22,branch area-attempt-3 commit add8718 (94 register gates),placement and seven clock-tree trials (insertion over 3.0 ns in every trial),-0.090,-0.532,0.052,0,not run,464397,56206
+clock_gating_add8718,2026-12-22,branch area-attempt-3 commit add8718 (94 register gates),placement and nine clock-tree trials (insertion over 3.0 ns in every trial),-0.090,-0.532,0.052,0,not run,464397,56206
