@@ -166,12 +166,23 @@ module tdi_read_engine
   end
 
   // Load the context of the selected PLP
+  // The step's end tests are made here on the loaded values, a cycle ahead,
+  // because they choose the operands of the shared step adders.
+  logic step_cell_end;
+  logic step_fec_last;
+  logic step_shift_end;
+  logic step_slot_wrap;
+
   always_ff @(posedge clk_core) begin
     if (load_valid) begin
       work            <= settings[work_plp];
       current         <= read_position[work_plp];
       current_state   <= lfsr_state[work_plp];
       current_product <= row_product;
+      step_cell_end   <= {1'b0, read_position[work_plp].cell_index} + 16'd1 == {1'b0, settings[work_plp].cells};
+      step_fec_last   <= {1'b0, read_position[work_plp].fec_index} + 9'd1 == {1'b0, settings[work_plp].fec_actual};
+      step_shift_end  <= {1'b0, read_position[work_plp].fec_shift} + 16'd1 == {1'b0, settings[work_plp].cells};
+      step_slot_wrap  <= read_position[work_plp].slot_offset == settings[work_plp].last_slot_base;
     end
   end
 
@@ -205,13 +216,10 @@ module tdi_read_engine
     end
     single_work  = single_plps[work_plp];
     sheared_work = interleaved_plps[work_plp];
-    slot_wrap    = current.slot_offset == work.last_slot_base;
+    slot_wrap    = step_slot_wrap;
   end
 
   // Step to the next cell
-  // Compare cell_index + 1 and fec_index + 1 with their limits without
-  // forming the carry, because cell_end and block_end choose the operands of
-  // the step adders.
   logic [15:0] cell_next;
   logic        cell_end;
   logic [8:0]  fec_next;
@@ -222,12 +230,12 @@ module tdi_read_engine
 
   always_comb begin
     cell_next  = {1'b0, current.cell_index} + 16'd1;
-    cell_end   = ({1'b0, current.cell_index} ^ {1'b0, work.cells}) == {current.cell_index & ~work.cells, 1'b1};
+    cell_end   = step_cell_end;
     fec_next   = {1'b0, current.fec_index} + 9'd1;
-    fec_last   = ({1'b0, current.fec_index} ^ {1'b0, work.fec_actual}) == {current.fec_index & ~work.fec_actual, 1'b1};
+    fec_last   = step_fec_last;
     block_end  = cell_end & fec_last;
     shift_next = {1'b0, current.fec_shift} + 16'd1;
-    shift_end  = shift_next == {1'b0, work.cells};
+    shift_end  = step_shift_end;
   end
 
   // Share the step adders
@@ -570,17 +578,11 @@ module tdi_read_engine
     end
   end
 
-  // Share the address adder of the sheared and the plain read
+  // Form the slot base once for both the plain address and the sheared read
   logic [18:0] slot_base;
-  logic [19:0] fold_operand;
-  logic [19:0] fold_sum;
-  logic [18:0] fold_wrapped;
 
   always_comb begin
-    slot_base    = work.base + current.slot_offset;
-    fold_operand = sheared_work ? ~{1'b0, current_product} : {1'b0, single_work ? slot_base : work.base};
-    fold_sum     = {1'b0, current.fec_offset} + fold_operand + 20'(sheared_work);
-    fold_wrapped = fold_sum[18:0] + work.block_words;
+    slot_base = work.base + current.slot_offset;
   end
 
   // Form L_0 + (c mod N) from the register, which holds L_0 + 1
@@ -595,7 +597,8 @@ module tdi_read_engine
     fold_plp             <= work_plp;
     fold_value           <= work.cell_interleaver ? {1'b0, current_state} + {1'b0, current.fec_shift} - 16'd1
                                                   : {1'b0, current.cell_index};
-    fold_block_address   <= (sheared_work & fold_sum[19]) ? fold_wrapped : fold_sum[18:0];
+    fold_block_address   <= sheared_work ? subtract_modulo(current.fec_offset, current_product, work.block_words)
+                                         : work.base + current.fec_offset + (single_work ? current.slot_offset : 19'd0);
     fold_sheared         <= sheared_work;
     fold_base            <= slot_base;
     fold_tag             <= next_tag[work_plp];
