@@ -406,6 +406,16 @@ tdi_write_engine           18,113       14,076      112,150       93,205    1,33
 total                      66,407       53,680      455,889      396,427    7,623    7,095
 ==================== ============ ============ ============ ============ ======== ========
 
+After the closure trial of af62f5c (runs/closure_af62f5c.rst) showed two
+read-engine paths 0.5 ns late at global route, commit 2c45b5b registers the
+step's end tests at the load and gives the fold stage its two separate
+sums back. The read engine then holds 1,209 flip-flops and 83,801 um2, and
+the total is 53,283 cells and 395,604 um2 (46.73%). The testbench windows
+are unchanged. The Yosys proof of R1 no longer closes on this version (19
+unproven cells, on the step's result), because the new registers hold a
+relation to current and work that equiv_induct does not use. It was not
+replaced by another proof, and the testbench is the check of this change.
+
 The release unit and the pointer table did not change, and their figures
 move by a few hundred um2 with edits elsewhere, as before.
 
