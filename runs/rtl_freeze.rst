@@ -477,9 +477,9 @@ Verilator, each also run once on a broken copy, which failed. They are not
 kept in the repository.
 
 Sign-off's coverage and mutants ran with each change, and CI ran them on
-commit 8c50462 with the RTL of af62f5c and the Icarus fix: line coverage
-99.86% (1,399 of 1,401 lines) and branch coverage 99.64% (550 of 552), and
-28 of 30 mutants over all modules (one more proved equivalent) and 19 of
+commits 8c50462 (RTL of af62f5c with the Icarus fix) and f19ce3a (RTL of
+2c45b5b) with the same result: line coverage 99.86% (1,401 of 1,403 lines
+on f19ce3a) and branch coverage 99.64% (548 of 550), and 28 of 30 mutants over all modules (one more proved equivalent) and 19 of
 20 in control logic caught, against 30 of 30 and 19 of 20 on 1.0. The
 survivors:
 
