@@ -55,7 +55,7 @@ its clock tree:
 |---|---|---|---|---|
 | release 1.0 | 455,889 um2, 66,407 cells | 47.78% | | runs/area_1p0.rst |
 | area mapping in ABC, 1.0 RTL | 389,928 um2, 44,767 cells | 46.6% | 3.98 ns late at placement, and only 19,580 um2 smaller once placed; withdrawn | runs/area_mapping.rst |
-| RTL items of the plan (commit af62f5c; 2c45b5b with a read-engine timing fix) | 396,427 um2, 53,680 cells; 395,604 um2, 53,283 cells | 46.74%; 46.73% | 41,511 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay; a closure trial of af62f5c reached the GDS with setup -0.099 ns and one clock exchange over 0.4 ns | runs/rtl_freeze.rst, runs/closure_af62f5c.rst |
+| RTL items of the plan (commit af62f5c; 2c45b5b with a read-engine timing fix) | 396,427 um2, 53,680 cells; 395,604 um2, 53,283 cells | 46.74%; 46.73% | 41,511 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay; a closure trial of 2c45b5b reached the GDS with sign-off setup +0.291 ns, hold +0.073 ns, 113.53 mW on the workload (1.0: 116.41), DRC, LVS, clocks and IR passing, but its rtl check failing (not yet diagnosed) | runs/rtl_freeze.rst, runs/closure_af62f5c.rst, runs/closure_2c45b5b.rst |
 | clock gating of 94 register groups (branch area-attempt-3, commit add8718) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed | runs/area_clock_gating.rst |
 
 | Target | Limit | Measured | Run, commit |
