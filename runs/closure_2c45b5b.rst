@@ -63,7 +63,14 @@ though the release unit's RTL did not change since 1.0, whose layout
 passed this check. The differing registers are in the bank scheduler
 (occupied, pick_chosen, pick_plp, last_served) and the reorder buffer's
 address. On the same layout, equiv (6 of 6) and the gate-level runs of
-the testbench (24 of 24) passed. The cause was not found in this run.
+the testbench (24 of 24) passed. The cause was not found in this run. One
+lead was seen after it: the final netlist of 1.0 names the bank
+scheduler's last_served flops by bank and then bit (last_served[3][1]),
+while this netlist names them by bit and then bank (last_served[0][3],
+last_served[1][3]), so the check's pairing by name cannot hold for them,
+and every register whose next state reads them then differs. Whether that
+explains every failing register, the release unit's among them, was not
+checked.
 
 ================================ ============== ==============
 figure                            1.0            2c45b5b
