@@ -106,7 +106,10 @@ Open items (none of them a sign-off check; signoff/pending is empty):
   control logic). Two survivors are new: last_free inverted in the bank scheduler's full
   flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
   single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
-  unlocked after 1.1. The Murphi scheduler model still describes
+  unlocked after 1.1.
+- On the RTL of main: sign-off's rtl check fails on the 2c45b5b trial layout (284 of 7,040
+  registers' next states differ, names left unpaired), while equiv and the gate-level runs
+  pass; the cause is not yet found (runs/closure_2c45b5b.rst). It must pass before 1.1. The Murphi scheduler model still describes
   1.0's collapsing queue. `make handover` simulates CTI passing between PLPs, not an HTI
   PLP starting where a CTI PLP stops.
 
