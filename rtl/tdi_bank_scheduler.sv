@@ -95,7 +95,10 @@ module tdi_bank_scheduler
   logic        pick_chosen   [BANKS];
   logic        pick_valid    [BANKS];
   logic [1:0]  pick_plp      [BANKS];
-  logic [1:0]  last_served   [BANKS];
+  // Packed, so that synthesis keeps it as registers. As an unpacked array it was
+  // inferred as a memory whose read ports were merged into one two-word port, and
+  // the mapped flip-flops were then named bit before bank.
+  logic [BANKS-1:0][1:0] last_served;
 
   // entry leaving this cycle
   // The issued entry leaves one cycle after its request, from registers,
