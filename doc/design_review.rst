@@ -329,7 +329,13 @@ netlist.
        a PLP whose current settings are CTI (Interface specification,
        settings changes). Fixed in the RTL at commit 07ce8da.
      - make handover (tests/cases/handover, in CI), which passes with the
-       fix and fails without it. The HTI case was not simulated.
+       fix and fails without it. Its hti test starts an HTI PLP at the
+       marker that stops a CTI PLP, checked cell by cell against the
+       reference model. It fails when the PLP leaving CTI is counted as
+       CTI and the HTI PLP is refused. Removing the HTI wait changes
+       nothing at the ports in that test, because the marker takes no
+       further word until the leaving PLP has drained, so no test shows
+       that wait to be needed.
    * - A7
      - high
      - With entries kept in place (B1), PLP 0 enqueues into a bank in

@@ -110,8 +110,8 @@ Open items (none of them a sign-off check; signoff/pending is empty):
 - On the RTL of main: sign-off's rtl check fails on the 2c45b5b trial layout (284 of 7,040
   registers' next states differ, names left unpaired), while equiv and the gate-level runs
   pass; the cause is not yet found (runs/closure_2c45b5b.rst). It must pass before 1.1. The Murphi scheduler model still describes
-  1.0's collapsing queue. `make handover` simulates CTI passing between PLPs, not an HTI
-  PLP starting where a CTI PLP stops.
+  1.0's collapsing queue. The HTI wait of the handover fix is not shown to be needed by any
+  test: removing it changes nothing at the ports of `make handover`'s hti test.
 
 The slew ECO (flow/eco.tcl) is part of the flow: on the extracted antenna-stage
 database it resizes the drivers of nets over 0.675 ns and splits the few nets that the
@@ -159,7 +159,7 @@ compare's bad-input cases.
 | `make bench` | lock, design and bench through `signoff run --only` |
 | `make model` | the Murphi models of the memory protocol and the scheduler (outside CI) |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
-| `make handover` | Icarus run in which CTI passes from one PLP to another at one marker, checked cell by cell; `make handover-broken` shows it failing without the handover wait |
+| `make handover` | Icarus runs in which CTI passes from one PLP to another at one marker (cti), and an HTI PLP starts at the marker that stops a CTI PLP (hti), checked cell by cell; `make handover-broken` shows cti failing without the CTI wait and hti failing when the leaving PLP still counts as CTI |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report |
 | `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in, antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
