@@ -27,6 +27,21 @@ if {[catch {global_route -congestion_report_file [tdi_report route_congestion.rp
 }
 puts "flow: global routing without overflow"
 
+# take the wide rule off the clock nets
+# Each incremental reroute below can rip up a wide-rule clock net and stop with GRT-0183
+# (heap underflow during 3D maze routing): on clock_branch_5_west_net after the first
+# diodes of the af62f5c RTL, and on clock_branch_4_west_net in the setup repair of the
+# a1aee8f RTL. The nets keep the guides of the first pass, made with the rule, and get
+# the rule back after the antenna repair, before the detailed router sees them.
+set wide_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set wide_rules [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
+puts "flow: the wide rule off [dict size $wide_rules] nets for the repairs"
+
 # repair with global-route parasitics
 # On these parasitics repair_design routes the changed nets again after each buffer that
 # it adds, so its time follows the buffers that the margin asks for: with 50% on the
@@ -97,17 +112,7 @@ foreach inst [$block getInsts] {
 
 # repair antennas
 # The feed, trunk, branch and gate-feed nets were kept from repair until now, but diodes must join them.
-# Their wide rule comes off for the repair and goes back after it, as in the route stage:
-# with it on, the reroute after the first diodes stopped with GRT-0183 (heap underflow
-# during 3D maze routing) on clock_branch_5_west_net of the 1.1 RTL at af62f5c.
 unset_dont_touch [get_nets {clock_feed_net clock_trunk_*_net clock_branch_*_net clock_gate_*_net}]
-set wide_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  dict set wide_rules [$net getName] $rule
-  $net setNonDefaultRule NULL
-}
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
 dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
 puts "flow: the wide rule back on [dict size $wide_rules] nets"
