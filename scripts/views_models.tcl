@@ -145,6 +145,38 @@ read_liberty $sram_lib
 read_verilog $netlist
 link_design tdi
 read_spef $spef
+
+# compare each port's capacitance
+# write_timing_model gives a port its net's wire and cell pins. This is read before
+# the constraints, whose set_load would count too. A wrong figure moves an output's
+# delay by only 3.4 ps a femtofarad at the 20 fF load, under the 10 ps tolerance, so
+# it is compared in its own right.
+set capacitance_tolerance 0.0005
+set capacitance_count 0
+set capacitance_worst 0.0
+foreach port [lmap port [get_ports *] { get_full_name $port }] {
+  if {![dict exists $pins $port]} continue
+  if {![dict exists $pins $port capacitance]} {
+    fail "$port has no capacitance in the model"
+    continue
+  }
+  set net [get_nets -quiet $port]
+  if {$net eq ""} {
+    fail "no net $port in the flat block"
+    continue
+  }
+  set model_value [dict get $pins $port capacitance]
+  set flat_value [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  set difference [expr {abs($model_value - $flat_value)}]
+  if {$difference > $capacitance_tolerance} {
+    fail [format "%s capacitance is %.4f pF in the model and %.4f pF flat" $port $model_value $flat_value]
+  }
+  incr capacitance_count
+  set capacitance_worst [expr {max($capacitance_worst, $difference)}]
+}
+if {!$capacitance_count} { fail "no port capacitance compared" }
+puts [format "views_models: %d port capacitances, worst difference %.4f pF" $capacitance_count $capacitance_worst]
+
 set flat_sdc $work/tdi_func_flat_$corner.sdc
 set source [open $sdc]
 set flat [open $flat_sdc w]

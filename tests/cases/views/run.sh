@@ -127,7 +127,7 @@ copy_views pin_capacitance tdi_ss_100C_1v60.lib
 awk '/pin\("scan_out\[6\]"\)/ { inside = 1 }
      inside && /capacitance :/ { sub(/capacitance : [0-9.]+;/, "capacitance : 0.0000;"); inside = 0 } { print }' \
   "$views/tdi_ss_100C_1v60.lib" > "$work/pin_capacitance/tdi_ss_100C_1v60.lib"
-expect_failure pin_capacitance --only models --corner ss_100C_1v60 -- "scan_out\[6\] rise output is .* in the model"
+expect_failure pin_capacitance --only models --corner ss_100C_1v60 -- "scan_out\[6\] capacitance is 0.0000 pF in the model"
 
 # break the Liberty syntax of one line
 copy_views model_syntax tdi_ss_100C_1v60.lib
