@@ -411,5 +411,7 @@ cycles apart among them), resets and pointer jumps, at QUEUE_DEPTH 8, 9,
 12, 16, 24 and 32, and compared every port and every pick in every cycle.
 It found no difference (for example 0 mismatches in 200,000 cycles and
 15,271 requests at depth 8). The run was made during development and is
-not kept in the repository. The Murphi scheduler model still describes
-1.0's queue, whose entries collapse, and was not updated.
+not kept in the repository. The Murphi scheduler model (Protocol models)
+now describes the queue with ranks at a QUEUE_DEPTH of 2. It passes, and a
+copy that counts a new entry's rank with the leaving entry (A7) fails its
+rank invariant in 4 rules. Depths above 2 are not modelled.

@@ -314,56 +314,91 @@ Murphi models
 
 ``make model`` installs the rumur package if it is missing, generates each
 verifier into build/model/, compiles it with ``-O2 -mcx16``, and runs it
-with a limit of five minutes on four threads. The target is not part of
-CI. A model that reaches the limit fails.
+with a limit of five minutes on four threads. You can change the threads
+with MODEL_THREADS, the CPUs with MODEL_CPUS and the build folder with
+MODEL_BUILD. The target is not part of CI. A model that reaches the limit
+fails.
 
 Each model has constants that reproduce a known flaw. ``make model`` also
 builds a copy of the model with each such constant set and requires that
-copy to fail. This shows that every check the flaws break can fail.
+copy to fail. This shows that every check the flaws break can fail. The
+copies run on one thread, which searches breadth first and so gives the
+shortest counterexample.
 
-.. list-table:: Runs on this machine
+The figures below come from
+``make model MODEL_THREADS=2 MODEL_CPUS=12-13`` with MODEL_BUILD set to a
+folder outside the checkout, on the RTL of commit 1426526 and the
+scheduler model of the queue with ranks. Every verifier gave the verdict
+that was expected. The trace is the number of rules fired in the
+counterexample. The scheduler model spends about 37 s on the search and
+the rest on its liveness property.
+
+.. list-table:: Runs of make model on two threads
    :header-rows: 1
 
    * - Verifier
      - Expected
      - Outcome
      - States
+     - Rules fired
      - Time
+     - Trace
    * - messages
      - pass
      - pass
      - 535,040
-     - 38 s
+     - 7,343,104
+     - 33 s
+     -
    * - scheduler
      - pass
      - pass
-     - 2,194,062
-     - 75 s
+     - 1,645,543
+     - 6,563,321
+     - 143 s
+     -
    * - messages_record_every_cycle
      - fail
      - fail
-     - 13,693
+     - 13,871
+     - 139,676
      - under 1 s
+     - 13
    * - messages_short_tag_pipe
      - fail
      - fail
-     - 3,205
+     - 2,700
+     - 22,446
      - under 1 s
+     - 8
    * - scheduler_oldest_eligible
      - fail
      - fail
-     - 11,297
+     - 6,523
+     - 12,373
      - under 1 s
+     - 11
    * - scheduler_slot_tag
      - fail
      - fail
-     - 113,817
-     - 1 s
+     - 84,415
+     - 207,718
+     - 2 s
+     - 15
    * - scheduler_early_handover
      - fail
      - fail
-     - 365,423
-     - 3 s
+     - 278,593
+     - 869,310
+     - 4 s
+     - 20
+   * - scheduler_rank_with_leaving
+     - fail
+     - fail
+     - 49
+     - 61
+     - under 1 s
+     - 4
 
 Message model
 ~~~~~~~~~~~~~
@@ -397,14 +432,42 @@ read latency of the reorder buffer, dm_last and dm_plp, and reset.
 Scheduler model
 ~~~~~~~~~~~~~~~
 
-model/scheduler.m is the bank scheduler pipeline, cycle by cycle, with two
-PLPs, two banks, a QUEUE_DEPTH of 2, four store words, a window of 2 and
-3-bit tags. It contains the bank queues in age order shared by the PLPs,
-each PLP's oldest entry as its candidate, the window check on
-(tag - release pointer) modulo 8, the registered pick that is invalid in
-the cycle after its slot, the select at the slot, the request register,
-the five-stage tag pipeline, the reorder slots and the release pointers.
-There is no bypass and no stall other than a full queue.
+model/scheduler.m is the bank scheduler pipeline of tdi_bank_scheduler,
+cycle by cycle, with two PLPs, two banks, a QUEUE_DEPTH of 2, four store
+words, a window of 2 and 3-bit tags. It follows the queue of the RTL. An
+entry is written into the lowest free place of its bank queue and stays
+there until it leaves. It carries its rank, the number of older entries of
+its PLP in that bank, and the queue keeps a count of entries for each PLP.
+Ranks and counts are $clog2(QUEUE_DEPTH) bits wide as in the RTL, one bit
+at this depth, so the count of a PLP that holds the whole queue wraps
+to 0.
+
+The model contains these parts of the RTL:
+
+- the candidate of each PLP in each bank, which is its entry of rank 0,
+  or its entry of rank 1 in the cycle in which the entry of rank 0 leaves,
+- the window check at each candidate on (tag - release pointer) modulo 8,
+  with the release pointer of the cycle before,
+- the registered pick, which holds only the PLP, is chosen round robin
+  after the PLP served last in that bank, and is invalid in the cycle
+  after its slot,
+- the select at the slot, which loads the request register from the
+  entry of rank 0 of the picked PLP,
+- the leave in the cycle after the slot, at whose end the other entries
+  of that PLP in the bank move up one rank,
+- the rank of a new entry, which is the count of its PLP's entries in the
+  bank less the one leaving in that cycle,
+- a full queue, which takes no entry, also in the cycle in which one of
+  its entries leaves,
+- the request register, the five-stage tag pipeline, the reorder slots
+  and the release pointers.
+
+There is no bypass and no stall other than a full queue. The neighbour
+gives the banks a slot in turn in every cycle, which is the densest
+schedule that the specification allows. Each bank's slots are then two
+cycles apart, so every pick is chosen in the cycle in which the entry of
+the previous slot leaves, on the ranks as they will be after that cycle
+(design review, finding A8).
 
 PLP 0 runs a CTI of two rows (word 0 has no delay, word 1 a delay of one
 lap), starting with the two writes of the warm-up. PLP 1 writes a slot of
@@ -412,30 +475,44 @@ two cells (words 2 and 3) and reads it back, over and over. PLP 0 can be
 switched off at any time. Once it is drained, its words pass to PLP 1,
 which then alternates between both slots. PLP 1 keeps running through the
 handover, which is a harder case than the specification's, where PLP 1
-would be drained and restarted.
+would be drained and restarted. In every cycle either PLP may queue one
+entry, which covers any order in which the two enqueue ports take turns.
 
 The model checks:
 
-- ownership: a write never issues while a read of the same word queued
-  before it is still in the queue,
+- ownership: a write never issues while its bank holds a read of the
+  same word that is older in its PLP, or a read of that word by another
+  PLP,
 - data: every read returns the version of the word that was last queued
   before it (the displaced cell in CTI, the new cell for the zero-delay
   row, the cell of the previous write in HTI),
 - order: every cell is released in tag order and no returned cell
   overwrites an unreleased one in the reorder buffer,
 - tag range: a PLP never has 8 or more reads between queueing and release,
+- ranks: in every bank the entries of each PLP hold the ranks 0 to
+  *n* - 1 once each, and its count is *n*, so a PLP with entries in a bank
+  has exactly one candidate there,
 - deadlock freedom: from every state the block drains when the engines
   stop and the demapper is ready in every cycle.
 
-To keep the state space small, the neighbour gives the banks a slot in turn
-in every cycle, which is the densest schedule the specification allows. A
-PLP's tags are moved down by the window whenever its release pointer
+A PLP's tags are moved down by the window whenever its release pointer
 passes it, since the design sees only tag differences and tag bits below
-the window. The model leaves out four PLPs and four banks, the real slot
-rate, address patterns of real interleavers (the reference model covers
-those), the output buffer and the demapper port (a cell is released in the
-cycle the model chooses), the staging buffers and the pointer table, reset,
-and settings changes other than the one handover.
+the window. Three more reductions merge states that the design cannot tell
+apart. The places of each queue are sorted by PLP and rank after every
+cycle, because the RTL finds every entry by its PLP and rank and never by
+its place. The pointer step of the last cycle is kept only while it
+decides the window check of a queued entry. When the drain starts, the
+engine state is cleared. Without these three the model had 8,929,496
+states and took 729 s on the same two threads, beyond the limit.
+
+The model leaves out four PLPs and four banks, the real slot rate, address
+patterns of real interleavers (the reference model covers those), the
+output buffer and the demapper port (a cell is released in the cycle the
+model chooses), the staging buffers and the pointer table, reset, and
+settings changes other than the one handover. It has one window for both
+PLPs, so window_wide is not modelled, and it does not model plp_pending.
+Depths above 2, where ranks are wider (finding A9), rest on the lockstep
+run of the design review.
 
 Results
 -------
@@ -454,10 +531,10 @@ is a case for the testbench.
      - PLP 1 queues W(a) and W(b) (a in bank 0, b in bank 1), then R(a)
        tag 0 and R(b) tag 1. All four issue, and the demapper takes
        nothing. PLP 1 queues W(a) and W(b) again, which issue, then R(a)
-       tag 2, which is outside the window, R(b) tag 3 and W(a) behind
-       R(a) in bank 0. At the next bank 0 slot W(a) is picked as the
-       oldest eligible entry and overwrites the cell that R(a) must
-       return.
+       tag 2, which is outside the window, R(b) tag 3 and W(a), which
+       takes rank 1 behind R(a) in bank 0. The pick takes W(a) as the
+       oldest eligible entry of PLP 1, and at the next bank 0 slot it
+       overwrites the cell that R(a) must return.
      - HTI, dm_ready held low until a TI block slot is written again
        while reads of its previous TI block are queued.
    * - scheduler_slot_tag (finding D3)
@@ -473,12 +550,23 @@ is a case for the testbench.
      - PLP 0 completes its warm-up and queues R(word 1) with tag 2 in
        bank 1 while tags 0 and 1 are unreleased, so the read is outside
        its window. PLP 0 is switched off and its words pass to PLP 1 at
-       once. PLP 1 queues W(word 1) in bank 1 behind that read. The
-       demapper takes tags 0 and 1, and at the next bank 1 slot round
-       robin picks PLP 1's write ahead of PLP 0's read.
+       once. PLP 1 queues W(word 1) in bank 1 beside that read. The
+       demapper takes tag 0, but the pick of the next cycle sees the
+       release pointer of the cycle before, so it still finds the read
+       outside its window and chooses PLP 1's write. The write issues at
+       the next bank 1 slot.
      - A PLP switched off with a read queued outside its window and a
        second PLP given its region at the same marker, with dm_ready low
        until the marker is reached.
+   * - scheduler_rank_with_leaving (finding A7)
+     - PLP 1 queues W(word 2) and W(word 3), and PLP 0 queues W(word 1).
+       W(word 2) issues at a bank 0 slot. In the cycle in which it leaves,
+       PLP 1 queues R(word 2) with tag 0 in bank 0. Counted with the
+       leaving entry, the read gets rank 1. PLP 1 is left with no entry
+       of rank 0 in bank 0, so the read can never become a candidate, and
+       the rank check fails at that edge.
+     - A PLP that queues into a bank in the cycle after its only entry in
+       that bank was issued.
    * - messages_record_every_cycle
      - A read returns, the cell reaches the output buffer and is
        presented, and the port loads it at a clk_dm edge with dm_ready

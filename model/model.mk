@@ -11,7 +11,8 @@ RUMUR_FLAGS = --deadlock-detection off --threads $(MODEL_THREADS) \
 # must fail, which shows that the check it breaks can fail.
 MODEL_PASS := messages scheduler
 MODEL_FAIL := messages_record_every_cycle messages_short_tag_pipe \
-  scheduler_oldest_eligible scheduler_slot_tag scheduler_early_handover
+  scheduler_oldest_eligible scheduler_slot_tag scheduler_early_handover \
+  scheduler_rank_with_leaving
 
 # one thread searches breadth first, which gives the shortest trace
 $(addprefix $(MODEL_BUILD)/,$(MODEL_FAIL:=.c)): MODEL_THREADS := 1
@@ -21,6 +22,7 @@ messages_short_tag_pipe_EDIT := s/TAG_STAGES: 5/TAG_STAGES: 4/
 scheduler_oldest_eligible_EDIT := s/OLDEST_ELIGIBLE: false/OLDEST_ELIGIBLE: true/
 scheduler_slot_tag_EDIT := s/TAG_CHECK: TAGS/TAG_CHECK: WINDOW/
 scheduler_early_handover_EDIT := s/EARLY_HANDOVER: false/EARLY_HANDOVER: true/
+scheduler_rank_with_leaving_EDIT := s/RANK_WITH_LEAVING: false/RANK_WITH_LEAVING: true/
 
 .PHONY: model model-tools
 
