@@ -2,15 +2,15 @@ name,figure,value
 tdi,bench_release_cycles_per_cell,8.061
 tdi,bench_release_latency_cycles,9
 tdi,bench_write_cycles_per_cell,8.165
-tdi,cell_area_um2,659003
+tdi,cell_area_um2,588240
 tdi,core_area_um2,5.71823e+06
 tdi,die_area_um2,5.82114e+06
 tdi,excepted_endpoints,0
 tdi,exceptions,2
-tdi,hold_slack_ns,0.114936
+tdi,hold_slack_ns,0.110613
 tdi,period_ns,12.5
-tdi,power_mw,116.405
-tdi,setup_slack_ns,0.271184
-tdi,synth_cells,66407
-tdi,timed_endpoints,37910
-tdi,wire_length_um,3.76208e+06
+tdi,power_mw,112.557
+tdi,setup_slack_ns,0.222198
+tdi,synth_cells,53587
+tdi,timed_endpoints,35638
+tdi,wire_length_um,3.20803e+06
