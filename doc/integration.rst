@@ -85,8 +85,8 @@ neighbours' clock pins. The skew within each clock is held to 0.6 ns,
 and each divided clock stays within 0.4 ns of clk_core at the registers
 where the two exchange data.
 
-The last recorded figures are those of the closing run on the netlist of
-commit 5662e64 (runs/closure_adbc3a4.rst), extracted with the kit's rules
+The figures are those of release 1.1, the closing run on the netlist of
+commit a1aee8f (runs/closure_a1aee8f.rst), extracted with the kit's rules
 at each corner and read back by scripts/clock_report.tcl.
 
 .. list-table::
@@ -97,21 +97,21 @@ at each corner and read back by scripts/clock_report.tcl.
      - Insertion at ff_n40C_1v95 (ns)
      - Skew at ss (ns)
    * - clk_core
-     - 2.358 to 2.821
-     - 0.899 to 1.063
-     - 0.463
+     - 2.136 to 2.649
+     - 0.820 to 1.010
+     - 0.513
    * - clk_eq
-     - 2.233 to 2.244
-     - 0.822 to 0.826
-     - 0.011
+     - 2.195 to 2.210
+     - 0.812 to 0.819
+     - 0.015
    * - clk_dm
-     - 2.213 to 2.303
-     - 0.814 to 0.855
-     - 0.090
+     - 2.225 to 2.311
+     - 0.826 to 0.866
+     - 0.086
 
 At the registers where the clocks exchange data, clk_eq and clk_dm are
-within 0.306 ns of clk_core at ss and 0.149 ns at ff, the worst over the
-four exchange pairs (both at clk_core to clk_dm). The figures of the
+within 0.169 ns of clk_core at ss (clk_dm to clk_core) and 0.093 ns at ff
+(clk_eq to clk_core), the worst over the four exchange pairs. The figures of the
 delivered layout are in the clock table of ``build/views/tables.rst``.
 The timing models also carry the earliest and latest insertion to the
 registers as clock tree arcs on clk_core, taken from the views' own SPEF.
@@ -214,10 +214,12 @@ met5 straps at tt_025C_1v80 with each SRAM taken at 5 mW. The drop of the
 chip's own grid up to those straps adds to it, so the chip's budget for
 the drop at the block's cells is its own share plus these 3%.
 
-The sign-off run of route_antenna_b10ff87 gave 109 mW on the testbench's
-four-PLP workload, with the eight SRAMs counted at 5 mW each (40 mW), and a
-static drop of 0.08% on VDD (1.52 mV) and on VSS (1.53 mV), fed over the
-68 VDD and 69 VSS met5 pins. The 5 mW per SRAM is an assumption of the
+The sign-off run of closure_a1aee8f (release 1.1) gave 112.6 mW at tt on
+the testbench's four-PLP workload, 25.1 mW of it in the clock network, with
+the SRAMs counted as the specification sets them, and a static drop of
+0.0837% on VDD (1.51 mV) and 0.0845% on VSS (1.52 mV), fed over the 68 VDD
+and 68 VSS met5 pin shapes. Release 1.0 gave 116.4 mW on the same
+workload. The 5 mW per SRAM is an assumption of the
 specification and not a figure of the macro, so the SRAM share of both
 figures is an estimate.
 
@@ -225,8 +227,8 @@ Scan
 ----
 
 The block has eight chains of muxed flip-flops, from scan_in[7:0] to
-scan_out[7:0], stitched by location after the clock tree. In
-route_antenna_b10ff87 each chain holds 836 or 837 flops, and 13 lockup
+scan_out[7:0], stitched by location after the clock tree. In release
+1.1 (closure_a1aee8f) each chain holds 884 flops, and 14 lockup
 latches (sky130_fd_sc_hd__dlxtn) stand where a chain passes from one clock
 branch to another. In shift mode (scan_en high) both clock gates are held
 open, every register runs on clk_core at 20 MHz (50 ns), and every SRAM is
@@ -270,8 +272,8 @@ A/322.
 Known limitations and open items
 --------------------------------
 
-The latest full sign-off run, on the closing run of commit 5662e64
-(runs/closure_adbc3a4.rst), passed every layout and netlist group:
+The sign-off runs of release 1.1, on the closing run of commit a1aee8f
+(runs/closure_a1aee8f.rst), passed every layout and netlist group:
 routing, LVS, DRC, antennas, parasitics, slew, setup and hold in both modes
 at every corner, the clocks check, power and static drop. These items
 remain open.

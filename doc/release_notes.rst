@@ -1,5 +1,140 @@
-Release notes for 1.0
-=====================
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with the same function in less logic,
+on the same outline, macro places, grid and constraints. The RTL of
+commit a1aee8f synthesizes to 397,910 um2 and 53,587 cells, against 1.0's
+455,889 um2 and 66,407, and starts at 46.77% utilization in the frozen
+core, against 47.78%. The specification's 46% (354,093 um2) is not met:
+the release misses it by 43,817 um2, and the planned size is corrected to
+these figures. Three attempts at 46% are recorded in the README. Release
+1.1 is the one of them that passed everything that 1.0 passes. It draws
+112.6 mW on the workload at tt, against 1.0's 116.4 mW.
+
+These notes carry the figures of the closing run (runs/closure_a1aee8f.rst)
+on the RTL of commit a1aee8f with the flow of commit f80ee6f, and the views
+committed at a2005e8. ``signoff run signoff/tdi.toml --record`` on that
+layout ended in SIGNOFF PASS (30 groups) and wrote runs/signoff.csv, and
+``signoff run signoff/tdi.toml --release`` at commit f8b5e52 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending).
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- A fault of 1.0 is fixed: when one marker moved CTI from one PLP to
+  another, the new CTI PLP restarted the delay-line state while the old
+  one still used it, so the input hung and cells of the old PLP left under
+  the new one's number (A6 of the Design review). A PLP entering CTI now
+  waits until every other running PLP has drained, and one entering HTI
+  waits for a CTI PLP. ``make handover`` checks both cases.
+- One copy of the settings that only a CTI PLP or only the in-place PLP
+  uses, shared adders in the read engine and three shared lanes in the
+  write engine's in-place sums, and bank queue entries that stay where
+  they are written with a rank per PLP (runs/rtl_freeze.rst).
+- The throughput windows that the testbench measures are unchanged
+  (workload 8.165 cycles per cell written and 8.061 released, latency 9).
+- The global-route stage takes the wide rule off the clock nets for its
+  repairs, which avoids a router fault (GRT-0183).
+- The models check of ``make views-check`` compares every port's
+  capacitance with the flat block.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1, closure_a1aee8f
+     - 1.0, closure_adbc3a4
+   * - cells written, core cycles per cell
+     - at most 11
+     - 8.165
+     - 8.165
+   * - cells released, core cycles per cell
+     - at most 11
+     - 8.061
+     - 8.061
+   * - release latency, core cycles
+     - at most 12
+     - 9
+     - 9
+   * - starting utilization in the frozen core
+     - 46%
+     - 46.77% (missed)
+     - 47.78%
+   * - synthesized cells and area
+     - planned 37,000 placed cells
+     - 53,587, 397,910 um2
+     - 66,407, 455,889 um2
+   * - cells of the layout, leaving out fill, decap and taps
+     -
+     - 69,273
+     - 84,279
+   * - worst setup slack, every mode and corner
+     - not negative
+     - 0.222 ns (func, ss)
+     - 0.271 ns
+   * - worst hold slack, every mode and corner
+     - not negative
+     - 0.111 ns (ff)
+     - 0.115 ns
+   * - insertion delay at ss, every clock
+     - at most 3.0 ns
+     - 2.136 to 2.649 ns
+     - 2.213 to 2.821 ns
+   * - skew within each clock at ss
+     - at most 0.6 ns
+     - 0.513 ns (clk_core)
+     - 0.463 ns
+   * - divided clocks against clk_core at the exchange registers
+     - within 0.4 ns
+     - 0.169 ns at ss, 0.093 ns at ff
+     - 0.306 ns, 0.149 ns
+   * - power on the workload at tt
+     -
+     - 112.6 mW
+     - 116.4 mW
+   * - static drop on VDD and VSS
+     - at most 3%
+     - 0.0837%, 0.0845%
+     - 0.0845%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Every figure on an SRAM path is an estimate, because the SRAM macros have
+only a typical Liberty view.
+
+Rebuilding
+~~~~~~~~~~
+
+You need the tools listed in the README and the sky130A PDK. From a clean
+checkout, ``make signoff`` builds the layout and runs every check, in about
+2.5 hours on 8 threads. For release 1.1 a run from a fresh clone has not
+yet been made. The steps to rebuild the views alone from a routed
+database are those of release 1.0 below.
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The starting utilization of 46% is missed (46.77%). The floorplan rules
+  keep their 45 to 50% window until a released netlist reaches 46%.
+- Two mutants survive that did not survive on 1.0: the bank scheduler's
+  full flag for bank 1 with last_free inverted, and bit 10 of the write
+  engine's single_place stuck at 0. Their tests wait until the testbench
+  is unlocked.
+- The HTI wait of the handover fix is not shown to be needed by any test.
+- The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
+- The items of 1.0 below stay open, apart from the PREPARE_STEPS mutant,
+  which still survives.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the block ``tdi`` to the chip as a hard macro on
 sky130hd. The block undoes the time interleaving of ATSC 3.0 for up to
@@ -18,7 +153,7 @@ Later commits on main change the RTL for release 1.1, which these notes
 do not cover.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the design and everything that rebuilds it:
 
@@ -64,7 +199,7 @@ The chip team receives these views, built from the final routed database.
      - no, rebuilt by ``make tables``
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 You need the tools listed in the README and the sky130A PDK. From a clean
 checkout, ``make signoff`` builds the layout and runs every check. From a
@@ -85,7 +220,7 @@ in order.
 the views just built.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +268,7 @@ Every figure on an SRAM path is an estimate, because the SRAM macros have
 only a typical Liberty view.
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 In closure_adbc3a4 the sign-off command passed routing, LVS, DRC with no
 marker, antennas, parasitics, slew, capacitance and fanout at every corner,
@@ -161,7 +296,7 @@ GDS differs only in its date, and ``make gds-compare`` found the same
 geometry. The views, reports and tables came out unchanged.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - A second in-place PLP is still refused by the RTL (case R7 of the Design
   review).

@@ -419,6 +419,26 @@ replaced by another proof, and the testbench is the check of this change.
 The release unit and the pointer table did not change, and their figures
 move by a few hundred um2 with edits elsewhere, as before.
 
+Commit a1aee8f, the RTL of release 1.1, declares the bank scheduler's
+last_served as a packed array. As an unpacked array synthesis had made it
+a memory of two words of four bits, whose flip-flop names sign-off's rtl
+check could not pair with the RTL (runs/closure_a1aee8f.rst). The function
+is unchanged, and the testbench and the rtl check pass. Synthesis then
+gives 53,587 cells and 397,910 um2 (46.77%), 2,306 um2 more than 2c45b5b:
+
+==================== ============== ============== ============== ==============
+unit                  cells 2c45b5b  cells a1aee8f   area 2c45b5b   area a1aee8f
+==================== ============== ============== ============== ==============
+tdi_bank_scheduler           10,402         10,578         97,041         98,467
+tdi_read_engine              12,788         12,867         83,801         84,852
+tdi_write_engine             14,059         14,108         93,597         93,425
+other units                  16,034         16,034        121,166        121,166
+total                        53,283         53,587        395,604        397,910
+==================== ============== ============== ============== ==============
+
+The read engine's RTL did not change, so its 1,051 um2 is ABC's mapping,
+which varies with the rest of the netlist.
+
 The synthesized area is 59,462 um2 (13.0%) less than 1.0 and 12,727 cells
 fewer. With the macros it starts at 46.74% utilization in the frozen
 core, against 47.78% for 1.0 and the specification's 46%: 42,334 um2 of

@@ -11,113 +11,104 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/closure_adbc3a4.png)
+![Routed layout](runs/closure_a1aee8f.png)
 
-Release 1.0 is commit 6325839. Its RTL (commit 5662e64, the in-place HTI map, which lets an HTI TI
-block fill its whole region with the cell interleaver on, with *U* > 1 and with
-*N* < *M*) has been taken to a GDS by the flow of commit adbc3a4
-(runs/closure_adbc3a4.rst). On that layout `signoff run signoff/tdi.toml` passed every
-layout and netlist group: routing, LVS, DRC, antennas, parasitics, slew, capacitance and
-fanout, setup and hold in both modes at every corner, the clocks check, power, static
-drop, and the netlist checks. That run ended in SIGNOFF FAIL on the rebuilt check alone,
-because the views of the run were committed after it had started; the check passed
-when run again. `signoff run signoff/tdi.toml --release` on the same layout and commit 697146d then
-ended in **SIGNOFF PASS** (31 groups passed, the record's figures matched, nothing
-pending). The project's own checks on the same layout pass too: the scan shift, the
-chain trace, the floorplan rules, the clock report and the hand-off view checks. The
-block counts as signed off only when `make signoff` from a clean checkout passes. It
-did: run from a fresh clone of commit e02106b with an empty build/ and HOME on 8
-threads, `make signoff` passed every step in 2 h 37 min, its sign-off command ended in
-SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's
-layout: every database but the two of global routing byte for byte, the GDS equal by
-geometry, and the reports, views and tables unchanged (runs/clean_rebuild_e02106b.rst). The
-table gives each target against release 1.0's figure, with the run that made it. Runs are
-recorded in [runs/](runs/), and the open items in [signoff/pending](signoff/pending).
-To rebuild release 1.0, clone the repository, check out commit 6325839 and run `make signoff`
-(about 2.5 hours on 8 threads).
+Release 1.1 recovers area from release 1.0 with the same function, on the same outline,
+macro places, grid and constraints. Its RTL (commit a1aee8f) has been taken to a GDS by the
+flow of commit f80ee6f (runs/closure_a1aee8f.rst). On that layout
+`signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS with 30 groups passed, and
+`signoff run signoff/tdi.toml --release` at commit f8b5e52 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending). The project's own
+checks on the same layout pass too: the scan shift, the chain trace, the floorplan rules,
+the clock report and the hand-off view checks. The block counts as signed off only when `make signoff` from a clean checkout passes. For release 1.1 that run has not yet been made. The table gives each target
+against release 1.1's figure, with the run that made it. Runs are recorded in
+[runs/](runs/), and the open items in [signoff/pending](signoff/pending). The release notes
+(doc/release_notes.rst) compare 1.1 with 1.0.
 
-## Release 1.1, in progress
+Release 1.0 is commit 6325839 (closure_adbc3a4, and a clean rebuild from commit e02106b in
+runs/clean_rebuild_e02106b.rst). To rebuild it, clone the repository, check out commit
+6325839 and run `make signoff` (about 2.5 hours on 8 threads).
 
-The RTL on main has changed since release 1.0 to recover area with the same function, and it
-has not yet been taken through the flow to a GDS, so it is not signed off. The testbench is the
-one of release 1.0, unchanged and locked, and it passes on the new RTL with every throughput
-window equal to 1.0's. The changes are a fix of a CTI handover at one marker that 1.0 got
-wrong (A6 of the Design review, checked by `make handover`), one copy of the CTI-only and
-in-place-only settings, shared adders in both engines, and bank queue entries that stay where
-they are written (runs/rtl_freeze.rst). views/ still holds release 1.0's views, so sign-off's
-rebuilt check fails on a build of main until 1.1's views are committed.
+## Area recovery in release 1.1
+
+The changes are a fix of a CTI handover at one marker that 1.0 got wrong (A6 of the Design
+review, checked by `make handover`), one copy of the CTI-only and in-place-only settings,
+shared adders in both engines, and bank queue entries that stay where they are written
+(runs/rtl_freeze.rst). The testbench is the one of release 1.0, unchanged and locked, and
+every throughput window that it measures is equal to 1.0's.
 
 The specification's 46% starting utilization in the frozen core allows 354,093 um2 of
-synthesized cells. Two attempts have missed it, and a third meets it in synthesis but not yet in
-its clock tree:
+synthesized cells. Release 1.1 starts at 46.77% and misses it by 43,817 um2. Three attempts
+were made, and the one that ships is the best that passes everything that 1.0 passes and
+draws no more power:
 
 | Attempt | Synthesized area | Starting utilization | What limits it | Record |
 |---|---|---|---|---|
 | release 1.0 | 455,889 um2, 66,407 cells | 47.78% | | runs/area_1p0.rst |
 | area mapping in ABC, 1.0 RTL | 389,928 um2, 44,767 cells | 46.6% | 3.98 ns late at placement, and only 19,580 um2 smaller once placed; withdrawn | runs/area_mapping.rst |
-| RTL items of the plan (commit af62f5c; 2c45b5b with a read-engine timing fix) | 396,427 um2, 53,680 cells; 395,604 um2, 53,283 cells | 46.74%; 46.73% | 41,511 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay; a closure trial of 2c45b5b reached the GDS with sign-off setup +0.291 ns, hold +0.073 ns, 113.53 mW on the workload (1.0: 116.41), DRC, LVS, clocks and IR passing, but its rtl check failing (not yet diagnosed) | runs/rtl_freeze.rst, runs/closure_af62f5c.rst, runs/closure_2c45b5b.rst |
-| clock gating of 94 register groups (branch area-attempt-3, commit add8718) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed | runs/area_clock_gating.rst |
+| RTL items of the plan, **release 1.1** (commit a1aee8f; af62f5c and 2c45b5b before it) | 397,910 um2, 53,587 cells | 46.77% | 43,817 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay. Signed off: setup +0.222 ns, hold +0.111 ns, 112.6 mW on the workload (1.0: 116.4) | runs/rtl_freeze.rst, runs/closure_a1aee8f.rst |
+| clock gating of 94 register groups (branch area-attempt-3, commit add8718) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed, power not measured | runs/area_clock_gating.rst |
 
-| Target | Limit | Measured | Run, commit |
+The closure trials of af62f5c and 2c45b5b (runs/closure_af62f5c.rst,
+runs/closure_2c45b5b.rst) came before the release. The second failed sign-off's rtl check,
+because synthesis had made the bank scheduler's last_served a memory whose flip-flop names
+the check could not pair; commit a1aee8f declares it as a packed array.
+
+| Target | Limit | Measured, release 1.1 | Run, commit |
 |---|---|---|---|
-| Cells written, core cycles per cell | at most 11 | 8.165 | signoff bench (workload), closure_adbc3a4 |
-| Cells released, core cycles per cell | at most 11 | 8.061 | signoff bench (workload), closure_adbc3a4 |
-| Release latency, core cycles | at most 12 | 9 | signoff bench (latency), closure_adbc3a4 |
-| Throughput, one real and four virtual FEC blocks | at most 11 | 8.237 and 8.256 | bench fec5, 316f0f4 |
-| Throughput, TI blocks filling the whole region | at most 11 | 8.999 and 9.031 | bench hti_full, 316f0f4 |
-| Throughput, in-place HTI map (interleaved, *U* > 1, *N* < *M*), written and released | at most 11 | worst 9.165 and 9.637 (interleaved, 600-cell FEC blocks); 7.859 to 8.648 and 8.033 to 8.618 in the other phases | bench hti_full phases hti_interleaved, hti_units, hti_narrow, f02bc30 and 316f0f4 |
-| RTL line and branch coverage | at least 90% | 99.84% and 99.60% | signoff coverage, closure_adbc3a4 |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 19 of 20 (survivor: read-engine PREPARE_STEPS, argued unobservable) | signoff mutants, closure_adbc3a4 |
-| Placed cells (estimate 37,000) | estimate | 73,411 after placement (+98%), 84,279 routed with diodes and ECO cells | closure_adbc3a4; runs/rtl_freeze.rst |
-| Outline, 1.4:1 at 46% | 46% | 2,849.70 x 2,042.72 um die, 47.7% starting utilization for 5662e64 (over 46%, outline frozen) | floorplan, closure_adbc3a4 |
-| Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.358 to 2.821 ns at ss, 0.899 to 1.063 ns at ff; clk_eq and clk_dm 2.213 to 2.303 ns at ss | clock report read back, closure_adbc3a4 |
-| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.463, clk_eq 0.011, clk_dm 0.090 ns | clock report read back, closure_adbc3a4 |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst over the four exchange pairs 0.306 ns at ss (clk_core to clk_dm, 70 register pairs) and 0.149 ns at ff | clock report read back, closure_adbc3a4 |
-| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.271 ns func ss, hold +0.115 ns shift ff | signoff slack, closure_adbc3a4 |
-| Port registers near the mean clock arrival | sign-off clocks check | pass, clk_core port registers within 0.208 ns of their mean at ss; clock slew 134 ps at tt | signoff clocks, closure_adbc3a4 |
-| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 0 pins over | signoff electrical, closure_adbc3a4 |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, closure_adbc3a4 |
-| Power on the workload, SRAMs at 5 mW each | reported | 116.4 mW at tt | signoff power, closure_adbc3a4 |
-| Static IR drop per rail | at most 3% | 0.0845% (1.52 mV), fed over the met5 pins | signoff ir, closure_adbc3a4 |
-| Scan shift through all 8 chains | no error | pass | make scan-shift, closure_adbc3a4 |
-| Routing | no open, no marker | pass (0 of 75,372 nets open) | signoff routing, closure_adbc3a4 |
-| LVS | clean | pass (10 of 10) | signoff lvs, closure_adbc3a4 |
-| Antenna | none | pass, 0 nets | signoff antenna, closure_adbc3a4 |
-| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_adbc3a4 |
-| Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 156 min 50 s on 8 threads; SIGNOFF PASS, record 17 of 17; every database but the two of global routing, the reports, views and tables equal to closure_adbc3a4's (GDS by geometry) | make signoff, clean_rebuild_e02106b |
-| Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff (outputs within 0.4 ps of the flat block) | make views-check, closure_adbc3a4 |
+| Cells written, core cycles per cell | at most 11 | 8.165 (1.0: 8.165) | signoff bench (workload), closure_a1aee8f |
+| Cells released, core cycles per cell | at most 11 | 8.061 (1.0: 8.061) | signoff bench (workload), closure_a1aee8f |
+| Release latency, core cycles | at most 12 | 9 | signoff bench (latency), closure_a1aee8f |
+| Throughput, every window that the testbench measures | at most 11 | worst 9.165 written and 9.637 released (the 600-cell in-place HTI interleaved window), every window equal to 1.0's; workload 8.165 and 8.061, fec5 8.237 and 8.256, hti_full 8.999 and 9.031 | signoff bench logs, closure_a1aee8f |
+| RTL line and branch coverage | at least 90% | 99.857% and 99.636% | signoff coverage, closure_a1aee8f |
+| Mutants caught, all and control | 85% and 70% | 28 of 30 and 19 of 20 (survivors below) | signoff mutants, closure_a1aee8f |
+| Starting utilization in the frozen core | 46% | 46.77%, missed by 43,817 um2 of synthesized cells (1.0: 47.78%) | floorplan, closure_a1aee8f |
+| Placed cells (estimate 37,000) | estimate | 60,788 after placement (+64%), 69,273 routed with diodes and ECO cells (1.0: 73,411 and 84,279) | closure_a1aee8f |
+| Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.136 to 2.649 ns at ss, 0.820 to 1.010 ns at ff; clk_eq and clk_dm 2.195 to 2.311 ns at ss | clock report read back, closure_a1aee8f |
+| Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.513, clk_eq 0.015, clk_dm 0.086 ns | clock report read back, closure_a1aee8f |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | worst over the four exchange pairs 0.169 ns at ss (clk_dm to clk_core) and 0.093 ns at ff (clk_eq to clk_core) | clock report read back, closure_a1aee8f |
+| Setup and hold slack, every mode and corner | not negative | pass (36 of 36), setup +0.222 ns func ss, hold +0.111 ns ff | signoff slack, closure_a1aee8f |
+| Port registers near the mean clock arrival | sign-off clocks check | pass, clk_core port registers within 0.323 ns of their mean at ss; clock slew 97.6 ps at tt | signoff clocks, closure_a1aee8f |
+| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 0 pins over | signoff electrical, closure_a1aee8f |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | signoff, closure_a1aee8f |
+| Power on the workload, SRAMs as the specification sets them | reported | 112.6 mW at tt (1.0: 116.4 mW) | signoff power, closure_a1aee8f |
+| Static IR drop per rail | at most 3% | 0.0837% on VDD, 0.0845% on VSS (1.52 mV), fed over the met5 pins | signoff ir, closure_a1aee8f |
+| Scan shift through all 8 chains | no error | pass | make scan-shift, closure_a1aee8f |
+| Routing | no open, no marker | pass (0 of 62,688 nets open) | signoff routing, closure_a1aee8f |
+| LVS | clean | pass (10 of 10) | signoff lvs, closure_a1aee8f |
+| Antenna | none | pass, 0 nets | signoff antenna, closure_a1aee8f |
+| DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_a1aee8f |
+| Clean rebuild, `make signoff` from a fresh clone | passes | not yet run for 1.1 (1.0: pass in 156 min 50 s, clean_rebuild_e02106b) | make signoff |
+| Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff (outputs within 9.3 ps of the flat block at ss and 3.1 ps at ff, port capacitances within 0.05 fF) | make views-check, closure_a1aee8f |
 
 Open items (none of them a sign-off check; signoff/pending is empty):
 
-- Mutant 101 (the read engine's PREPARE_STEPS case match stuck at 1 for column_step)
-  survives. tb/tdi_tb.sv and runs/rtl_freeze.rst argue that no port can observe it;
-  sign-off's proof did not decide it, and no test kills it.
+- The starting utilization of 46% is missed (46.77%). The floorplan rules keep their
+  45 to 50% window until a released netlist reaches 46%.
+- Three mutants survive. Two are new in 1.1: last_free inverted in the bank scheduler's
+  full flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
+  single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
+  unlocked after 1.1. The third is 1.0's mutant of the read engine's PREPARE_STEPS case
+  match, which tb/tdi_tb.sv and runs/rtl_freeze.rst argue no port can observe; sign-off's
+  proof did not decide it, and no test kills it.
 - A second in-place PLP is still refused by the RTL (case R7 of the Design review).
 - The cell interleaver's pseudo-random generator has not been checked bit for bit
   against A/322.
 - Every figure on an SRAM path is an estimate from the macro's typical-only view.
 - The timing models refer the cell input and the demapper output to clk_core edges, so
   the chip sets their divided edges with multicycle paths (Integration notes).
+- The HTI wait of the handover fix is not shown to be needed by any test: removing it
+  changes nothing at the ports of `make handover`'s hti test.
+- The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
 - Repeated code stands: a duplicate-code scan of this tree (`duplicates`) listed 78 pairs
   of places, the most in tb/tdi_tb.sv (one pair with 62 more shared runs) and between the
-  read and write engines' modular-arithmetic functions (23 more runs). The signed-off RTL
-  was not refactored for it.
-- On the RTL of main, not in release 1.0: sign-off catches 28 of 30 mutants (19 of 20 in
-  control logic). Two survivors are new: last_free inverted in the bank scheduler's full
-  flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
-  single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
-  unlocked after 1.1.
-- On the RTL of main: sign-off's rtl check fails on the 2c45b5b trial layout (284 of 7,040
-  registers' next states differ, names left unpaired), while equiv and the gate-level runs
-  pass; the cause is not yet found (runs/closure_2c45b5b.rst). It must pass before 1.1. The Murphi scheduler model still describes
-  1.0's collapsing queue. The HTI wait of the handover fix is not shown to be needed by any
-  test: removing it changes nothing at the ports of `make handover`'s hti test.
+  read and write engines' modular-arithmetic functions (23 more runs). The RTL was not
+  refactored for it.
 
 The slew ECO (flow/eco.tcl) is part of the flow: on the extracted antenna-stage
 database it resizes the drivers of nets over 0.675 ns and splits the few nets that the
 strongest driver cannot carry. The clock report writes the SPEF and reads it back, and
 agrees with sign-off's arrivals. The clock table in runs/closure_e767b70_tables.rst, from
-before that fix, carries wrong figures; runs/closure_adbc3a4_tables.rst is current.
+before that fix, carries wrong figures; runs/closure_a1aee8f_tables.rst is current.
 
 ## RTL freeze
 
@@ -186,4 +177,4 @@ compare's bad-input cases.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
-| views/ | the abstract, timing models and constraints of the latest routed run (closure_adbc3a4), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_a1aee8f), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
