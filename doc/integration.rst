@@ -287,6 +287,6 @@ remain open.
   expressed by the timing models, so you set them at the top.
 
 The block is signed off only when one full ``make signoff`` run passes at
-every level, which the README records. One did, from a fresh clone of
-commit e02106b, in 156 min 50 s on 8 threads, and it rebuilt the layout of
-the closing run (runs/clean_rebuild_e02106b.rst).
+every level, which the README records. For release 1.1 one did, from a
+fresh clone of commit 857b388, in 74 min 34 s on 8 threads, and it rebuilt
+the layout of the closing run (runs/clean_rebuild_857b388.rst).

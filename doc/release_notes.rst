@@ -115,9 +115,13 @@ Rebuilding
 
 You need the tools listed in the README and the sky130A PDK. From a clean
 checkout, ``make signoff`` builds the layout and runs every check, in about
-2.5 hours on 8 threads. For release 1.1 a run from a fresh clone has not
-yet been made. The steps to rebuild the views alone from a routed
-database are those of release 1.0 below.
+2.5 hours on 8 threads. From a fresh clone of commit 857b388, with an
+empty ``build/`` and HOME on 8 threads, it passed every step in 74 min
+34 s. Its sign-off command ended in SIGNOFF PASS with the record's 17
+figures matched, and it rebuilt the closing run's layout: the same final
+DEF, netlist, views, tables and reports, and the same GDS by geometry
+(runs/clean_rebuild_857b388.rst). The steps to rebuild the views alone
+from a routed database are those of release 1.0 below.
 
 What is open in 1.1
 ~~~~~~~~~~~~~~~~~~~

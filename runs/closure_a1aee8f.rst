@@ -77,14 +77,15 @@ placement density of 0.60. Release 1.0's cluster was about 1 mm wide, so
 the smaller logic did not spread out. The placer's congestion estimate
 had no overflow (met1 25.9%, met2 23.9%, met3 20.0%, met4 9.6% of the
 derated tracks), and global routing none (28.7%, 25.9%, 25.6% and 13.8%).
-Its congestion report (build/flow/reports/route_congestion.rpt, written
-by the first pass of the run that stopped on GRT-0183, with the same
-inputs up to that point) lists 19 GCells one track over their capacity
-during the search. They lie along branch rows 4 and 5 (y = 1,117 to
-1,145 um and 1,366 to 1,393 um) between x = 1,110 and 1,518 um, and 18 of
-them name a wide-rule branch or tap net (clock_branch_4_west_net in 11).
-This is where 1.0's congestion lay too, where the wide-rule branches cross
-the cluster beside the trunk.
+The run that stopped on GRT-0183 had written a congestion report from
+the stage's first pass (route_congestion.rpt), listing 19 GCells one track
+over their capacity during the search, along branch rows 4 and 5 (y =
+1,117 to 1,145 um and 1,366 to 1,393 um) between x = 1,110 and 1,518 um.
+18 of them name a wide-rule branch or tap net (clock_branch_4_west_net in
+11). That is where 1.0's congestion lay too, where the wide-rule branches
+cross the cluster beside the trunk. Neither the rerun of the stage, which
+made this layout, nor the clean rebuild (runs/clean_rebuild_857b388.rst)
+wrote that file, so their first passes were not read for congested GCells.
 
 No other density and no guides were tried. Routing ended clean with no
 overflow, and the worst paths at every stage are set by logic depth in

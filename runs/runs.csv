@@ -32,3 +32,4 @@ clock_gating_add8718,2026-12-22,branch area-attempt-3 commit add8718 (94 registe
 closure_af62f5c,2026-12-22,commit af62f5c netlist (flow of e585e68; 8 threads to global route then 4),GDS (flow-final: clock report failed on clk_dm to clk_core 0.604 ns at ss; sign-off not run),-0.099,-0.998,0.113,0,0,602752,70945
 closure_2c45b5b,2026-12-22,commit 2c45b5b netlist (flow of 2c45b5b; 8 threads to global route then 6),GDS and sign-off without views (SIGNOFF FAIL: rtl check open; rebuilt and record fail as on any trial; 28 groups passed),0.291,0.000,0.073,0,0,591283,69181
 closure_a1aee8f,2026-12-22,commit a1aee8f netlist (flow of f80ee6f; 8 threads; release 1.1),GDS and sign-off (SIGNOFF PASS with --record at a2005e8),0.222,0.000,0.111,0,0,588240,69273
+clean_rebuild_857b388,2026-12-22,fresh clone of 857b388 (make signoff; 8 threads),GDS and full sign-off (SIGNOFF PASS; every step passed),0.222,0.000,0.111,0,0,588240,69273

@@ -19,7 +19,7 @@ flow of commit f80ee6f (runs/closure_a1aee8f.rst). On that layout
 `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS with 30 groups passed, and
 `signoff run signoff/tdi.toml --release` at commit f8b5e52 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending). The project's own
 checks on the same layout pass too: the scan shift, the chain trace, the floorplan rules,
-the clock report and the hand-off view checks. The block counts as signed off only when `make signoff` from a clean checkout passes. For release 1.1 that run has not yet been made. The table gives each target
+the clock report and the hand-off view checks. The block counts as signed off only when `make signoff` from a clean checkout passes. It did: run from a fresh clone of commit 857b388 with an empty build/ and HOME on 8 threads, `make signoff` passed every step in 74 min 34 s, its sign-off command ended in SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's layout: the same final DEF, netlist, views and reports, and the GDS equal by geometry (runs/clean_rebuild_857b388.rst). The table gives each target
 against release 1.1's figure, with the run that made it. Runs are recorded in
 [runs/](runs/), and the open items in [signoff/pending](signoff/pending). The release notes
 (doc/release_notes.rst) compare 1.1 with 1.0.
@@ -77,7 +77,7 @@ the check could not pair; commit a1aee8f declares it as a packed array.
 | LVS | clean | pass (10 of 10) | signoff lvs, closure_a1aee8f |
 | Antenna | none | pass, 0 nets | signoff antenna, closure_a1aee8f |
 | DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_a1aee8f |
-| Clean rebuild, `make signoff` from a fresh clone | passes | not yet run for 1.1 (1.0: pass in 156 min 50 s, clean_rebuild_e02106b) | make signoff |
+| Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 74 min 34 s on 8 threads; SIGNOFF PASS, record 17 of 17; the final DEF, netlist, views, tables and reports equal to closure_a1aee8f's (GDS by geometry) | make signoff, clean_rebuild_857b388 |
 | Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff (outputs within 9.3 ps of the flat block at ss and 3.1 ps at ff, port capacitances within 0.05 fF) | make views-check, closure_a1aee8f |
 
 Open items (none of them a sign-off check; signoff/pending is empty):
