@@ -14,6 +14,9 @@ these figures. Three attempts at 46% are recorded in the README. Release
 1.1 is the one of them that passed everything that 1.0 passes. It draws
 112.6 mW on the workload at tt, against 1.0's 116.4 mW.
 
+Release 1.1 is commit 0b541cd. To rebuild it, clone the repository, check
+out that commit and run ``make signoff`` (about 75 minutes on 8 threads).
+
 These notes carry the figures of the closing run (runs/closure_a1aee8f.rst)
 on the RTL of commit a1aee8f with the flow of commit f80ee6f, and the views
 committed at a2005e8. ``signoff run signoff/tdi.toml --record`` on that
