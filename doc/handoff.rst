@@ -121,6 +121,14 @@ Note these points when you time the chip with the models.
 - An output arc gives the latest clock to output, and the timer uses it
   for hold as well. The view check prints how far the earliest arrival
   lies below it.
+- An output table already holds the port's own wire. The pin's capacitance
+  is the same net's capacitance, and the timer adds it to your load. So each
+  output reads later than in flat timing, by the driver's slope times that
+  capacitance. On the views of closure_a1aee8f this is up to 9.3 ps at ss
+  and 3.1 ps at ff (runs/views_model_outputs.rst). Setup at your receiving
+  registers is pessimistic by that much, and hold is optimistic by that
+  much. Keep 3.1 ps of hold margin on paths from the block's outputs, or
+  time them flat.
 - clk_core carries the earliest and latest insertion delay to the block's
   registers (``min_clock_tree_path`` and ``max_clock_tree_path``). They
   are taken from the views' own SPEF, with maximum RC at ss. The clock
@@ -177,7 +185,10 @@ verdict is a failure. The logs go to ``build/views/check/``.
        pin's own capacitance, which STA adds to the load. The clock tree figures of clk_core agree with
        the flat block's earliest and latest clock arrival over the
        registers of all three clocks, since the model traces clk_core
-       through the divider gates.
+       through the divider gates. For the outputs it also prints two
+       readings that it does not judge: each table at 20 fF alone against
+       the flat block, and each table at 20 fF plus the pin against the flat
+       block under that same load.
    * - sdc
      - ``scripts/views_sdc.tcl`` (OpenSTA), once per mode
      - The SDC reads back on ``tdi.v`` without a warning. Its clocks,

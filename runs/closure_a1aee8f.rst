@@ -190,7 +190,9 @@ The project's own steps on the same database: ``make views-check`` passed
 0.05 fF). The models' clock-to-output figures lie 3.3 to 9.3 ps above the
 flat block's at ss (dm_data[11] rise the most) and up to 3.1 ps at ff,
 inside the 10 ps tolerance, where 1.0's agreed within 0.4 ps. The cause
-was not found. ``make tables`` (runs/closure_a1aee8f_tables.rst), ``make
+was not found in this run. It was found later, on a rebuild of this layout
+(runs/views_model_outputs.rst): each output table already holds the port's
+own wire, which the pin's capacitance adds a second time. ``make tables`` (runs/closure_a1aee8f_tables.rst), ``make
 scan-shift`` and ``make scan-shift-test``, ``make flow-clock-test``,
 ``make bench-checks-test`` and ``make four-state`` passed.
 ``make views-check-test`` first failed its pin_capacitance case: the

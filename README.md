@@ -99,6 +99,12 @@ Open items (none of them a sign-off check; signoff/pending is empty):
 - The HTI wait of the handover fix is not shown to be needed by any test: removing it
   changes nothing at the ports of `make handover`'s hti test.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
+- The timing models' outputs read up to 9.3 ps later at ss, and 3.1 ps later
+  at ff, than the flat block. Each output table already holds the port's own
+  wire, and STA at the top adds the pin's capacitance of the same net. Hold at
+  the chip on paths from the block's outputs is therefore optimistic by up to
+  3.1 ps (runs/views_model_outputs.rst). It is not known why release 1.0's
+  models agreed within 0.4 ps.
 - Repeated code stands: a duplicate-code scan of this tree (`duplicates`) listed 78 pairs
   of places, the most in tb/tdi_tb.sv (one pair with 62 more shared runs) and between the
   read and write engines' modular-arithmetic functions (23 more runs). The RTL was not
