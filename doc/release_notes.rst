@@ -23,6 +23,12 @@ committed at a2005e8. ``signoff run signoff/tdi.toml --record`` on that
 layout ended in SIGNOFF PASS (30 groups) and wrote runs/signoff.csv, and
 ``signoff run signoff/tdi.toml --release`` at commit f8b5e52 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending).
 
+Release 1.1 passes every check of the sign-off command, but it misses the
+specification's 46% starting utilization, which the floorplan rules measure
+and the command does not. It is therefore not signed off at every target,
+and the miss stands in signoff/pending under the project's own key
+start_utilization (46.77% against 46%, 43,817 um2 of synthesized cells over).
+
 Changes from 1.0
 ~~~~~~~~~~~~~~~~
 
@@ -129,8 +135,9 @@ from a routed database are those of release 1.0 below.
 What is open in 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-- The starting utilization of 46% is missed (46.77%). The floorplan rules
-  keep their 45 to 50% window until a released netlist reaches 46%.
+- The starting utilization of 46% is missed (46.77%), and the row
+  start_utilization in signoff/pending says so. The floorplan rules keep
+  their 45 to 50% window until a netlist reaches 46%.
 - Two mutants survive that did not survive on 1.0: the bank scheduler's
   full flag for bank 1 with last_free inverted, and bit 10 of the write
   engine's single_place stuck at 0. Their tests wait until the testbench

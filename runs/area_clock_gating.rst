@@ -12,9 +12,11 @@ lies.
 
 The third attempt puts the gates in the RTL, behind a wrapper of the kit's
 gate cell as the plan of record keeps kit cells, so that the RTL, the
-netlist, scan and the clock checks all see the same structure. It is kept
-on the branch area-attempt-3 (commit add8718), not on main, because its
-clock tree does not yet meet the specification.
+netlist, scan and the clock checks all see the same structure. Its RTL was
+made on a side branch and was not kept in the repository, because its clock
+tree did not meet the specification. Release 1.2 gates the registers again
+on main (rtl/tdi_register_gate.sv and the units that use it), with each gate
+copy in the place of a tree stage, and its records are in runs/.
 
 RTL
 ---

@@ -6,7 +6,7 @@ synthesized cells) through the flow with ``make flow-final``: synthesis,
 floorplan, power grid, placement, clock tree, scan and repair on 8 threads
 with the flow of commit f02bc30, then the global-route and detailed-route
 stages on 6 threads, with the changes that this record describes (commits
-5c15c68, 50bc3bb and 3e4720c of the flow). The detailed route was in its
+5c15c68, 8a3093d and 6c36cb5 of the flow). The detailed route was in its
 second iteration when the session had to land, so nothing of this RTL has
 been routed in detail or judged by ``signoff run`` on a layout. The flow
 at the head of the repository (commit af5a542) changes the order of the
@@ -141,11 +141,11 @@ The second slew repair took the worst path, from the read engine's
 freed_row through the write engine to the input unit's core_word enables
 (about 40 cells), from +0.042 to -0.356 ns, and nothing repaired setup
 after it. The detailed-route stage now repairs setup after its slew repair
-(commit 50bc3bb), and was started again from the global-route database.
+(commit 8a3093d), and was started again from the global-route database.
 Detailed-route stage
 --------------------
 
-The stage of commit 50bc3bb routed globally again with the diodes in
+The stage of commit 8a3093d routed globally again with the diodes in
 (4 min 32 s, no overflow), found 598 pins over 0.75 ns on global-route
 parasitics, and its repair (35%) resized 2,470 cells and added 231
 buffers. Setup repair then reached +0.004 ns and hold repair +0.014 ns.
@@ -153,7 +153,7 @@ The top-up of diodes on the new routes stopped with::
 
     [ERROR GRT-0183] Net clock_branch_4_west_net: heap underflow during 3D maze routing.
 
-Commit 3e4720c takes the wide rule off the feed, trunk and branch nets
+Commit 6c36cb5 takes the wide rule off the feed, trunk and branch nets
 for the top-up and puts it back after it. Run again, the stage passed
 the top-up: it added 1,464 diodes and 186 jumpers, and check_antennas then
 named one net (u_read_engine/net21456). With those diodes as loads,

@@ -20,7 +20,7 @@ hti_rtl_before_handover,2026-12-20,rtl of e767b70 without its handover step (flo
 closure_b10ff87,2026-12-20,commit b10ff87 netlist (flow d5a31e4),antenna stage GDS and sign-off of every layout group,0.716,0.000,0.079,0,0,487185,58147
 closure_b10ff87_eco,2026-12-20,commit b10ff87 netlist (flow 4b383a3),ECO and antenna rounds (slew worse; not kept),0.755,0.000,0.076,0,not run,488118,58303
 closure_e767b70,2026-12-21,commit e767b70 netlist (flow 186ab93),GDS and full sign-off (SIGNOFF FAIL: clocks; slew open),0.470,0.000,0.100,0,0,589868,69194
-closure_5662e64,2026-12-21,commit 5662e64 netlist (flow f02bc30 to 3e4720c),detailed route started (stopped in its second iteration),-0.266,not measured,0.014,0,not run,not measured,not measured
+closure_5662e64,2026-12-21,commit 5662e64 netlist (flow f02bc30 to 6c36cb5),detailed route started (stopped in its second iteration),-0.266,not measured,0.014,0,not run,not measured,not measured
 closure_adbc3a4,2026-12-21,commit 5662e64 netlist (flow adbc3a4),GDS and full sign-off (every layout and netlist group passed; rebuilt failed on the views of the run before and passed after views-copy),0.271,0.000,0.115,0,0,659003,84279
 clean_rebuild_e02106b,2026-12-21,fresh clone of e02106b (netlist 5662e64; flow adbc3a4),make signoff from an empty build/: GDS and every step (SIGNOFF PASS; 156 min 50 s on 8 threads; layout equal to closure_adbc3a4),0.271,0.000,0.115,0,0,659003,84279
 area_map_1p0,2026-12-22,RTL 6325839 with ABC's area map (not kept),placement (withdrawn: 3.98 ns late),-3.979,-2754.128,0.070,0,not run,563777,58146
@@ -28,7 +28,7 @@ speed_map_1p0,2026-12-22,RTL 6325839 with ORFS's speed script (not kept),placeme
 place_a3d9bb6,2026-12-22,commit a3d9bb6 (handover wait; S1; R1),placement,-0.006,-0.016,0.051,0,not run,563956,70915
 place_w1_lanes,2026-12-22,a3d9bb6 with W1 sharing the load's subtraction (not committed),placement,-0.231,-5.522,0.052,0,not run,549133,67224
 place_af62f5c,2026-12-22,commit af62f5c (plan's RTL items),placement (closure run continues),-0.251,-3.720,0.052,0,not run,524016,61425
-clock_gating_add8718,2026-12-22,branch area-attempt-3 commit add8718 (94 register gates),placement and nine clock-tree trials (insertion over 3.0 ns in every trial),-0.090,-0.532,0.052,0,not run,464397,56206
+clock_gating_trial,2026-12-22,trial RTL with 94 register gates (not kept in the repository),placement and nine clock-tree trials (insertion over 3.0 ns in every trial),-0.090,-0.532,0.052,0,not run,464397,56206
 closure_af62f5c,2026-12-22,commit af62f5c netlist (flow of e585e68; 8 threads to global route then 4),GDS (flow-final: clock report failed on clk_dm to clk_core 0.604 ns at ss; sign-off not run),-0.099,-0.998,0.113,0,0,602752,70945
 closure_2c45b5b,2026-12-22,commit 2c45b5b netlist (flow of 2c45b5b; 8 threads to global route then 6),GDS and sign-off without views (SIGNOFF FAIL: rtl check open; rebuilt and record fail as on any trial; 28 groups passed),0.291,0.000,0.073,0,0,591283,69181
 closure_a1aee8f,2026-12-22,commit a1aee8f netlist (flow of f80ee6f; 8 threads; release 1.1),GDS and sign-off (SIGNOFF PASS with --record at a2005e8),0.222,0.000,0.111,0,0,588240,69273

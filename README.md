@@ -19,7 +19,7 @@ flow of commit f80ee6f (runs/closure_a1aee8f.rst). On that layout
 `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS with 30 groups passed, and
 `signoff run signoff/tdi.toml --release` at commit f8b5e52 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending). The project's own
 checks on the same layout pass too: the scan shift, the chain trace, the floorplan rules,
-the clock report and the hand-off view checks. The block counts as signed off only when `make signoff` from a clean checkout passes. It did: run from a fresh clone of commit 857b388 with an empty build/ and HOME on 8 threads, `make signoff` passed every step in 74 min 34 s, its sign-off command ended in SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's layout: the same final DEF, netlist, views and reports, and the GDS equal by geometry (runs/clean_rebuild_857b388.rst). The table gives each target
+the clock report and the hand-off view checks. Release 1.1 therefore passes every check of the sign-off command, but it misses the specification's 46% starting utilization (46.77%, measured by the floorplan rules), so it is not signed off at every target. That miss stands in signoff/pending under the project's own key start_utilization, and with it the release run no longer has nothing pending. `make signoff` from a clean checkout was run: from from a fresh clone of commit 857b388 with an empty build/ and HOME on 8 threads, `make signoff` passed every step in 74 min 34 s, its sign-off command ended in SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's layout: the same final DEF, netlist, views and reports, and the GDS equal by geometry (runs/clean_rebuild_857b388.rst). The table gives each target
 against release 1.1's figure, with the run that made it. Runs are recorded in
 [runs/](runs/), and the open items in [signoff/pending](signoff/pending). The release notes
 (doc/release_notes.rst) compare 1.1 with 1.0.
@@ -46,7 +46,7 @@ draws no more power:
 | release 1.0 | 455,889 um2, 66,407 cells | 47.78% | | runs/area_1p0.rst |
 | area mapping in ABC, 1.0 RTL | 389,928 um2, 44,767 cells | 46.6% | 3.98 ns late at placement, and only 19,580 um2 smaller once placed; withdrawn | runs/area_mapping.rst |
 | RTL items of the plan, **release 1.1** (commit a1aee8f; af62f5c and 2c45b5b before it) | 397,910 um2, 53,587 cells | 46.77% | 43,817 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay. Signed off: setup +0.222 ns, hold +0.111 ns, 112.6 mW on the workload (1.0: 116.4) | runs/rtl_freeze.rst, runs/closure_a1aee8f.rst |
-| clock gating of 94 register groups (branch area-attempt-3, commit add8718) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed, power not measured | runs/area_clock_gating.rst |
+| clock gating of 94 register groups (a trial whose RTL was not kept; release 1.2 gates the registers again on main) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed, power not measured | runs/area_clock_gating.rst |
 
 The closure trials of af62f5c and 2c45b5b (runs/closure_af62f5c.rst,
 runs/closure_2c45b5b.rst) came before the release. The second failed sign-off's rtl check,
@@ -80,10 +80,11 @@ the check could not pair; commit a1aee8f declares it as a packed array.
 | Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 74 min 34 s on 8 threads; SIGNOFF PASS, record 17 of 17; the final DEF, netlist, views, tables and reports equal to closure_a1aee8f's (GDS by geometry) | make signoff, clean_rebuild_857b388 |
 | Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff (outputs within 9.3 ps of the flat block at ss and 3.1 ps at ff, port capacitances within 0.05 fF) | make views-check, closure_a1aee8f |
 
-Open items (none of them a sign-off check; signoff/pending is empty):
+Open items (one of them, the starting utilization, stands in signoff/pending; none is a check of the sign-off command):
 
-- The starting utilization of 46% is missed (46.77%). The floorplan rules keep their
-  45 to 50% window until a released netlist reaches 46%.
+- The starting utilization of 46% is missed (46.77%), so release 1.1 is not signed off
+  at every target. The floorplan rules keep their 45 to 50% window until a netlist
+  reaches 46%, and the row start_utilization stays in signoff/pending until then.
 - Three mutants survive. Two are new in 1.1: last_free inverted in the bank scheduler's
   full flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
   single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
