@@ -4,6 +4,7 @@
     "rtl/tdi_pkg.sv",
     "rtl/tdi_sram_512x32.sv",
     "rtl/tdi_clock_gate.sv",
+    "rtl/tdi_register_gate.sv",
     "rtl/tdi_clocking.sv",
     "rtl/tdi_input.sv",
     "rtl/tdi_write_engine.sv",

@@ -17,7 +17,7 @@ FLOW_UNITS     := tdi_clocking tdi_input tdi_write_engine tdi_pointer_table tdi_
 FLOW_STANDINS  ?=
 FLOW_UNIT_DIR   = $(if $(filter $(words $(FLOW_UNITS)),$(words $(wildcard $(FLOW_UNITS:%=rtl/%.sv)))),rtl,$(or $(FLOW_STANDINS),rtl))
 FLOW_UNIT_FILES = $(FLOW_UNITS:%=$(FLOW_UNIT_DIR)/%.sv)
-FLOW_VERILOG    = rtl/tdi_pkg.sv rtl/tdi.sv rtl/tdi_sram_512x32.sv rtl/tdi_clock_gate.sv $(FLOW_UNIT_FILES)
+FLOW_VERILOG    = rtl/tdi_pkg.sv rtl/tdi.sv rtl/tdi_sram_512x32.sv rtl/tdi_clock_gate.sv rtl/tdi_register_gate.sv $(FLOW_UNIT_FILES)
 
 # kit views
 SRAM_NAME    := sky130_sram_2kbyte_1rw1r_32x512_8

@@ -152,6 +152,7 @@ module tdi
   tdi_write_engine u_write_engine (
     .clk_core            (clk_core),
     .core_rst            (core_rst),
+    .scan_en             (scan_en),
     .settings            (settings),
     .plp_start           (plp_start),
     .staging_level       (staging_level),
@@ -200,6 +201,7 @@ module tdi
   tdi_read_engine u_read_engine (
     .clk_core       (clk_core),
     .core_rst       (core_rst),
+    .scan_en        (scan_en),
     .settings       (settings),
     .plp_start      (plp_start),
     .frames_written (frames_written),
@@ -221,6 +223,7 @@ module tdi
   ) u_bank_scheduler (
     .clk_core        (clk_core),
     .core_rst        (core_rst),
+    .scan_en         (scan_en),
     .wr_valid        (write_enq_valid),
     .wr_write        (write_enq_write),
     .wr_plp          (write_enq_plp),

@@ -7,6 +7,7 @@ module tdi_bank_scheduler
 ) (
   input  logic            clk_core,
   input  logic            core_rst,
+  input  logic            scan_en,
 
   // write engine
   input  logic            wr_valid,

@@ -5,6 +5,7 @@ module tdi_write_engine
 (
   input  logic            clk_core,
   input  logic            core_rst,
+  input  logic            scan_en,
   input  settings_t [3:0] settings,
   input  logic [3:0]      plp_start,
   input  logic [3:0][9:0] staging_level,
