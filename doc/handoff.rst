@@ -121,14 +121,11 @@ Note these points when you time the chip with the models.
 - An output arc gives the latest clock to output, and the timer uses it
   for hold as well. The view check prints how far the earliest arrival
   lies below it.
-- An output table already holds the port's own wire. The pin's capacitance
-  is the same net's capacitance, and the timer adds it to your load. So each
-  output reads later than in flat timing, by the driver's slope times that
-  capacitance. On the views of closure_a1aee8f this is up to 9.3 ps at ss
-  and 3.1 ps at ff (runs/views_model_outputs.rst). Setup at your receiving
-  registers is pessimistic by that much, and hold is optimistic by that
-  much. Keep 3.1 ps of hold margin on paths from the block's outputs, or
-  time them flat.
+- An output pin carries the capacitance of the block's own port net, and
+  the timer adds it to your load. Each output table is indexed by that
+  total (your load plus the pin), and its values hold the port net's wire
+  once, so an output reads as in flat timing under your load. The views
+  check compares both models with the flat block within 1 ps.
 - clk_core carries the earliest and latest insertion delay to the block's
   registers (``min_clock_tree_path`` and ``max_clock_tree_path``). They
   are taken from the views' own SPEF, with maximum RC at ss. The clock
@@ -179,16 +176,13 @@ verdict is a failure. The logs go to ``build/views/check/``.
    * - models
      - ``scripts/views_models.tcl`` (OpenSTA), once per corner
      - Every setup, hold and clock to output figure of the model lies
-       within 10 ps of the flat block's, and every port with a path in the
+       within 1 ps of the flat block's, and every port with a path in the
        flat block has its arcs. Tables are read at the 20 fF load of the
        block's constraints, and an output table at that load plus the
-       pin's own capacitance, which STA adds to the load. The clock tree figures of clk_core agree with
-       the flat block's earliest and latest clock arrival over the
-       registers of all three clocks, since the model traces clk_core
-       through the divider gates. For the outputs it also prints two
-       readings that it does not judge: each table at 20 fF alone against
-       the flat block, and each table at 20 fF plus the pin against the flat
-       block under that same load.
+       pin's own capacitance, which STA adds to the load. The clock tree
+       figures of clk_core agree with the flat block's earliest and
+       latest clock arrival over the registers of all three clocks, since
+       the model traces clk_core through the divider gates.
    * - sdc
      - ``scripts/views_sdc.tcl`` (OpenSTA), once per mode
      - The SDC reads back on ``tdi.v`` without a warning. Its clocks,
@@ -205,16 +199,13 @@ a budget of 0 ns on clk_core. Because every edge of clk_eq and clk_dm is
 an edge of clk_core, the figure is then one core period less the worst
 slack (setup and clock to output) or the negated worst hold slack. The
 model and the flat session compute setup and hold in the same way, so
-these agree exactly. An output arc is the driver's table with the port's
-own net taken out, so it misses the capacitance of that net (the
-capacitance that the model gives the output pin, about 2 fF) and its
-resistance. At ss and 20 fF an output buffer slows by about 3.4 ps per fF
-(the cell_rise table of dm_data[3], 3.469 ns at 6.68 fF and 3.530 ns at
-24.42 fF), so an output arc can be about 7 ps early. The tolerance of
-10 ps leaves the rest for the net's resistance and the interpolation of
-the table. It still catches the faults that matter, such as a model
-written from another corner, an arc that is missing, or a model that is
-older than the netlist.
+these agree exactly. An output table holds the port's own net once, and
+its load axis includes the pin's capacitance, so an output also agrees
+within the interpolation of the table (0.1 ps on closure_a1aee8f's
+layout). The tolerance of 1 ps still catches the faults that matter, such
+as a model written from another corner, an arc that is missing, a table
+that counts the port's wire twice, or a model that is older than the
+netlist.
 
 ``make views-check-test`` runs ``tests/cases/views/run.sh``. It copies the
 views into ``build/views/check_test/`` with one file broken at a time, and

@@ -444,6 +444,196 @@ stitched after placement. A lockup latch is added wherever a chain passes
 from one clock branch to another. Until the chains are stitched, scan_out
 is tied low in the RTL.
 
+Register clock gating
+---------------------
+
+Release 1.1 clocks every one of its 7,072 flip-flops on every core edge,
+although about 3,300 of them are enable flip-flops (edfxtp_1, 30.0 um2)
+and several hundred more hold their value through a multiplexer. Release
+1.2 gates the clock of each clk_core register group that loads under one
+condition. Every port behaves as in 1.1 in every cycle.
+
+What is gated
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gated
+     - Reason
+   * - clk_core group of four or more flip-flops with one load condition
+     - yes, one tdi_register_gate in the RTL
+     - its enable multiplexer goes, and its clock pins toggle only on a load
+   * - clk_core registers that load every cycle, and groups of fewer than four
+     - no
+     - nothing to save, or less than the gate costs
+   * - clk_eq and clk_dm port stages, the divider gates and their counter
+     - no
+     - the divided clocks keep their tree and their margin to the cap
+   * - clk_core groups that exchange data with clk_eq or clk_dm (the input
+       unit's core_word, the release unit's head registers)
+     - yes, gates named u_exchange_*
+     - fed from the root as the divider gates are (see below)
+
+tdi_register_gate holds the kit's latch-based gate with a test enable
+(sdlclkp). Its enable is the group's load condition, and its test enable
+is scan_en. The latch is open while the clock is low, so an enable must
+settle before the rising edge at the gate, as it had to at the enable pin
+of each flip-flop.
+
+A register with a synchronous reset keeps the reset in its data path, and
+core_rst opens its gate. A group that loads under several conditions gets
+their OR as its enable and keeps their priority in its data. Registers
+without a reset still have none, so they hold an unknown value until
+their first load, as in 1.1. In the first cycle after core_rst falls every
+gate is controlled by its load condition alone, and a group that was reset
+holds its reset value until then.
+
+In shift mode scan_en opens every gate, so every gated register shifts on
+clk_core at 50 ns, and in capture (scan_en low) each gate follows its
+enable. OpenSTA can leave registers behind a gate that case analysis holds
+open without a clock, so the flow checks that the shift mode times every
+gated register.
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate must not add a stage to the tree. Each gate takes the place of a
+leaf buffer. The figures below come from the tree of release 1.1
+(closure_a1aee8f) read with scripts/clock_stages.tcl, and from the kit's
+Liberty tables read with scripts/gate_budget.py at 0.25 ns of input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss, placement parasitics at CTS
+     - ss, extracted final
+     - ff, extracted final
+   * - leaf buffers (clkbuf_16)
+     - 709
+     - 709
+     - 709
+   * - registers per leaf, median
+     - 10
+     - 10
+     - 10
+   * - leaf load, median and largest
+     - 44.9 and 90.2 fF
+     - 45.5 and 93.7 fF
+     - 43.9 and 87.5 fF
+   * - arrival at the leaf inputs, median and latest
+     - 2.318 and 2.453 ns
+     - 2.113 and 2.263 ns
+     - 0.820 and 0.866 ns
+   * - leaf stage delay, median and largest
+     - 0.380 and 0.447 ns
+     - 0.378 and 0.457 ns
+     - 0.134 and 0.153 ns
+   * - clk_core at the registers
+     - 2.375 to 2.868 ns
+     - 2.136 to 2.649 ns
+     - 0.820 to 1.010 ns
+
+.. list-table:: Rise delay and output slew of one stage from the kit's tables
+   :header-rows: 1
+
+   * - Cell
+     - ss at 25 fF
+     - ss at 45 fF
+     - tt at 25 fF (slew only)
+     - ff at 25 fF
+   * - clkbuf_16
+     - 0.310 ns, 0.077 ns
+     - 0.337 ns, 0.105 ns
+     - 0.051 ns
+     - 0.130 ns
+   * - sdlclkp_4
+     - 0.438 ns, 0.156 ns
+     - 0.503 ns, 0.240 ns
+     - 0.093 ns
+     - 0.149 ns
+   * - sdlclkp_2
+     - 0.475 ns, 0.228 ns
+     - 0.587 ns, 0.377 ns
+     - 0.141 ns
+     - 0.177 ns
+
+The gate is the weaker driver, so a copy's load is set by its drive. After
+placement the flow splits each gated group by place into clusters of at
+most ten registers within about 40 um, about 25 fF of clock pins and wire.
+Each cluster gets its own sdlclkp_4 copy of the group's gate at its
+centre, with the same enable and test enable. The copy takes its clock
+from the tap net that feeds the leaf buffers around it, and drives its
+registers with no buffer after it. The registers that are not gated, and
+the SRAM clock pins, keep the tree builder's leaves. 1.1's leaves already
+hold a median of ten registers, so the taps drive about as many loads as
+before, and each copy takes the place of the leaf buffer that those
+registers had.
+
+Budgets at ss on placement parasitics, where the tree is judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Limit
+   * - gated register, latest: latest leaf input plus the copy
+       (2.453 + 0.44 + about 0.02 ns of wire)
+     - about 2.91 ns
+     - 3.0 ns
+   * - gated register against an ungated one on the same tap
+     - about 0.08 ns later (0.46 against 0.38 ns)
+     -
+   * - clk_core skew: 1.1's 0.493 ns plus that difference
+     - at most about 0.57 ns
+     - 0.6 ns
+   * - clock slew at a gated register at tt
+     - about 0.09 ns
+     - 0.15 ns (sign-off)
+   * - copies
+     - about 500 for about 4,700 gated registers
+     -
+
+The extracted final tree of 1.1 came 0.22 to 0.24 ns earlier at ss than
+the same tree on placement parasitics, so the figures at CTS are the
+pessimistic ones. At ff the copy adds about 0.02 ns to a leaf's delay.
+
+Exchange groups would come about 0.08 ns later behind a copy while their
+divided partners stay, which would take clk_eq to clk_core from 0.167 ns
+(1.1 at CTS) towards 0.25 ns, and on another layout past 0.4 ns (B2 of the
+Design review). Their gates are therefore fed as the divider gates are:
+from the root's own net through a buffer beside the root and one beside
+the gate, with the tree builder's tree below the gate. Their registers
+then see the same stages as the clk_eq and clk_dm registers. The clock
+report's exchange pairs at CTS decide whether that holds. If it does not,
+those groups are left ungated at a cost of about 1,000 um2.
+
+Each copy's clock arrives at the tap, one stage (about 0.38 ns at ss)
+before its registers' clock, so an enable path has that much less time
+than it had into the flip-flop's enable pin. Placement runs with the
+gates in, and the clock-gating setup and hold checks at every copy are
+part of placed and routed timing.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The 46% starting utilization allows 354,093 um2 of synthesized cells in
+the frozen core. A trial of this gating on an earlier RTL saved 44,233 um2
+with 94 gates over 4,755 flip-flops, which on 1.1's 397,910 um2 gives
+about 353,700 um2, so there are only about 400 um2 to spare. Each
+register gate in the RTL uses the smallest sdlclkp (18.8 um2), since the
+flow replaces it by its copies. The copies are tree cells and, like every
+buffer of the tree, are not part of the starting utilization; each takes
+the place of a leaf buffer, so the tree's area stays about as in 1.1.
+
+On the workload 1.1 draws 112.56 mW at tt, 25.11 mW of it in the clock
+network. The gated registers are about two thirds of the clock pins. How
+much of the clock power goes depends on how often each group loads on the
+workload, which only the power run on the routed layout measures.
+
 Ports
 -----
 

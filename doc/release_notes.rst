@@ -144,13 +144,16 @@ What is open in 1.1
   is unlocked.
 - The HTI wait of the handover fix is not shown to be needed by any test.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
-- The timing models' outputs read up to 9.3 ps later at ss, and 3.1 ps
-  later at ff, than the flat block. The cause was found after the release.
-  Each output table already holds the port's own wire, and the timer adds
-  the pin's capacitance of the same net to the load. Hold at the chip on
-  paths from the block's outputs is therefore optimistic by up to 3.1 ps
-  (runs/views_model_outputs.rst, Hand-off views and tables). Release 1.0's
-  models agreed within 0.4 ps, for a reason that was not established.
+- The timing models of commit 0b541cd read their outputs up to 9.3 ps
+  later at ss, and 3.1 ps later at ff, than the flat block, because each
+  output table already held the port's own wire and the timer adds the
+  pin's capacitance of the same net to the load. Hold at the chip on paths
+  from the block's outputs is optimistic by up to 3.1 ps with those views.
+  After the release the views script moved each output table's load axis
+  by the pin's capacitance, and the views rebuilt from the same layout
+  agree with the flat block within 0.1 ps (runs/views_model_outputs.rst).
+  Release 1.0's models agreed within 0.4 ps, for a reason that was not
+  established.
 - The items of 1.0 below stay open, apart from the PREPARE_STEPS mutant,
   which still survives.
 

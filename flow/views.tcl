@@ -85,7 +85,43 @@ switch $view {
     if {$divided != 2} { error "views: expected clk_eq and clk_dm in tdi_func.sdc, found $divided divided clocks" }
 
     read_sdc $work/tdi_func_$corner.sdc
-    write_timing_model -library_name tdi_$corner -cell_name tdi $views/tdi_$corner.lib
+    write_timing_model -library_name tdi_$corner -cell_name tdi $work/tdi_${corner}_raw.lib
+
+    # Move each output table's load axis up by the pin's capacitance.
+    # write_timing_model indexes an output table by the external load alone, and its
+    # values already hold the port net's extracted wire. The pin also carries that net's
+    # capacitance, which STA at a top adds to the load before it reads the table, so the
+    # wire was counted twice (up to 9.3 ps late at ss). With the axis moved, a table read
+    # at the external load plus the pin gives the flat block's delay at the external load.
+    set source [open $work/tdi_${corner}_raw.lib]
+    set model [open $views/tdi_$corner.lib w]
+    set direction ""
+    set pin_capacitance ""
+    set shifted 0
+    set outputs 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\s*pin\(} $line]} {
+        set direction ""
+        set pin_capacitance ""
+      } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        if {$direction eq "output"} { incr outputs }
+      } elseif {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> pin_capacitance]} {
+      } elseif {$direction eq "output" && [regexp {^(\s*index_1\(")([^"]*)("\);.*)$} $line -> head axis tail]} {
+        if {$pin_capacitance eq ""} { error "views: an output table comes before its pin's capacitance" }
+        set moved [lmap value [split [string map {" " ""} $axis] ,] {
+          format %.5f [expr {$value + $pin_capacitance}]
+        }]
+        set line "$head[join $moved {,  }]$tail"
+        incr shifted
+      }
+      puts $model $line
+    }
+    close $source
+    close $model
+    if {!$shifted || $shifted % 4} {
+      error "views: $shifted output tables moved, expected four for each output with an arc"
+    }
+    puts "views: output table axes moved by the pin capacitance, $shifted tables, $outputs outputs"
     puts "views: wrote $views/tdi_$corner.lib"
   }
 

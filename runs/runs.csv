@@ -34,3 +34,4 @@ closure_2c45b5b,2026-12-22,commit 2c45b5b netlist (flow of 2c45b5b; 8 threads to
 closure_a1aee8f,2026-12-22,commit a1aee8f netlist (flow of f80ee6f; 8 threads; release 1.1),GDS and sign-off (SIGNOFF PASS with --record at a2005e8),0.222,0.000,0.111,0,0,588240,69273
 clean_rebuild_857b388,2026-12-22,fresh clone of 857b388 (make signoff; 8 threads),GDS and full sign-off (SIGNOFF PASS; every step passed),0.222,0.000,0.111,0,0,588240,69273
 views_model_outputs,2026-12-22,commit 6c872aa (make flow-final and make views; 8 threads),GDS and views (views equal to the committed ones; make views-check passed),0.033,0.000,0.118,0,0,588240,69273
+views_output_axes,2026-12-22,closure_a1aee8f layout (6c872aa rebuild; views of the output table fix),views and view checks (make views-check passed; views-check-test 12 of 12),0.033,0.000,0.118,0,0,588240,69273

@@ -101,7 +101,43 @@ What was not established
   constraints are the same at 6325839 and 6c872aa. 1.0's routed database was
   not rebuilt here, so the cause of that difference is not known. It might be
   a different build of the installed tools, but that was not checked.
-- **The 1.1 views are unchanged.** No view was edited to remove the double
-  count. Zeroing the output pins' capacitance in the generated Liberty would
-  match the flat block. That would be a hand edit of a generated view, and it
-  is not done.
+- **The 1.1 views were not edited by hand.** Zeroing the output pins'
+  capacitance in the generated Liberty would match the flat block, but that
+  would be a hand edit of a generated view, and it was not done.
+
+Fix in the views script
+-----------------------
+
+flow/views.tcl now writes the model to a run-time file first and then moves
+the load axis of every output table up by that pin's capacitance. The table
+values stay as written. A top that adds the pin's capacitance to its own
+load therefore reads the flat block's delay at its own load, and the pin
+keeps the port net's capacitance, which the capacitance comparison still
+checks. The script stops if it moved no table, or a number of tables that
+is not four per output with an arc (408 tables for the 102 such outputs of
+109).
+
+The check's tolerance for every model figure went from 10 ps to 1 ps, and
+the two unjudged readings were taken out, since the judged figure now
+shows the double count directly. A new bad-input case of ``make
+views-check-test`` (output_axis) puts dm_data[11]'s tables back on the
+external load alone, and the check fails on it with::
+
+  views_models: FAIL dm_data[11] rise output is 3.5001 ns in the model and 3.4908 ns flat
+
+``make views`` was run on the final database of the 6c872aa rebuild (the
+layout of closure_a1aee8f), then ``make views-check`` and ``make
+views-check-test``:
+
+================================= ================ ================
+Output figures against flat        ss_100C_1v60     ff_n40C_1v95
+================================= ================ ================
+before the fix (at 0b541cd)        3.3 to 9.3 ps    0.8 to 3.1 ps
+after the fix                      0.0 to 0.1 ps    0.0 ps
+================================= ================ ================
+
+Every other figure of the models (setup and hold of every input, the clock
+tree's latencies) stayed within 0.0 ps, the 187 port capacitances within
+0.0 fF, and the abstract and both SDC files are byte-equal to the ones
+before. ``make views-check`` passed, and ``make views-check-test`` passed
+12 of 12 cases. The new timing models are committed in views/.

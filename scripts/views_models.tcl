@@ -11,8 +11,8 @@ set sram sky130_sram_2kbyte_1rw1r_32x512_8
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
 
-# The model may differ from the flat block by 10 ps.
-set tolerance 0.010
+# The model may differ from the flat block by 1 ps.
+set tolerance 0.001
 set period 12.5
 set load 0.020
 set failures 0
@@ -149,8 +149,8 @@ read_spef $spef
 # compare each port's capacitance
 # write_timing_model gives a port its net's wire and cell pins. This is read before
 # the constraints, whose set_load would count too. A wrong figure moves an output's
-# delay by only 3.4 ps a femtofarad at the 20 fF load, under the 10 ps tolerance, so
-# it is compared in its own right.
+# delay by as little as 0.3 ps a femtofarad at the 20 fF load, so it is compared in its
+# own right.
 set capacitance_tolerance 0.0005
 set capacitance_count 0
 set capacitance_worst 0.0
@@ -270,14 +270,7 @@ foreach port $inputs {
 
 # compare clock to output of every output
 # The earliest arrival is not in the model, so its spread below the latest is only printed.
-# Two more readings are printed and not judged, to show where a model output differs
-# from the flat block: the table read at the external load alone, against the flat block,
-# and the table read as STA reads it, against the flat block under that same total
-# external load. Where both agree and the judged figure does not, the table already
-# holds the port's own wire, which the pin's capacitance then adds a second time.
 set spread 0.0
-set alone {}
-set same_load {}
 foreach port $outputs {
   if {![dict exists $pins $port]} {
     fail "output $port is missing from the model"
@@ -286,29 +279,10 @@ foreach port $outputs {
   foreach transition {rise fall} {
     set slack [flat_slack $port output $transition]
     set flat_value [expr {$slack eq "" ? "" : $period - $slack}]
-    set model_value [model_figure $port output $transition]
-    compare [interface_of $port] $port output $transition $model_value $flat_value
+    compare [interface_of $port] $port output $transition [model_figure $port output $transition] $flat_value
     set earliest [flat_slack $port output_min $transition]
     if {$earliest ne "" && $flat_value ne ""} { set spread [expr {max($spread, $flat_value - $earliest)}] }
-    if {$model_value eq "" || $flat_value eq "" || ![dict exists $pins $port capacitance]} continue
-    set capacitance [dict get $pins $port capacitance]
-    dict set pins $port capacitance 0
-    lappend alone [expr {[model_figure $port output $transition] - $flat_value}]
-    dict set pins $port capacitance $capacitance
-    set_load -pin_load [expr {$load + $capacitance}] [get_ports $port]
-    set loaded_slack [flat_slack $port output $transition]
-    set_load -pin_load $load [get_ports $port]
-    if {$loaded_slack ne ""} { lappend same_load [expr {$model_value - ($period - $loaded_slack)}] }
   }
-}
-foreach {name values text} [list alone $alone "at the external load alone against the flat block" \
-    same_load $same_load "at the load plus the pin capacitance against the flat block under that load"] {
-  if {![llength $values]} {
-    fail "no output figure for the reading $name"
-    continue
-  }
-  puts [format "views_models: output tables %s: %.4f to %.4f ns (not judged)" $text \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 # accept the supply pins without arcs
 # write_timing_model lists them as inputs, which is harmless while they have no arc.

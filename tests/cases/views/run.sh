@@ -129,6 +129,23 @@ awk '/pin\("scan_out\[6\]"\)/ { inside = 1 }
   "$views/tdi_ss_100C_1v60.lib" > "$work/pin_capacitance/tdi_ss_100C_1v60.lib"
 expect_failure pin_capacitance --only models --corner ss_100C_1v60 -- "scan_out\[6\] capacitance is 0.0000 pF in the model"
 
+# put one output's tables back on the external load alone, so that its pin counts the wire twice
+copy_views output_axis tdi_ss_100C_1v60.lib
+python3 - "$views/tdi_ss_100C_1v60.lib" "$work/output_axis/tdi_ss_100C_1v60.lib" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("dm_data[11]")')
+end = text.index('pin(', start + 1)
+pin = text[start:end]
+capacitance = float(re.search(r"capacitance : ([0-9.]+);", pin).group(1))
+def back(match):
+    values = [float(value) - capacitance for value in match.group(1).split(",")]
+    return 'index_1("' + ",  ".join(f"{value:.5f}" for value in values) + '")'
+open(sys.argv[2], "w").write(text[:start] + re.sub(r'index_1\("([^"]*)"\)', back, pin) + text[end:])
+PYTHON
+expect_failure output_axis --only models --corner ss_100C_1v60 -- "dm_data\[11\] rise output is .* in the model and"
+
 # break the Liberty syntax of one line
 copy_views model_syntax tdi_ss_100C_1v60.lib
 sed '0,/timing_type : setup_rising;/s//timing_type setup_rising;/' "$views/tdi_ss_100C_1v60.lib" > "$work/model_syntax/tdi_ss_100C_1v60.lib"

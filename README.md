@@ -78,7 +78,7 @@ the check could not pair; commit a1aee8f declares it as a packed array.
 | Antenna | none | pass, 0 nets | signoff antenna, closure_a1aee8f |
 | DRC | clean | pass, 0 markers (the deck run leaves density out) | signoff drc, closure_a1aee8f |
 | Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 74 min 34 s on 8 threads; SIGNOFF PASS, record 17 of 17; the final DEF, netlist, views, tables and reports equal to closure_a1aee8f's (GDS by geometry) | make signoff, clean_rebuild_857b388 |
-| Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff (outputs within 9.3 ps of the flat block at ss and 3.1 ps at ff, port capacitances within 0.05 fF) | make views-check, closure_a1aee8f |
+| Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff within 1 ps of the flat block (outputs within 0.1 ps since the output tables' fix, 9.3 ps before it; port capacitances within 0.05 fF) | make views-check, closure_a1aee8f |
 
 Open items (one of them, the starting utilization, stands in signoff/pending; none is a check of the sign-off command):
 
@@ -100,12 +100,13 @@ Open items (one of them, the starting utilization, stands in signoff/pending; no
 - The HTI wait of the handover fix is not shown to be needed by any test: removing it
   changes nothing at the ports of `make handover`'s hti test.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
-- The timing models' outputs read up to 9.3 ps later at ss, and 3.1 ps later
-  at ff, than the flat block. Each output table already holds the port's own
-  wire, and STA at the top adds the pin's capacitance of the same net. Hold at
-  the chip on paths from the block's outputs is therefore optimistic by up to
-  3.1 ps (runs/views_model_outputs.rst). It is not known why release 1.0's
-  models agreed within 0.4 ps.
+- The timing models of the release commit read their outputs up to 9.3 ps
+  later at ss, and 3.1 ps at ff, than the flat block, since each output
+  table already held the port's own wire and the pin's capacitance counted
+  it again. The views script now moves each output table's axis by the
+  pin's capacitance, and the views in views/, rebuilt from the same layout,
+  agree within 0.1 ps (runs/views_model_outputs.rst). With the views of
+  commit 0b541cd, keep 3.1 ps of hold margin on the block's output paths.
 - Repeated code stands: a duplicate-code scan of this tree (`duplicates`) listed 78 pairs
   of places, the most in tb/tdi_tb.sv (one pair with 62 more shared runs) and between the
   read and write engines' modular-arithmetic functions (23 more runs). The RTL was not
