@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci bench mutants bench-checks-test model-test model signoff-early check-floorplan gds-compare gds-compare-test clean
+.PHONY: all ci bench mutants bench-checks-test model-test model signoff-early check-floorplan gds-compare gds-compare-test lockstep lockstep-broken clean
 
 all: ci
 
@@ -13,6 +13,7 @@ all: ci
 -include scripts/four_state.mk
 -include scripts/handover.mk
 -include scripts/signoff.mk
+-include scripts/lockstep.mk
 
 # everything that CI runs
 ci:
