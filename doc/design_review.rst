@@ -415,3 +415,99 @@ not kept in the repository. The Murphi scheduler model (Protocol models)
 now describes the queue with ranks at a QUEUE_DEPTH of 2. It passes, and a
 copy that counts a new entry's rank with the leaving entry (A7) fails its
 rank invariant in 4 rules. Depths above 2 are not modelled.
+
+Release 1.2 register clock gating
+---------------------------------
+
+The register clock gating of release 1.2 (Register clock gating in the
+plan) was reviewed before the job started (B1 and B2). Its plan was then
+read by a reviewer who had no part in it, against the specification, 1.1's
+records, the flow's clock tree and scan scripts and the kit's Liberty
+tables (R1 to R5). The reviewer's figures come from 1.1's CTS and final
+databases with leaves swapped or gates probed in memory, not from a gated
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - A gate copy in a leaf's place drives a 30-register leaf of 75 to
+       90 fF. sdlclkp_4 then takes 0.62 to 0.67 ns at ss with 0.23 to
+       0.27 ns of slew at tt, against the leaf buffer's 0.39 to 0.41 ns
+       and 0.10 ns, which fails the 150 ps clock slew, adds about 0.25 ns
+       of skew to 1.1's 0.513 ns and passes the cap under late taps.
+     - Copies are sized by the gate's drive and take their clock from the
+       net that feeds the stage they replace.
+     - clock report at ss and ff at CTS, sign-off clocks on the final
+       database
+   * - B2
+     - medium
+     - Gated exchange registers (core_word from clk_eq, the release head
+       read on clk_dm) move 0.23 to 0.26 ns later while the divided side
+       stays, taking clk_eq to clk_core from 0.272 ns (2c45b5b layout) to
+       about 0.52 ns, over 0.4 ns.
+     - The exchange groups are fed as the divider gates are, or left
+       ungated (see R2).
+     - exchange pairs of the clock report at CTS and on the final
+       database
+   * - R1
+     - high
+     - 1.1's leaves of at most ten registers load 31.6 to 53.5 fF, not
+       25 fF, and see 0.30 to 0.42 ns of input slew. With sdlclkp_4 in
+       those 315 leaves (1.1's CTS database, ss) a copy took 0.463 to
+       0.632 ns, clk_core reached 3.009 ns with 0.635 ns of skew, and 38
+       copies gave more than 150 ps of slew at tt.
+     - A copy drives at most six registers within 25 um of the first,
+       about 25 to 30 fF. The budget table uses 0.35 ns of input slew.
+       The arrangement is judged at CTS, and changed at the latest taps or
+       in the leaves where it misses.
+     - clock report at CTS (runs/ record of each arrangement)
+   * - R2
+     - high
+     - core_word's gate fed from the root sees its clock 1.1 ns before
+       its registers. On 1.1's worst path (freed_row[9] to the head's load
+       condition) its setup check gives -0.328 ns. Left ungated instead,
+       the exchange groups cost about 1,000 um2, over the about 400 um2
+       that the trial's figure leaves.
+     - core_word stays ungated (70 flip-flops). The gated RTL saves more
+       than the trial, so the area allows it. The release head group is
+       fed from the root, since its enables have at least 5.27 ns of slack.
+     - synthesized area in runs/rtl_freeze.rst, clock report's exchange
+       pairs, gating checks in placed and routed timing
+   * - R3
+     - medium
+     - The plan's clusters on 1.1's placement give about 930 copies for
+       4,755 registers, not 500, and about 9,000 um2 more placed cells
+       than 1.1's leaves. Each copy toggles on every edge.
+     - The plan counts about 900 to 1,100 copies and about 10,000 um2 of
+       placed area, and the power run counts the copies' clock power.
+     - placement and power of the closing run
+   * - R4
+     - low
+     - 46% of the frozen core less the macros is 354,076 um2, not
+       354,093 um2.
+     - The plan uses 354,076 um2.
+     - floorplan rules
+   * - R5
+     - low
+     - If every copy counted as a clock branch, at least 2,067 of 1.1's
+       7,050 chain links would need a lockup latch, against 14, and the
+       scan stage stops on a copy's net name.
+     - Scan passes a register gate through to its clock, and only the
+       divider and exchange gates count as branches.
+     - chain trace and scan shift on the closing run
+
+The reviewer also found these sound: the tree figures of the plan
+reproduce from the scripts, an ordinary copy gains slack on enable paths
+(the gate's setup is 0.41 ns against 0.89 ns at the enable flip-flop), hold
+at ff loses 0.02 to 0.06 ns at a copy, which hold repair absorbs, the gated
+registers behave as the enable flip-flops through resets, sync
+realignment, four-state start-up, scan shift and capture, and the copies
+do not disturb the divided clocks' definitions.

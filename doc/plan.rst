@@ -471,10 +471,12 @@ What is gated
    * - clk_eq and clk_dm port stages, the divider gates and their counter
      - no
      - the divided clocks keep their tree and their margin to the cap
-   * - clk_core groups that exchange data with clk_eq or clk_dm (the input
-       unit's core_word, the release unit's head registers)
-     - yes, gates named u_exchange_*
+   * - the release unit's head registers, read by the clk_dm stage
+     - yes, gate u_exchange_head_gate
      - fed from the root as the divider gates are (see below)
+   * - the input unit's core_word, taken from the clk_eq stage
+     - no
+     - a gate fed from the root would miss its enable's setup (see below)
 
 tdi_register_gate holds the kit's latch-based gate with a test enable
 (sdlclkp). Its enable is the group's load condition, and its test enable
@@ -502,7 +504,8 @@ Clock tree with gates
 A gate must not add a stage to the tree. Each gate takes the place of a
 leaf buffer. The figures below come from the tree of release 1.1
 (closure_a1aee8f) read with scripts/clock_stages.tcl, and from the kit's
-Liberty tables read with scripts/gate_budget.py at 0.25 ns of input slew.
+Liberty tables read with scripts/gate_budget.py at 0.35 ns of input slew,
+the middle of the 0.30 to 0.42 ns that 1.1's leaf inputs see at ss.
 
 .. list-table::
    :header-rows: 1
@@ -541,36 +544,42 @@ Liberty tables read with scripts/gate_budget.py at 0.25 ns of input slew.
 
    * - Cell
      - ss at 25 fF
+     - ss at 30 fF
      - ss at 45 fF
-     - tt at 25 fF (slew only)
-     - ff at 25 fF
+     - tt at 30 fF (slew only)
    * - clkbuf_16
-     - 0.310 ns, 0.077 ns
-     - 0.337 ns, 0.105 ns
-     - 0.051 ns
-     - 0.130 ns
+     - 0.351 ns, 0.079 ns
+     - 0.358 ns, 0.086 ns
+     - 0.378 ns, 0.106 ns
+     - 0.058 ns
    * - sdlclkp_4
-     - 0.438 ns, 0.156 ns
-     - 0.503 ns, 0.240 ns
-     - 0.093 ns
-     - 0.149 ns
+     - 0.472 ns, 0.157 ns
+     - 0.489 ns, 0.178 ns
+     - 0.538 ns, 0.240 ns
+     - 0.108 ns
    * - sdlclkp_2
-     - 0.475 ns, 0.228 ns
-     - 0.587 ns, 0.377 ns
-     - 0.141 ns
-     - 0.177 ns
+     - 0.509 ns, 0.229 ns
+     - 0.538 ns, 0.266 ns
+     - 0.622 ns, 0.378 ns
+     - 0.165 ns
 
-The gate is the weaker driver, so a copy's load is set by its drive. After
-placement the flow splits each gated group by place into clusters of at
-most ten registers within about 40 um, about 25 fF of clock pins and wire.
-Each cluster gets its own sdlclkp_4 copy of the group's gate at its
-centre, with the same enable and test enable. The copy takes its clock
-from the tap net that feeds the leaf buffers around it, and drives its
-registers with no buffer after it. The registers that are not gated, and
-the SRAM clock pins, keep the tree builder's leaves. 1.1's leaves already
-hold a median of ten registers, so the taps drive about as many loads as
-before, and each copy takes the place of the leaf buffer that those
-registers had.
+The gate is the weaker driver, so a copy's load is set by its drive. A
+copy of 1.1's leaves is not enough: swapped into the 315 leaves of 1.1's
+CTS database that hold at most ten registers, sdlclkp_4 took 0.463 to
+0.632 ns at ss (0.114 to 0.207 ns more than the leaf buffer), clk_core
+reached 3.009 ns with 0.635 ns of skew, and 38 copies gave more than
+150 ps of slew at tt (R1 of the Design review). Those leaves load 31.6 to
+53.5 fF, most of it wire.
+
+After placement the flow therefore splits each gated group by place into
+clusters of at most six registers within 25 um of the first, about 25 to
+30 fF of clock pins and wire. Each cluster gets its own sdlclkp_4 copy of
+the group's gate at its centre, with the same enable and test enable. The
+copy takes its clock from the tap net that feeds the leaf buffers around
+it, and drives its registers with no buffer after it. The registers that
+are not gated, and the SRAM clock pins, keep the tree builder's leaves. A
+copy is not a clock branch for scan, so a chain passes from one copy's
+registers to another's without a lockup latch, as between two leaves.
 
 Budgets at ss on placement parasitics, where the tree is judged:
 
@@ -581,58 +590,69 @@ Budgets at ss on placement parasitics, where the tree is judged:
      - Estimate
      - Limit
    * - gated register, latest: latest leaf input plus the copy
-       (2.453 + 0.44 + about 0.02 ns of wire)
-     - about 2.91 ns
+       (2.453 + 0.49 ns + wire)
+     - about 2.96 ns
      - 3.0 ns
    * - gated register against an ungated one on the same tap
-     - about 0.08 ns later (0.46 against 0.38 ns)
+     - about 0.10 ns later (0.47 to 0.49 against 0.38 ns)
      -
    * - clk_core skew: 1.1's 0.493 ns plus that difference
-     - at most about 0.57 ns
+     - about 0.59 ns
      - 0.6 ns
    * - clock slew at a gated register at tt
-     - about 0.09 ns
+     - about 0.11 ns
      - 0.15 ns (sign-off)
    * - copies
-     - about 500 for about 4,700 gated registers
+     - about 900 to 1,100 for about 4,700 gated registers
      -
 
-The extracted final tree of 1.1 came 0.22 to 0.24 ns earlier at ss than
-the same tree on placement parasitics, so the figures at CTS are the
-pessimistic ones. At ff the copy adds about 0.02 ns to a leaf's delay.
+Both the cap and the skew are nearly used up, so the arrangement is judged
+on the clock report at CTS before any routing, and the tree is changed
+from that report where it misses (at the latest taps, or in the leaves'
+sizes). The extracted final tree of 1.1 came 0.22 to 0.24 ns earlier at ss
+than the same tree on placement parasitics, so the figures at CTS are the
+pessimistic ones. At ff a copy adds 0.02 to 0.06 ns to a leaf's delay,
+which hold repair absorbs.
 
-Exchange groups would come about 0.08 ns later behind a copy while their
-divided partners stay, which would take clk_eq to clk_core from 0.167 ns
-(1.1 at CTS) towards 0.25 ns, and on another layout past 0.4 ns (B2 of the
-Design review). Their gates are therefore fed as the divider gates are:
-from the root's own net through a buffer beside the root and one beside
-the gate, with the tree builder's tree below the gate. Their registers
-then see the same stages as the clk_eq and clk_dm registers. The clock
-report's exchange pairs at CTS decide whether that holds. If it does not,
-those groups are left ungated at a cost of about 1,000 um2.
+The exchange groups must keep the stages of their divided partners (B2 of
+the Design review): a copy would take clk_eq to clk_core from 0.167 ns
+(1.1 at CTS) to 0.28 to 0.37 ns, and on another layout past 0.4 ns. The
+release unit's head group is fed as the divider gates are, from the
+root's own net through a buffer beside the root and one beside the gate,
+with the tree builder's tree below the gate. Its enables have at least
+5.27 ns of slack. The input unit's core_word is left ungated: fed the same
+way, its gate's clock arrives 1.1 ns before its registers', and on 1.1's
+worst path (freed_row to the head's load condition) the gate's setup check
+gives -0.328 ns (R2). Its 70 flip-flops keep their enable, at about
+700 um2.
 
 Each copy's clock arrives at the tap, one stage (about 0.38 ns at ss)
-before its registers' clock, so an enable path has that much less time
-than it had into the flip-flop's enable pin. Placement runs with the
-gates in, and the clock-gating setup and hold checks at every copy are
-part of placed and routed timing.
+before its registers' clock. The gate's setup time (0.41 ns at ss) is
+shorter than the enable flip-flop's (0.89 ns), so an ordinary enable path
+gains slack: 1.1's worst enable path reads +0.436 ns at a copy against
++0.222 ns at the flip-flop. Placement runs with the gates in, and the
+clock-gating setup and hold checks at every copy are part of placed and
+routed timing.
 
 Size and power
 ~~~~~~~~~~~~~~
 
-The 46% starting utilization allows 354,093 um2 of synthesized cells in
-the frozen core. A trial of this gating on an earlier RTL saved 44,233 um2
+The 46% starting utilization allows 354,076 um2 of synthesized cells in
+the frozen core (46% of 2,829.46 by 2,020.96 um, less the eight macros'
+2,276,308 um2). A trial of this gating on an earlier RTL saved 44,233 um2
 with 94 gates over 4,755 flip-flops, which on 1.1's 397,910 um2 gives
-about 353,700 um2, so there are only about 400 um2 to spare. Each
-register gate in the RTL uses the smallest sdlclkp (18.8 um2), since the
-flow replaces it by its copies. The copies are tree cells and, like every
-buffer of the tree, are not part of the starting utilization; each takes
-the place of a leaf buffer, so the tree's area stays about as in 1.1.
+about 353,700 um2. Each register gate in the RTL uses the smallest
+sdlclkp (18.8 um2), since the flow replaces it by its copies. The copies
+are tree cells and, like every buffer of the tree, are not part of the
+starting utilization. About 1,000 copies of 22.5 um2 take the place of
+about 500 leaf buffers of 25.0 um2, so the placed area grows by about
+10,000 um2.
 
 On the workload 1.1 draws 112.56 mW at tt, 25.11 mW of it in the clock
-network. The gated registers are about two thirds of the clock pins. How
-much of the clock power goes depends on how often each group loads on the
-workload, which only the power run on the routed layout measures.
+network. The gated registers are about two thirds of the clock pins. Every copy
+still toggles on every core edge, as a leaf buffer does. How much of the
+clock power goes depends on how often each group loads on the workload,
+which only the power run on the routed layout measures.
 
 Ports
 -----

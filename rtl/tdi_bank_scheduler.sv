@@ -214,18 +214,51 @@ module tdi_bank_scheduler
     enqueue_rank = count_now[enqueue_bank][enqueue_plp];
   end
 
-  // write new entries and step the ranks
+  // gate and write each entry
+  // The fields are registered here and read through the queue arrays. An
+  // unpacked array written on several clocks is inferred as a memory that
+  // synthesis cannot map, and Icarus cannot index a packed one by two
+  // loop variables.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar position = 0; position < QUEUE_DEPTH; position++) begin : g_entry
+      logic        entry_load;
+      logic        entry_clk;
+      logic        entry_write;
+      logic [1:0]  entry_plp;
+      logic [16:0] entry_row;
+      logic [31:0] entry_payload;
+
+      assign entry_load = append[bank][position];
+
+      tdi_register_gate u_entry_gate (
+        .clk         (clk_core),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_write   <= enqueue_write;
+        entry_plp     <= enqueue_plp;
+        entry_row     <= enqueue_row;
+        entry_payload <= enqueue_payload;
+      end
+
+      assign queue_write[bank][position]   = entry_write;
+      assign queue_plp[bank][position]     = entry_plp;
+      assign queue_row[bank][position]     = entry_row;
+      assign queue_payload[bank][position] = entry_payload;
+    end
+  end
+
+  // step the ranks
   always_ff @(posedge clk_core) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
         if (append[bank][position]) begin
-          queue_write[bank][position]   <= enqueue_write;
-          queue_plp[bank][position]     <= enqueue_plp;
-          queue_row[bank][position]     <= enqueue_row;
-          queue_payload[bank][position] <= enqueue_payload;
-          queue_rank[bank][position]    <= enqueue_rank;
+          queue_rank[bank][position] <= enqueue_rank;
         end else begin
-          queue_rank[bank][position]    <= rank_now[bank][position];
+          queue_rank[bank][position] <= rank_now[bank][position];
         end
       end
     end

@@ -150,6 +150,10 @@ module tdi_input
   end
 
   // buffer words, head in entry 0
+  // Not gated: both entries take the skid head from clk_eq, so their clock must keep
+  // the stages of the clk_eq registers. A gate fed from the root as the divider gates
+  // are would see its clock about 1.1 ns before these registers, and the head's load
+  // condition (through core_pop) would then miss the gate's setup.
   always_ff @(posedge clk_core) begin
     if (core_pop | ~core_valid[0]) begin
       core_word[0] <= core_valid[1] ? core_word[1] : skid_word[0];
@@ -221,21 +225,63 @@ module tdi_input
   end
 
   // pointers and levels
-  always_ff @(posedge clk_core) begin
-    if (core_rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      staging_level <= '0;
-    end else begin
-      for (int plp = 0; plp < PLPS; plp++) begin
-        if (macro_write[plp]) begin
-          write_pointer[plp] <= write_pointer[plp] + 9'd1;
-          staging_level[plp] <= staging_level[plp] + 10'd1;
-        end
-        if (macro_read[plp]) begin
-          read_pointer[plp]  <= read_pointer[plp] + 9'd1;
-          staging_level[plp] <= staging_level[plp] - 10'd1;
-        end
+  logic [3:0] write_pointer_load;
+  logic [3:0] write_pointer_clk;
+  logic [3:0] read_pointer_load;
+  logic [3:0] read_pointer_clk;
+  logic [3:0] staging_level_load;
+  logic [3:0] staging_level_clk;
+
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_pointers
+    assign write_pointer_load[plp] = core_rst | macro_write[plp];
+    assign read_pointer_load[plp]  = core_rst | macro_read[plp];
+    assign staging_level_load[plp] = core_rst | macro_write[plp] | macro_read[plp];
+
+    tdi_register_gate u_write_pointer_gate (
+      .clk         (clk_core),
+      .enable      (write_pointer_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (write_pointer_clk[plp])
+    );
+
+    tdi_register_gate u_read_pointer_gate (
+      .clk         (clk_core),
+      .enable      (read_pointer_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (read_pointer_clk[plp])
+    );
+
+    tdi_register_gate u_staging_level_gate (
+      .clk         (clk_core),
+      .enable      (staging_level_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (staging_level_clk[plp])
+    );
+
+    always_ff @(posedge write_pointer_clk[plp]) begin
+      if (core_rst) begin
+        write_pointer[plp] <= '0;
+      end else begin
+        write_pointer[plp] <= write_pointer[plp] + 9'd1;
+      end
+    end
+
+    always_ff @(posedge read_pointer_clk[plp]) begin
+      if (core_rst) begin
+        read_pointer[plp] <= '0;
+      end else begin
+        read_pointer[plp] <= read_pointer[plp] + 9'd1;
+      end
+    end
+
+    // A read and a write of one PLP never meet, but the read keeps priority.
+    always_ff @(posedge staging_level_clk[plp]) begin
+      if (core_rst) begin
+        staging_level[plp] <= '0;
+      end else if (macro_read[plp]) begin
+        staging_level[plp] <= staging_level[plp] - 10'd1;
+      end else begin
+        staging_level[plp] <= staging_level[plp] + 10'd1;
       end
     end
   end
@@ -292,21 +338,44 @@ module tdi_input
   // Capture the read data beside each macro
   // The select by PLP waits one cycle, because read data comes after the
   // falling edge and the macros stand up to 1.3 mm from the logic.
-  always_ff @(posedge clk_core) begin
-    for (int plp = 0; plp < PLPS; plp++) begin
-      if (macro_reading[plp]) begin
-        captured_data[plp] <= macro_read_data[plp];
-      end
+  logic [3:0] captured_data_load;
+  logic [3:0] captured_data_clk;
+
+  assign captured_data_load = macro_reading;
+
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_capture
+    tdi_register_gate u_captured_data_gate (
+      .clk         (clk_core),
+      .enable      (captured_data_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (captured_data_clk[plp])
+    );
+
+    always_ff @(posedge captured_data_clk[plp]) begin
+      captured_data[plp] <= macro_read_data[plp];
     end
   end
 
   // Select the popped cell
+  logic stage_data_load;
+  logic stage_data_clk;
+
+  assign stage_data_load = capture_valid;
+
+  tdi_register_gate u_stage_data_gate (
+    .clk         (clk_core),
+    .enable      (stage_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_data_clk)
+  );
+
   always_ff @(posedge clk_core) begin
     read_plp    <= stage_pop_plp;
     capture_plp <= read_plp;
-    if (capture_valid) begin
-      stage_data <= captured_data[capture_plp];
-    end
+  end
+
+  always_ff @(posedge stage_data_clk) begin
+    stage_data <= captured_data[capture_plp];
   end
 
   // pending settings
@@ -328,18 +397,9 @@ module tdi_input
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      pending_mode             <= '0;
-      pending_cells            <= '0;
-      pending_fec_max          <= '0;
-      pending_fec_actual       <= '0;
-      pending_units            <= '0;
-      pending_cell_interleaver <= '0;
-      pending_base             <= '0;
-      pending_rows             <= '0;
-      pending_start_row        <= '0;
-      pending_fec_start        <= '0;
-      changed <= 4'b0000;
-      bad     <= 4'b0000;
+      pending_mode <= '0;
+      changed      <= 4'b0000;
+      bad          <= 4'b0000;
     end else begin
       if (head_field) begin
         changed[head_plp] <= 1'b1;
@@ -347,26 +407,8 @@ module tdi_input
           CODE_MODE: begin
             pending_mode[head_plp] <= head.data[1:0];
           end
-          CODE_CELLS: begin
-            pending_cells[head_plp] <= head.data[14:0];
-          end
-          CODE_FEC: begin
-            pending_fec_max[head_plp]    <= head.data[7:0];
-            pending_fec_actual[head_plp] <= head.data[15:8];
-          end
-          CODE_UNITS: begin
-            pending_units[head_plp]            <= head.data[4:0];
-            pending_cell_interleaver[head_plp] <= head.data[8];
-          end
-          CODE_BASE: begin
-            pending_base[head_plp] <= head.data[18:0];
-          end
-          CODE_ROWS: begin
-            pending_rows[head_plp]      <= head.data[10:0];
-            pending_start_row[head_plp] <= head.data[21:11];
-          end
-          CODE_FEC_START: begin
-            pending_fec_start[head_plp] <= head.data[14:0];
+          // wider fields load on their own clocks below
+          CODE_CELLS, CODE_FEC, CODE_UNITS, CODE_BASE, CODE_ROWS, CODE_FEC_START: begin
           end
           default: begin
             bad[head_plp] <= 1'b1;
@@ -376,6 +418,128 @@ module tdi_input
       if (phase == PHASE_LOAD) begin
         changed[plp_index] <= 1'b0;
         bad[plp_index]     <= 1'b0;
+      end
+    end
+  end
+
+  // gated pending fields
+  logic [3:0] pending_cells_load;
+  logic [3:0] pending_cells_clk;
+  logic [3:0] pending_fec_blocks_load;
+  logic [3:0] pending_fec_blocks_clk;
+  logic [3:0] pending_units_load;
+  logic [3:0] pending_units_clk;
+  logic [3:0] pending_base_load;
+  logic [3:0] pending_base_clk;
+  logic [3:0] pending_rows_load;
+  logic [3:0] pending_rows_clk;
+  logic [3:0] pending_fec_start_load;
+  logic [3:0] pending_fec_start_clk;
+
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_pending
+    logic field_here;
+
+    assign field_here                   = head_field & (head_plp == 2'(plp));
+    assign pending_cells_load[plp]      = core_rst | (field_here & (code == CODE_CELLS));
+    assign pending_fec_blocks_load[plp] = core_rst | (field_here & (code == CODE_FEC));
+    assign pending_units_load[plp]      = core_rst | (field_here & (code == CODE_UNITS));
+    assign pending_base_load[plp]       = core_rst | (field_here & (code == CODE_BASE));
+    assign pending_rows_load[plp]       = core_rst | (field_here & (code == CODE_ROWS));
+    assign pending_fec_start_load[plp]  = core_rst | (field_here & (code == CODE_FEC_START));
+
+    tdi_register_gate u_pending_cells_gate (
+      .clk         (clk_core),
+      .enable      (pending_cells_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_cells_clk[plp])
+    );
+
+    tdi_register_gate u_pending_fec_blocks_gate (
+      .clk         (clk_core),
+      .enable      (pending_fec_blocks_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_fec_blocks_clk[plp])
+    );
+
+    tdi_register_gate u_pending_units_gate (
+      .clk         (clk_core),
+      .enable      (pending_units_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_units_clk[plp])
+    );
+
+    tdi_register_gate u_pending_base_gate (
+      .clk         (clk_core),
+      .enable      (pending_base_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_base_clk[plp])
+    );
+
+    tdi_register_gate u_pending_rows_gate (
+      .clk         (clk_core),
+      .enable      (pending_rows_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_rows_clk[plp])
+    );
+
+    tdi_register_gate u_pending_fec_start_gate (
+      .clk         (clk_core),
+      .enable      (pending_fec_start_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (pending_fec_start_clk[plp])
+    );
+
+    always_ff @(posedge pending_cells_clk[plp]) begin
+      if (core_rst) begin
+        pending_cells[plp] <= '0;
+      end else begin
+        pending_cells[plp] <= head.data[14:0];
+      end
+    end
+
+    always_ff @(posedge pending_fec_blocks_clk[plp]) begin
+      if (core_rst) begin
+        pending_fec_max[plp]    <= '0;
+        pending_fec_actual[plp] <= '0;
+      end else begin
+        pending_fec_max[plp]    <= head.data[7:0];
+        pending_fec_actual[plp] <= head.data[15:8];
+      end
+    end
+
+    always_ff @(posedge pending_units_clk[plp]) begin
+      if (core_rst) begin
+        pending_units[plp]            <= '0;
+        pending_cell_interleaver[plp] <= 1'b0;
+      end else begin
+        pending_units[plp]            <= head.data[4:0];
+        pending_cell_interleaver[plp] <= head.data[8];
+      end
+    end
+
+    always_ff @(posedge pending_base_clk[plp]) begin
+      if (core_rst) begin
+        pending_base[plp] <= '0;
+      end else begin
+        pending_base[plp] <= head.data[18:0];
+      end
+    end
+
+    always_ff @(posedge pending_rows_clk[plp]) begin
+      if (core_rst) begin
+        pending_rows[plp]      <= '0;
+        pending_start_row[plp] <= '0;
+      end else begin
+        pending_rows[plp]      <= head.data[10:0];
+        pending_start_row[plp] <= head.data[21:11];
+      end
+    end
+
+    always_ff @(posedge pending_fec_start_clk[plp]) begin
+      if (core_rst) begin
+        pending_fec_start[plp] <= '0;
+      end else begin
+        pending_fec_start[plp] <= head.data[14:0];
       end
     end
   end
@@ -590,14 +754,8 @@ module tdi_input
   // marker sequence
   always_ff @(posedge clk_core) begin
     if (iterating) begin
-      steps <= steps - 5'd1;
-      if (phase == PHASE_DIVIDE) begin
-        remainder   <= fits ? difference : shifted[4:0];
-        accumulator <= {accumulator[18:0], fits};
-      end else begin
-        accumulator <= adder_sum;
-        overflow    <= overflow | accumulator[19] | adder_carry;
-        multiplier  <= {multiplier[9:0], 1'b0};
+      if (phase != PHASE_DIVIDE) begin
+        overflow <= overflow | accumulator[19] | adder_carry;
       end
     end else begin
       case (phase)
@@ -634,12 +792,8 @@ module tdi_input
             end
             MODE_CTI: begin
               if (cti_valid) begin
-                refuse      <= 1'b0;
-                accumulator <= 20'd0;
-                operand     <= 20'(proposed.rows);
-                multiplier  <= rows_less_one;
-                steps       <= MULTIPLY_STEPS;
-                phase       <= PHASE_WARMUP;
+                refuse <= 1'b0;
+                phase  <= PHASE_WARMUP;
               end
             end
             // reserved mode
@@ -650,68 +804,43 @@ module tdi_input
 
         // multiply N by M of the subject PLP
         PHASE_REGION_START: begin
-          accumulator  <= 20'd0;
           overflow     <= 1'b0;
           single_tried <= 1'b0;
-          operand      <= 20'(subject_cells);
-          multiplier   <= 11'(subject_fec_max);
-          steps        <= MULTIPLY_STEPS;
           phase        <= PHASE_BLOCK;
         end
 
         // keep N x M, multiply it by U
         PHASE_BLOCK: begin
-          if (own_subject) begin
-            work_block <= accumulator;
-          end
-          accumulator <= 20'd0;
-          operand     <= accumulator;
-          multiplier  <= 11'(subject_units);
-          steps       <= MULTIPLY_STEPS;
-          phase       <= PHASE_SLOT;
+          phase <= PHASE_SLOT;
         end
 
         // keep U x N x M
         PHASE_SLOT: begin
-          if (own_subject) begin
-            work_slot <= accumulator[18:0];
-          end
-          subject_slots  <= accumulator;
-          slots_overflow <= overflow;
-          phase          <= PHASE_WHOLE;
+          phase <= PHASE_WHOLE;
         end
 
         // add N x M for the whole region
         PHASE_WHOLE: begin
-          accumulator <= adder_sum;
-          overflow    <= overflow | adder_carry;
-          operand     <= 20'(subject_base);
-          phase       <= PHASE_END;
+          overflow <= overflow | adder_carry;
+          phase    <= PHASE_END;
         end
 
         // add the base for the region end
         PHASE_END: begin
-          accumulator <= adder_sum;
-          overflow    <= overflow | adder_carry;
-          phase       <= PHASE_REGION;
+          overflow <= overflow | adder_carry;
+          phase    <= PHASE_REGION;
         end
 
         // Retry an overrun region in place, adding the base to U x N x M
         PHASE_REGION: begin
           if (region_over & ~single_tried) begin
             single_tried <= 1'b1;
-            accumulator  <= subject_slots;
             overflow     <= slots_overflow;
             phase        <= PHASE_END;
           end else if (own_subject) begin
-            own_single  <= single_tried;
-            refuse      <= refuse | region_over;
-            work_end    <= accumulator;
-            accumulator <= 20'd0;
-            operand     <= 20'(proposed.cells);
-            multiplier  <= 11'(proposed.fec_actual);
-            steps       <= MULTIPLY_STEPS;
-            phase       <= PHASE_PRODUCT;
+            own_single <= single_tried;
+            refuse     <= refuse | region_over;
+            phase      <= PHASE_PRODUCT;
           end else begin
             refuse       <= refuse | region_overlap;
             other_single <= other_single | single_tried;
@@ -721,25 +850,16 @@ module tdi_input
 
         // keep N x F, divide it by U
         PHASE_PRODUCT: begin
-          work_block_cells <= accumulator[18:0];
-          remainder        <= 5'd0;
-          steps            <= DIVIDE_STEPS;
-          phase            <= PHASE_DIVIDE;
+          phase <= PHASE_DIVIDE;
         end
 
         // keep N x F / U, multiply N by the landing column count
         PHASE_DIVIDE: begin
-          refuse      <= refuse | (remainder != 5'd0);
-          work_cells  <= accumulator[18:0];
-          accumulator <= 20'd0;
-          operand     <= 20'(proposed.cells);
-          multiplier  <= landing_count;
-          steps       <= MULTIPLY_STEPS;
-          phase       <= PHASE_LANDING;
+          refuse <= refuse | (remainder != 5'd0);
+          phase  <= PHASE_LANDING;
         end
 
         PHASE_LANDING: begin
-          work_landing <= accumulator[18:0];
           other        <= 3'd0;
           other_single <= 1'b0;
           phase        <= PHASE_OTHERS;
@@ -774,36 +894,24 @@ module tdi_input
 
         // keep R (R - 1), add 2B to check the region end
         PHASE_WARMUP: begin
-          work_block <= accumulator;
-          operand    <= {proposed.base, 1'b0};
-          phase      <= PHASE_CTI_END;
+          phase <= PHASE_CTI_END;
         end
 
         // Both terms are even, so B + R (R - 1) / 2 + 1 stays within 2^19
         // exactly when this sum has no carry out of bit 19.
         PHASE_CTI_END: begin
-          refuse      <= adder_carry;
-          accumulator <= 20'd0;
-          operand     <= 20'(rows_less_one);
-          multiplier  <= rows_less_two;
-          steps       <= MULTIPLY_STEPS;
-          phase       <= PHASE_FIRST_ROW;
+          refuse <= adder_carry;
+          phase  <= PHASE_FIRST_ROW;
         end
 
         // keep base(R - 1), multiply for base(R - 1 - s)
         PHASE_FIRST_ROW: begin
-          work_slot   <= triangle;
-          accumulator <= 20'd0;
-          operand     <= 20'(start_delay);
-          multiplier  <= start_delay_less_one;
-          steps       <= MULTIPLY_STEPS;
-          phase       <= PHASE_START_ROW;
+          phase <= PHASE_START_ROW;
         end
 
         // base(0) is 0
         PHASE_START_ROW: begin
-          work_cells <= (operand == 20'd0) ? 19'd0 : triangle;
-          phase      <= PHASE_HANDOVER;
+          phase <= PHASE_HANDOVER;
         end
 
         PHASE_LOAD: begin
@@ -824,6 +932,312 @@ module tdi_input
     if (core_rst) begin
       phase <= PHASE_IDLE;
     end
+  end
+
+  // gated marker datapath
+  // Each register below loads only in the phases that write it, so a phase
+  // that keeps its gate closed needs no branch in the data.
+  logic cti_start;
+  logic region_retry;
+  logic region_own;
+  logic steps_load;
+  logic steps_clk;
+  logic remainder_load;
+  logic remainder_clk;
+  logic accumulator_load;
+  logic accumulator_clk;
+  logic multiplier_load;
+  logic multiplier_clk;
+  logic operand_load;
+  logic operand_clk;
+  logic work_block_load;
+  logic work_block_clk;
+  logic work_slot_load;
+  logic work_slot_clk;
+  logic subject_slots_load;
+  logic subject_slots_clk;
+  logic work_end_load;
+  logic work_end_clk;
+  logic work_block_cells_load;
+  logic work_block_cells_clk;
+  logic work_cells_load;
+  logic work_cells_clk;
+  logic work_landing_load;
+  logic work_landing_clk;
+
+  assign cti_start    = (phase == PHASE_CLASSIFY) & (proposed.mode == MODE_CTI) & cti_valid;
+  assign region_retry = (phase == PHASE_REGION) & region_over & ~single_tried;
+  assign region_own   = (phase == PHASE_REGION) & ~(region_over & ~single_tried) & own_subject;
+
+  assign steps_load = iterating
+                    | cti_start
+                    | (phase == PHASE_REGION_START)
+                    | (phase == PHASE_BLOCK)
+                    | region_own
+                    | (phase == PHASE_PRODUCT)
+                    | (phase == PHASE_DIVIDE)
+                    | (phase == PHASE_CTI_END)
+                    | (phase == PHASE_FIRST_ROW);
+
+  assign remainder_load = iterating ? (phase == PHASE_DIVIDE) : (phase == PHASE_PRODUCT);
+
+  assign accumulator_load = iterating
+                          | cti_start
+                          | (phase == PHASE_REGION_START)
+                          | (phase == PHASE_BLOCK)
+                          | (phase == PHASE_WHOLE)
+                          | (phase == PHASE_END)
+                          | region_retry
+                          | region_own
+                          | (phase == PHASE_DIVIDE)
+                          | (phase == PHASE_CTI_END)
+                          | (phase == PHASE_FIRST_ROW);
+
+  assign multiplier_load = (iterating & (phase != PHASE_DIVIDE))
+                         | cti_start
+                         | (phase == PHASE_REGION_START)
+                         | (phase == PHASE_BLOCK)
+                         | region_own
+                         | (~iterating & (phase == PHASE_DIVIDE))
+                         | (phase == PHASE_CTI_END)
+                         | (phase == PHASE_FIRST_ROW);
+
+  assign operand_load = ~iterating & (cti_start
+                                     | (phase == PHASE_REGION_START)
+                                     | (phase == PHASE_BLOCK)
+                                     | (phase == PHASE_WHOLE)
+                                     | region_own
+                                     | (phase == PHASE_DIVIDE)
+                                     | (phase == PHASE_WARMUP)
+                                     | (phase == PHASE_CTI_END)
+                                     | (phase == PHASE_FIRST_ROW));
+
+  assign work_block_load       = ~iterating & (((phase == PHASE_BLOCK) & own_subject) | (phase == PHASE_WARMUP));
+  assign work_slot_load        = ~iterating & (((phase == PHASE_SLOT) & own_subject) | (phase == PHASE_FIRST_ROW));
+  assign subject_slots_load    = ~iterating & (phase == PHASE_SLOT);
+  assign work_end_load         = region_own;
+  assign work_block_cells_load = ~iterating & (phase == PHASE_PRODUCT);
+  assign work_cells_load       = ~iterating & ((phase == PHASE_DIVIDE) | (phase == PHASE_START_ROW));
+  assign work_landing_load     = ~iterating & (phase == PHASE_LANDING);
+
+  tdi_register_gate u_steps_gate (
+    .clk         (clk_core),
+    .enable      (steps_load),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  tdi_register_gate u_remainder_gate (
+    .clk         (clk_core),
+    .enable      (remainder_load),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  tdi_register_gate u_accumulator_gate (
+    .clk         (clk_core),
+    .enable      (accumulator_load),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  tdi_register_gate u_multiplier_gate (
+    .clk         (clk_core),
+    .enable      (multiplier_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  tdi_register_gate u_operand_gate (
+    .clk         (clk_core),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  tdi_register_gate u_work_block_gate (
+    .clk         (clk_core),
+    .enable      (work_block_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_block_clk)
+  );
+
+  tdi_register_gate u_work_slot_gate (
+    .clk         (clk_core),
+    .enable      (work_slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_slot_clk)
+  );
+
+  tdi_register_gate u_subject_slots_gate (
+    .clk         (clk_core),
+    .enable      (subject_slots_load),
+    .test_enable (scan_en),
+    .gated_clk   (subject_slots_clk)
+  );
+
+  tdi_register_gate u_work_end_gate (
+    .clk         (clk_core),
+    .enable      (work_end_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_end_clk)
+  );
+
+  tdi_register_gate u_work_block_cells_gate (
+    .clk         (clk_core),
+    .enable      (work_block_cells_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_block_cells_clk)
+  );
+
+  tdi_register_gate u_work_cells_gate (
+    .clk         (clk_core),
+    .enable      (work_cells_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_cells_clk)
+  );
+
+  tdi_register_gate u_work_landing_gate (
+    .clk         (clk_core),
+    .enable      (work_landing_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_landing_clk)
+  );
+
+  // step counter
+  always_ff @(posedge steps_clk) begin
+    if (iterating) begin
+      steps <= steps - 5'd1;
+    end else if (phase == PHASE_PRODUCT) begin
+      steps <= DIVIDE_STEPS;
+    end else begin
+      steps <= MULTIPLY_STEPS;
+    end
+  end
+
+  // division remainder
+  always_ff @(posedge remainder_clk) begin
+    if (iterating) begin
+      remainder <= fits ? difference : shifted[4:0];
+    end else begin
+      remainder <= 5'd0;
+    end
+  end
+
+  // accumulator
+  always_ff @(posedge accumulator_clk) begin
+    if (iterating) begin
+      if (phase == PHASE_DIVIDE) begin
+        accumulator <= {accumulator[18:0], fits};
+      end else begin
+        accumulator <= adder_sum;
+      end
+    end else if ((phase == PHASE_WHOLE) | (phase == PHASE_END)) begin
+      accumulator <= adder_sum;
+    end else if (region_retry) begin
+      accumulator <= subject_slots;
+    end else begin
+      accumulator <= 20'd0;
+    end
+  end
+
+  // multiplier, the first-row load as default
+  always_ff @(posedge multiplier_clk) begin
+    if (iterating) begin
+      multiplier <= {multiplier[9:0], 1'b0};
+    end else begin
+      case (phase)
+        PHASE_CLASSIFY: begin
+          multiplier <= rows_less_one;
+        end
+        PHASE_REGION_START: begin
+          multiplier <= 11'(subject_fec_max);
+        end
+        PHASE_BLOCK: begin
+          multiplier <= 11'(subject_units);
+        end
+        PHASE_REGION: begin
+          multiplier <= 11'(proposed.fec_actual);
+        end
+        PHASE_DIVIDE: begin
+          multiplier <= landing_count;
+        end
+        PHASE_CTI_END: begin
+          multiplier <= rows_less_two;
+        end
+        default: begin
+          multiplier <= start_delay_less_one;
+        end
+      endcase
+    end
+  end
+
+  // operand, the first-row load as default
+  always_ff @(posedge operand_clk) begin
+    case (phase)
+      PHASE_CLASSIFY: begin
+        operand <= 20'(proposed.rows);
+      end
+      PHASE_REGION_START: begin
+        operand <= 20'(subject_cells);
+      end
+      PHASE_BLOCK: begin
+        operand <= accumulator;
+      end
+      PHASE_WHOLE: begin
+        operand <= 20'(subject_base);
+      end
+      PHASE_REGION, PHASE_DIVIDE: begin
+        operand <= 20'(proposed.cells);
+      end
+      PHASE_WARMUP: begin
+        operand <= {proposed.base, 1'b0};
+      end
+      PHASE_CTI_END: begin
+        operand <= 20'(rows_less_one);
+      end
+      default: begin
+        operand <= 20'(start_delay);
+      end
+    endcase
+  end
+
+  // products and region end
+  always_ff @(posedge work_block_clk) begin
+    work_block <= accumulator;
+  end
+
+  always_ff @(posedge work_slot_clk) begin
+    if (phase == PHASE_FIRST_ROW) begin
+      work_slot <= triangle;
+    end else begin
+      work_slot <= accumulator[18:0];
+    end
+  end
+
+  always_ff @(posedge subject_slots_clk) begin
+    subject_slots  <= accumulator;
+    slots_overflow <= overflow;
+  end
+
+  always_ff @(posedge work_end_clk) begin
+    work_end <= accumulator;
+  end
+
+  always_ff @(posedge work_block_cells_clk) begin
+    work_block_cells <= accumulator[18:0];
+  end
+
+  always_ff @(posedge work_cells_clk) begin
+    if (phase == PHASE_START_ROW) begin
+      work_cells <= (operand == 20'd0) ? 19'd0 : triangle;
+    end else begin
+      work_cells <= accumulator[18:0];
+    end
+  end
+
+  always_ff @(posedge work_landing_clk) begin
+    work_landing <= accumulator[18:0];
   end
 
   assign drain_request = (phase == PHASE_DRAIN) ? 4'd1 << plp_index : 4'd0;
@@ -880,18 +1294,37 @@ module tdi_input
 
   // settings load
   settings_t [3:0] active;
+  logic [3:0]      active_load;
+  logic [3:0]      active_clk;
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
-      active    <= '0;
-      cfg_error <= 4'b0000;
       plp_start <= 4'b0000;
     end else begin
       plp_start <= 4'b0000;
       if (phase == PHASE_LOAD) begin
-        active[plp_index]    <= loaded;
-        cfg_error[plp_index] <= refuse;
         plp_start[plp_index] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_active
+    assign active_load[plp] = core_rst | ((phase == PHASE_LOAD) & (plp_index == 2'(plp)));
+
+    tdi_register_gate u_active_gate (
+      .clk         (clk_core),
+      .enable      (active_load[plp]),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk[plp])
+    );
+
+    always_ff @(posedge active_clk[plp]) begin
+      if (core_rst) begin
+        active[plp]    <= '0;
+        cfg_error[plp] <= 1'b0;
+      end else begin
+        active[plp]    <= loaded;
+        cfg_error[plp] <= refuse;
       end
     end
   end
@@ -908,30 +1341,53 @@ module tdi_input
   logic [18:0] cti_start_row_base;
   logic [18:0] single_block_cells;
   logic [18:0] single_landing_words;
+  logic        cti_fields_load;
+  logic        cti_fields_clk;
+  logic        single_fields_load;
+  logic        single_fields_clk;
 
-  always_ff @(posedge clk_core) begin
+  assign cti_fields_load    = core_rst | ((phase == PHASE_LOAD) & (loaded.mode == MODE_CTI));
+  assign single_fields_load = core_rst | ((phase == PHASE_LOAD) & loaded.single_slot);
+
+  tdi_register_gate u_cti_fields_gate (
+    .clk         (clk_core),
+    .enable      (cti_fields_load),
+    .test_enable (scan_en),
+    .gated_clk   (cti_fields_clk)
+  );
+
+  tdi_register_gate u_single_fields_gate (
+    .clk         (clk_core),
+    .enable      (single_fields_load),
+    .test_enable (scan_en),
+    .gated_clk   (single_fields_clk)
+  );
+
+  always_ff @(posedge cti_fields_clk) begin
     if (core_rst) begin
-      cti_rows             <= 11'd0;
-      cti_start_row        <= 11'd0;
-      cti_fec_start        <= 15'd0;
-      cti_warmup_cells     <= 20'd0;
-      cti_first_row_base   <= 19'd0;
-      cti_start_row_base   <= 19'd0;
+      cti_rows           <= 11'd0;
+      cti_start_row      <= 11'd0;
+      cti_fec_start      <= 15'd0;
+      cti_warmup_cells   <= 20'd0;
+      cti_first_row_base <= 19'd0;
+      cti_start_row_base <= 19'd0;
+    end else begin
+      cti_rows           <= loaded.rows;
+      cti_start_row      <= loaded.start_row;
+      cti_fec_start      <= loaded.fec_start;
+      cti_warmup_cells   <= loaded.warmup_cells;
+      cti_first_row_base <= loaded.first_row_base;
+      cti_start_row_base <= loaded.start_row_base;
+    end
+  end
+
+  always_ff @(posedge single_fields_clk) begin
+    if (core_rst) begin
       single_block_cells   <= 19'd0;
       single_landing_words <= 19'd0;
-    end else if (phase == PHASE_LOAD) begin
-      if (loaded.mode == MODE_CTI) begin
-        cti_rows           <= loaded.rows;
-        cti_start_row      <= loaded.start_row;
-        cti_fec_start      <= loaded.fec_start;
-        cti_warmup_cells   <= loaded.warmup_cells;
-        cti_first_row_base <= loaded.first_row_base;
-        cti_start_row_base <= loaded.start_row_base;
-      end
-      if (loaded.single_slot) begin
-        single_block_cells   <= loaded.block_cells;
-        single_landing_words <= loaded.landing_words;
-      end
+    end else begin
+      single_block_cells   <= loaded.block_cells;
+      single_landing_words <= loaded.landing_words;
     end
   end
 

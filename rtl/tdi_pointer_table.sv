@@ -71,14 +71,26 @@ module tdi_pointer_table (
   assign {row_word, row_macro} = split_row(write ? write_row : read_row);
 
   // Zero every word after a clear
-  always_ff @(posedge clk_core) begin
+  logic clear_load;
+  logic clear_clk;
+
+  assign clear_load = core_rst | clear | busy;
+
+  tdi_register_gate u_clear_gate (
+    .clk         (clk_core),
+    .enable      (clear_load),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (core_rst) begin
       busy       <= 1'b0;
       clear_word <= 9'd0;
     end else if (clear) begin
       busy       <= 1'b1;
       clear_word <= 9'd0;
-    end else if (busy) begin
+    end else begin
       busy       <= clear_word != LAST_WORD;
       clear_word <= clear_word + 9'd1;
     end

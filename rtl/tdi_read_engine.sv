@@ -174,17 +174,24 @@ module tdi_read_engine
   logic step_shift_end;
   logic step_slot_wrap;
 
-  always_ff @(posedge clk_core) begin
-    if (load_valid) begin
-      work            <= settings[work_plp];
-      current         <= read_position[work_plp];
-      current_state   <= lfsr_state[work_plp];
-      current_product <= row_product;
-      step_cell_end   <= {1'b0, read_position[work_plp].cell_index} + 16'd1 == {1'b0, settings[work_plp].cells};
-      step_fec_last   <= {1'b0, read_position[work_plp].fec_index} + 9'd1 == {1'b0, settings[work_plp].fec_actual};
-      step_shift_end  <= {1'b0, read_position[work_plp].fec_shift} + 16'd1 == {1'b0, settings[work_plp].cells};
-      step_slot_wrap  <= read_position[work_plp].slot_offset == settings[work_plp].last_slot_base;
-    end
+  logic work_clk;
+
+  tdi_register_gate u_work_gate (
+    .clk         (clk_core),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work            <= settings[work_plp];
+    current         <= read_position[work_plp];
+    current_state   <= lfsr_state[work_plp];
+    current_product <= row_product;
+    step_cell_end   <= {1'b0, read_position[work_plp].cell_index} + 16'd1 == {1'b0, settings[work_plp].cells};
+    step_fec_last   <= {1'b0, read_position[work_plp].fec_index} + 9'd1 == {1'b0, settings[work_plp].fec_actual};
+    step_shift_end  <= {1'b0, read_position[work_plp].fec_shift} + 16'd1 == {1'b0, settings[work_plp].cells};
+    step_slot_wrap  <= read_position[work_plp].slot_offset == settings[work_plp].last_slot_base;
   end
 
   // In-place sums
@@ -196,6 +203,7 @@ module tdi_read_engine
   logic        single_work;
   logic        sheared_work;
   logic        slot_wrap;
+  logic        start_single;
   logic [18:0] shear;
   logic [18:0] shear_first;
   logic [18:0] column_first;
@@ -211,9 +219,11 @@ module tdi_read_engine
   logic [18:0]      column_wrap_step;
 
   always_comb begin
+    start_single = 1'b0;
     for (int plp = 0; plp < PLPS; plp++) begin
       single_plps[plp]      = settings[plp].mode == MODE_HTI & settings[plp].single_slot;
       interleaved_plps[plp] = single_plps[plp] & settings[plp].cell_interleaver;
+      start_single          = start_single | (plp_start[plp] & settings[plp].single_slot);
     end
     single_work  = single_plps[work_plp];
     sheared_work = interleaved_plps[work_plp];
@@ -312,24 +322,63 @@ module tdi_read_engine
   end
 
   // Move the in-place sums on with the cell
-  always_ff @(posedge clk_core) begin
-    if (address_valid && single_work) begin
-      if (block_end) begin
-        if (slot_wrap) begin
-          shear <= advance_sum;
-        end
-        shear_first  <= block_column;
-        column_first <= block_column;
-      end else if (cell_end) begin
-        column_first <= step_modular;
-      end
+  logic single_step;
+  logic shear_load;
+  logic shear_clk;
+  logic shear_first_load;
+  logic shear_first_clk;
+  logic column_first_load;
+  logic column_first_clk;
+
+  assign single_step       = address_valid & single_work;
+  assign shear_load        = start_single | (single_step & block_end & slot_wrap);
+  assign shear_first_load  = start_single | (single_step & block_end);
+  assign column_first_load = start_single | (single_step & cell_end);
+
+  tdi_register_gate u_shear_gate (
+    .clk         (clk_core),
+    .enable      (shear_load),
+    .test_enable (scan_en),
+    .gated_clk   (shear_clk)
+  );
+
+  always_ff @(posedge shear_clk) begin
+    if (start_single) begin
+      shear <= 19'd0;
+    end else begin
+      shear <= advance_sum;
     end
-    for (int plp = 0; plp < PLPS; plp++) begin
-      if (plp_start[plp] && settings[plp].single_slot) begin
-        shear        <= 19'd0;
-        shear_first  <= 19'd0;
-        column_first <= 19'd0;
-      end
+  end
+
+  tdi_register_gate u_shear_first_gate (
+    .clk         (clk_core),
+    .enable      (shear_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (shear_first_clk)
+  );
+
+  always_ff @(posedge shear_first_clk) begin
+    if (start_single) begin
+      shear_first <= 19'd0;
+    end else begin
+      shear_first <= block_column;
+    end
+  end
+
+  tdi_register_gate u_column_first_gate (
+    .clk         (clk_core),
+    .enable      (column_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_first_clk)
+  );
+
+  always_ff @(posedge column_first_clk) begin
+    if (start_single) begin
+      column_first <= 19'd0;
+    end else if (block_end) begin
+      column_first <= block_column;
+    end else begin
+      column_first <= step_modular;
     end
   end
 
@@ -463,41 +512,148 @@ module tdi_read_engine
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (prepare_phase != PREPARE_IDLE) begin
-      prepare_count <= prepare_count + 4'd1;
-    end
+  // Gate each register of the sequencer
+  logic prepare_double_phase;
+  logic prepare_carry_phase;
+  logic prepare_wrap_phase;
+  logic prepare_steps_phase;
+  logic prepare_count_clk;
+  logic shear_double_clk;
+  logic carry_accumulator_load;
+  logic carry_accumulator_clk;
+  logic wrap_accumulator_load;
+  logic wrap_accumulator_clk;
+  logic carry_step_load;
+  logic carry_step_clk;
+  logic double_carry_step_load;
+  logic double_carry_step_clk;
+  logic column_step_load;
+  logic column_step_clk;
+  logic column_wrap_step_load;
+  logic column_wrap_step_clk;
+  logic wrap_product_clk;
+
+  assign prepare_double_phase   = prepare_phase == PREPARE_DOUBLE;
+  assign prepare_carry_phase    = prepare_phase == PREPARE_CARRY;
+  assign prepare_wrap_phase     = prepare_phase == PREPARE_WRAP;
+  assign prepare_steps_phase    = prepare_phase == PREPARE_STEPS;
+  assign carry_accumulator_load = prepare_double_phase | prepare_carry_phase;
+  assign wrap_accumulator_load  = prepare_double_phase | prepare_wrap_phase;
+  assign carry_step_load        = prepare_steps_phase & prepare_count == 4'd0;
+  assign double_carry_step_load = prepare_steps_phase & prepare_count == 4'd1;
+  assign column_step_load       = prepare_steps_phase & prepare_count == 4'd2;
+  assign column_wrap_step_load  = prepare_steps_phase & prepare_count > 4'd2;
+
+  tdi_register_gate u_prepare_count_gate (
+    .clk         (clk_core),
+    .enable      (preparing),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_count_clk)
+  );
+
+  always_ff @(posedge prepare_count_clk) begin
     case (prepare_phase)
-      PREPARE_DOUBLE: begin
-        prepare_count     <= 4'd0;
-        shear_double      <= prepare_result;
-        carry_accumulator <= shear;
-        wrap_accumulator  <= 19'd0;
-      end
-      PREPARE_CARRY: begin
-        carry_accumulator <= prepare_result;
-        if (prepare_count == single_width - 4'd1) begin
-          prepare_count <= 4'd0;
-        end
-      end
-      PREPARE_WRAP: begin
-        wrap_accumulator <= prepare_result;
-        if (prepare_count == 4'd14) begin
-          prepare_count <= 4'd0;
-        end
-      end
-      PREPARE_STEPS: begin
-        case (prepare_count)
-          4'd0:    carry_step        <= prepare_result;
-          4'd1:    double_carry_step <= prepare_result;
-          4'd2:    column_step       <= prepare_result;
-          default: column_wrap_step  <= prepare_result;
-        endcase
-        wrap_product <= wrap_accumulator;
-      end
-      default: begin
-      end
+      PREPARE_DOUBLE: prepare_count <= 4'd0;
+      PREPARE_CARRY:  prepare_count <= (prepare_count == single_width - 4'd1) ? 4'd0 : prepare_count + 4'd1;
+      PREPARE_WRAP:   prepare_count <= (prepare_count == 4'd14) ? 4'd0 : prepare_count + 4'd1;
+      default:        prepare_count <= prepare_count + 4'd1;
     endcase
+  end
+
+  tdi_register_gate u_shear_double_gate (
+    .clk         (clk_core),
+    .enable      (prepare_double_phase),
+    .test_enable (scan_en),
+    .gated_clk   (shear_double_clk)
+  );
+
+  always_ff @(posedge shear_double_clk) begin
+    shear_double <= prepare_result;
+  end
+
+  tdi_register_gate u_carry_accumulator_gate (
+    .clk         (clk_core),
+    .enable      (carry_accumulator_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_accumulator_clk)
+  );
+
+  always_ff @(posedge carry_accumulator_clk) begin
+    if (prepare_double_phase) begin
+      carry_accumulator <= shear;
+    end else begin
+      carry_accumulator <= prepare_result;
+    end
+  end
+
+  tdi_register_gate u_wrap_accumulator_gate (
+    .clk         (clk_core),
+    .enable      (wrap_accumulator_load),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_accumulator_clk)
+  );
+
+  always_ff @(posedge wrap_accumulator_clk) begin
+    if (prepare_double_phase) begin
+      wrap_accumulator <= 19'd0;
+    end else begin
+      wrap_accumulator <= prepare_result;
+    end
+  end
+
+  tdi_register_gate u_carry_step_gate (
+    .clk         (clk_core),
+    .enable      (carry_step_load),
+    .test_enable (scan_en),
+    .gated_clk   (carry_step_clk)
+  );
+
+  always_ff @(posedge carry_step_clk) begin
+    carry_step <= prepare_result;
+  end
+
+  tdi_register_gate u_double_carry_step_gate (
+    .clk         (clk_core),
+    .enable      (double_carry_step_load),
+    .test_enable (scan_en),
+    .gated_clk   (double_carry_step_clk)
+  );
+
+  always_ff @(posedge double_carry_step_clk) begin
+    double_carry_step <= prepare_result;
+  end
+
+  tdi_register_gate u_column_step_gate (
+    .clk         (clk_core),
+    .enable      (column_step_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_step_clk)
+  );
+
+  always_ff @(posedge column_step_clk) begin
+    column_step <= prepare_result;
+  end
+
+  tdi_register_gate u_column_wrap_step_gate (
+    .clk         (clk_core),
+    .enable      (column_wrap_step_load),
+    .test_enable (scan_en),
+    .gated_clk   (column_wrap_step_clk)
+  );
+
+  always_ff @(posedge column_wrap_step_clk) begin
+    column_wrap_step <= prepare_result;
+  end
+
+  tdi_register_gate u_wrap_product_gate (
+    .clk         (clk_core),
+    .enable      (prepare_steps_phase),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_product_clk)
+  );
+
+  always_ff @(posedge wrap_product_clk) begin
+    wrap_product <= wrap_accumulator;
   end
 
   // Step k N L_0 with the in-place PLP's shift register
@@ -537,24 +693,55 @@ module tdi_read_engine
     row_addend <= row_step;
   end
 
-  always_ff @(posedge clk_core) begin
+  logic row_product_load;
+  logic row_product_clk;
+
+  assign row_product_load = core_rst | row_clear | row_pending;
+
+  tdi_register_gate u_row_product_gate (
+    .clk         (clk_core),
+    .enable      (row_product_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_product_clk)
+  );
+
+  always_ff @(posedge row_product_clk) begin
     if (core_rst || row_clear) begin
       row_product <= 19'd0;
-    end else if (row_pending) begin
+    end else begin
       row_product <= double_add_modulo(row_product, row_addend, single_words);
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int plp = 0; plp < PLPS; plp++) begin
+  // Gate each read context
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_context
+    position_t  plp_position;
+    logic [9:0] plp_tag;
+    logic       plp_block_start;
+    logic       context_load;
+    logic       context_clk;
+
+    assign read_position[plp] = plp_position;
+    assign next_tag[plp]      = plp_tag;
+    assign block_start[plp]   = plp_block_start;
+    assign context_load       = core_rst | plp_start[plp] | (address_valid & work_plp == 2'(plp));
+
+    tdi_register_gate u_context_gate (
+      .clk         (clk_core),
+      .enable      (context_load),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
       if (core_rst || plp_start[plp]) begin
-        read_position[plp] <= '0;
-        next_tag[plp]      <= 10'd0;
-        block_start[plp]   <= 1'b1;
-      end else if (address_valid && work_plp == 2'(plp)) begin
-        read_position[plp] <= stepped;
-        next_tag[plp]      <= next_tag[plp] + 10'd1;
-        block_start[plp]   <= block_end;
+        plp_position    <= '0;
+        plp_tag         <= 10'd0;
+        plp_block_start <= 1'b1;
+      end else begin
+        plp_position    <= stepped;
+        plp_tag         <= plp_tag + 10'd1;
+        plp_block_start <= block_end;
       end
     end
   end
@@ -563,18 +750,33 @@ module tdi_read_engine
   // Each register steps two states in a cycle, in the background as well,
   // so a run of out-of-range states rarely holds up its PLP. The in-place
   // PLP's register steps one state at a time, because row_product follows it.
-  always_ff @(posedge clk_core) begin
-    for (int plp = 0; plp < PLPS; plp++) begin
-      logic        consume;
-      logic [14:0] first_state;
-      logic [14:0] second_state;
-      consume      = address_valid && work_plp == 2'(plp);
-      first_state  = lfsr_step(lfsr_state[plp], settings[plp].lfsr_width);
-      second_state = lfsr_step(first_state, settings[plp].lfsr_width);
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_lfsr
+    logic [14:0] plp_state;
+    logic        consume;
+    logic [14:0] first_state;
+    logic [14:0] second_state;
+    logic        lfsr_load;
+    logic        lfsr_clk;
+
+    assign lfsr_state[plp] = plp_state;
+    assign consume         = address_valid & work_plp == 2'(plp);
+    assign first_state     = lfsr_step(plp_state, settings[plp].lfsr_width);
+    assign second_state    = lfsr_step(first_state, settings[plp].lfsr_width);
+    assign lfsr_load       = core_rst | plp_start[plp] | (consume & cell_end)
+                           | (settings[plp].cell_interleaver & (consume | ~in_range[plp]));
+
+    tdi_register_gate u_lfsr_gate (
+      .clk         (clk_core),
+      .enable      (lfsr_load),
+      .test_enable (scan_en),
+      .gated_clk   (lfsr_clk)
+    );
+
+    always_ff @(posedge lfsr_clk) begin
       if (core_rst || plp_start[plp] || (consume && cell_end)) begin
-        lfsr_state[plp] <= 15'd1;
-      end else if (settings[plp].cell_interleaver && (consume || !in_range[plp])) begin
-        lfsr_state[plp] <= (first_state <= settings[plp].cells || single_plps[plp]) ? first_state : second_state;
+        plp_state <= 15'd1;
+      end else begin
+        plp_state <= (first_state <= settings[plp].cells || single_plps[plp]) ? first_state : second_state;
       end
     end
   end
@@ -641,12 +843,46 @@ module tdi_read_engine
     end else begin
       queue_count <= kept + {1'b0, push_valid};
     end
-    if (accept) begin
-      queue[0] <= queue[1];
+  end
+
+  // Gate each queue entry
+  request_t push_request;
+  request_t queue_head;
+  request_t queue_tail;
+  logic     queue_head_load;
+  logic     queue_head_clk;
+  logic     queue_tail_load;
+  logic     queue_tail_clk;
+
+  assign queue           = {queue_tail, queue_head};
+  assign push_request    = {push_plp, 19'(push_base + push_block_address + 19'(push_row)), push_tag, push_block_end};
+  assign queue_head_load = accept | (push_valid & ~kept[0]);
+  assign queue_tail_load = push_valid & kept[0];
+
+  tdi_register_gate u_queue_head_gate (
+    .clk         (clk_core),
+    .enable      (queue_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_head_clk)
+  );
+
+  always_ff @(posedge queue_head_clk) begin
+    if (push_valid && !kept[0]) begin
+      queue_head <= push_request;
+    end else begin
+      queue_head <= queue_tail;
     end
-    if (push_valid) begin
-      queue[kept[0]] <= {push_plp, 19'(push_base + push_block_address + 19'(push_row)), push_tag, push_block_end};
-    end
+  end
+
+  tdi_register_gate u_queue_tail_gate (
+    .clk         (clk_core),
+    .enable      (queue_tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_tail_clk)
+  );
+
+  always_ff @(posedge queue_tail_clk) begin
+    queue_tail <= push_request;
   end
 
   assign enq_plp     = queue[0].plp;
@@ -654,12 +890,26 @@ module tdi_read_engine
   assign enq_tag     = queue[0].tag;
 
   // Count TI blocks whose last read has left
-  always_ff @(posedge clk_core) begin
-    for (int plp = 0; plp < PLPS; plp++) begin
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_blocks
+    logic [5:0] block_count;
+    logic       blocks_load;
+    logic       blocks_clk;
+
+    assign blocks_read[plp] = block_count;
+    assign blocks_load      = core_rst | plp_start[plp] | (accept & queue[0].block_end & queue[0].plp == 2'(plp));
+
+    tdi_register_gate u_blocks_gate (
+      .clk         (clk_core),
+      .enable      (blocks_load),
+      .test_enable (scan_en),
+      .gated_clk   (blocks_clk)
+    );
+
+    always_ff @(posedge blocks_clk) begin
       if (core_rst || plp_start[plp]) begin
-        blocks_read[plp] <= 6'd0;
-      end else if (accept && queue[0].block_end && queue[0].plp == 2'(plp)) begin
-        blocks_read[plp] <= blocks_read[plp] + 6'd1;
+        block_count <= 6'd0;
+      end else begin
+        block_count <= block_count + 6'd1;
       end
     end
   end
@@ -667,20 +917,48 @@ module tdi_read_engine
   // Count the queued reads of the in-place PLP's TI block
   // The write engine lets a write go over a word only once this count has
   // passed the word's read.
-  always_ff @(posedge clk_core) begin
-    if (core_rst || |(plp_start & single_plps)) begin
+  // Gate the row and the column apart
+  logic freed_clear;
+  logic freed_read;
+  logic freed_row_end;
+  logic freed_row_load;
+  logic freed_row_clk;
+  logic freed_column_load;
+  logic freed_column_clk;
+
+  assign freed_clear       = core_rst | |(plp_start & single_plps);
+  assign freed_read        = accept & single_plps[queue[0].plp];
+  assign freed_row_end     = {1'b0, freed_row} + 16'd1 == {1'b0, settings[queue[0].plp].cells};
+  assign freed_row_load    = freed_clear | freed_read;
+  assign freed_column_load = freed_clear | (freed_read & (queue[0].block_end | freed_row_end));
+
+  tdi_register_gate u_freed_row_gate (
+    .clk         (clk_core),
+    .enable      (freed_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (freed_row_clk)
+  );
+
+  always_ff @(posedge freed_row_clk) begin
+    if (freed_clear || queue[0].block_end || freed_row_end) begin
+      freed_row <= 15'd0;
+    end else begin
+      freed_row <= freed_row + 15'd1;
+    end
+  end
+
+  tdi_register_gate u_freed_column_gate (
+    .clk         (clk_core),
+    .enable      (freed_column_load),
+    .test_enable (scan_en),
+    .gated_clk   (freed_column_clk)
+  );
+
+  always_ff @(posedge freed_column_clk) begin
+    if (freed_clear || queue[0].block_end) begin
       freed_column <= 8'd0;
-      freed_row    <= 15'd0;
-    end else if (accept && single_plps[queue[0].plp]) begin
-      if (queue[0].block_end) begin
-        freed_column <= 8'd0;
-        freed_row    <= 15'd0;
-      end else if ({1'b0, freed_row} + 16'd1 == {1'b0, settings[queue[0].plp].cells}) begin
-        freed_column <= freed_column + 8'd1;
-        freed_row    <= 15'd0;
-      end else begin
-        freed_row <= freed_row + 15'd1;
-      end
+    end else begin
+      freed_column <= freed_column + 8'd1;
     end
   end
 

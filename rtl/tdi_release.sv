@@ -24,7 +24,10 @@ module tdi_release
   input  logic [31:0]     mem_rdata,
 
   input  logic [3:0][9:0] next_tag,
+  // Each PLP's pointer loads on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [3:0][9:0] release_pointer,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [3:0]      idle,
 
   output logic            dm_valid,
@@ -72,18 +75,24 @@ module tdi_release
   logic [8:0]      pending_slot;
   logic [1:0]      pending_plp;
   logic            pending_last;
+  logic            pending_load;
+  logic            pending_clk;
 
   logic            landing_valid;
   logic            landing_moving;
   logic [31:0]     landing_data;
   logic [1:0]      landing_plp;
   logic            landing_last;
+  logic            landing_load;
+  logic            landing_clk;
 
   logic            head_valid;
   logic            head_free;
   logic [31:0]     head_data;
   logic [1:0]      head_plp;
   logic            head_last;
+  logic            head_load;
+  logic            head_clk;
 
   logic            after_dm_edge;
   logic            loaded_copy;
@@ -144,11 +153,10 @@ module tdi_release
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (pending_valid) begin
-      lookup_plp  <= pending_plp;
-      lookup_slot <= head_slot[pending_plp];
-    end
+  // These load with the landing register and share its gate.
+  always_ff @(posedge landing_clk) begin
+    lookup_plp  <= pending_plp;
+    lookup_slot <= head_slot[pending_plp];
   end
 
   assign lookup_valid = slot_valid[lookup_slot];
@@ -217,18 +225,44 @@ module tdi_release
     assign fec_restart[plp]    = settings[plp].cells + ~start_position[plp];
     assign at_last[plp]        = fec_remaining[plp] == 15'd0;
 
-    always_ff @(posedge clk_core) begin
+    // gate the pointer
+    logic pointer_load;
+    logic pointer_clk;
+
+    assign pointer_load = core_rst | plp_start[plp] | release_plp[plp];
+
+    tdi_register_gate u_pointer_gate (
+      .clk         (clk_core),
+      .enable      (pointer_load),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
       if (core_rst || plp_start[plp]) begin
         release_pointer[plp] <= '0;
-      end else if (release_plp[plp]) begin
+      end else begin
         release_pointer[plp] <= release_pointer[plp] + 10'd1;
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    // gate the FEC-block count
+    logic fec_load;
+    logic fec_clk;
+
+    assign fec_load = plp_start[plp] | release_plp[plp];
+
+    tdi_register_gate u_fec_gate (
+      .clk         (clk_core),
+      .enable      (fec_load),
+      .test_enable (scan_en),
+      .gated_clk   (fec_clk)
+    );
+
+    always_ff @(posedge fec_clk) begin
       if (plp_start[plp]) begin
         fec_remaining[plp] <= fec_restart[plp];
-      end else if (release_plp[plp]) begin
+      end else begin
         fec_remaining[plp] <= at_last[plp] ? fec_restart[plp] : fec_remaining[plp] - 15'd1;
       end
     end
@@ -243,12 +277,20 @@ module tdi_release
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (release_cell) begin
-      pending_slot <= head_slot[grant_plp];
-      pending_plp  <= grant_plp;
-      pending_last <= at_last[grant_plp];
-    end
+  // gate the pending registers
+  assign pending_load = release_cell;
+
+  tdi_register_gate u_pending_gate (
+    .clk         (clk_core),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_slot <= head_slot[grant_plp];
+    pending_plp  <= grant_plp;
+    pending_last <= at_last[grant_plp];
   end
 
   // landing register, second buffer entry
@@ -262,12 +304,20 @@ module tdi_release
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (pending_valid) begin
-      landing_data <= reorder_data;
-      landing_plp  <= pending_plp;
-      landing_last <= pending_last;
-    end
+  // gate the landing and lookup registers
+  assign landing_load = pending_valid;
+
+  tdi_register_gate u_landing_gate (
+    .clk         (clk_core),
+    .enable      (landing_load),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
+    landing_data <= reorder_data;
+    landing_plp  <= pending_plp;
+    landing_last <= pending_last;
   end
 
   // presented head
@@ -283,12 +333,21 @@ module tdi_release
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (landing_moving) begin
-      head_data <= landing_data;
-      head_plp  <= landing_plp;
-      head_last <= landing_last;
-    end
+  // The head registers are read on clk_dm, so this gate is fed from the
+  // clock root as the divider gates are.
+  assign head_load = landing_moving;
+
+  tdi_register_gate u_exchange_head_gate (
+    .clk         (clk_core),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= landing_data;
+    head_plp  <= landing_plp;
+    head_last <= landing_last;
   end
 
   // copy the load record back

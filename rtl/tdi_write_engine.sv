@@ -265,6 +265,7 @@ module tdi_write_engine
   logic        skip_wrap;
   logic        skip_diagonal;
   logic        skip_landing;
+  logic        skip_column;
   walk_t       skipped;
 
   always_comb begin
@@ -274,7 +275,8 @@ module tdi_write_engine
     skip_wrap      = 1'b0;
     skip_diagonal  = 1'b0;
     skip_landing   = 1'b0;
-    if (current.column >= work.fec_actual) begin
+    skip_column    = current.column >= work.fec_actual;
+    if (skip_column) begin
       skip_wrap     = current.wrap_row < {1'b0, work.cells};
       skip_diagonal = ~skip_wrap & (current.diagonal < limits.last_real_column);
       skip_landing  = ~skip_wrap & ~skip_diagonal;
@@ -317,23 +319,49 @@ module tdi_write_engine
                   + (load_cti ? cti_row_base : (single_plps[work_plp] ? single_place : walk[work_plp].position));
   end
 
-  always_ff @(posedge clk_core) begin
+  // Gate the load group
+  logic work_clk;
+
+  tdi_register_gate u_work_gate (
+    .clk         (clk_core),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work                    <= load_settings;
+    work_cti                <= load_cti;
+    cell_offset             <= load_offset;
+    limits.last_row         <= load_settings.cells - 15'd1;
+    limits.last_column      <= load_settings.fec_max - 8'd1;
+    limits.last_real_column <= load_settings.fec_actual - 8'd1;
+    limits.last_unit_cell   <= load_settings.unit_cells - 19'd1;
+    limits.last_unit        <= load_settings.units - 5'd1;
+    limits.empty_bound      <= (16'(load_settings.fec_max) > {1'b0, load_settings.cells})
+                             ? 9'(load_settings.fec_max - load_settings.cells[7:0]) : 9'd0;
+  end
+
+  // Gate the walk in progress
+  logic current_load;
+  logic current_clk;
+
+  assign current_load = load_valid | stage_valid;
+
+  tdi_register_gate u_current_gate (
+    .clk         (clk_core),
+    .enable      (current_load),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (load_valid) begin
-      work        <= load_settings;
-      work_cti    <= load_cti;
-      current     <= walk[work_plp];
-      cell_offset <= load_offset;
+      current <= walk[work_plp];
       if (frame_start[work_plp]) begin
         current.wrap_row <= 16'(load_settings.fec_max);
       end
-      limits.last_row         <= load_settings.cells - 15'd1;
-      limits.last_column      <= load_settings.fec_max - 8'd1;
-      limits.last_real_column <= load_settings.fec_actual - 8'd1;
-      limits.last_unit_cell   <= load_settings.unit_cells - 19'd1;
-      limits.last_unit        <= load_settings.units - 5'd1;
-      limits.empty_bound      <= (16'(load_settings.fec_max) > {1'b0, load_settings.cells})
-                               ? 9'(load_settings.fec_max - load_settings.cells[7:0]) : 9'd0;
-    end else if (stage_valid) begin
+    end else begin
       current <= advanced;
     end
   end
@@ -477,89 +505,227 @@ module tdi_write_engine
   assign place_sum  = lane_modulo(place_left, place_right, place_subtract, place_reduce, work.block_words);
   assign zero_sum   = lane_modulo(zero_left, zero_right, 1'b0, 1'b1, work.block_words);
 
+  // Flag the frame end and the reseed
   always_ff @(posedge clk_core) begin
     landing_due <= 1'b0;
-    if (landing_due) begin
-      landing_zero <= place_sum;
-    end
-
-    if (single_step) begin
-      if (frame_end) begin
-        if (use_end) begin
-          shear       <= offset_sum;
-          shear_first <= zero_sum;
-          place_step  <= place_sum;
-          landing_due <= 1'b1;
-        end
-        frame_phase     <= use_end ? 5'd0 : frame_phase + 5'd1;
-        reseed          <= 1'b1;
-        use_offset      <= row_zero_offset;
-        crossing_offset <= row_zero_offset;
-      end else if (row_last) begin
-        place           <= place_sum;
-        place_diagonal  <= place_sum;
-        place_zero      <= place_zero_next;
-        place_zero_next <= zero_sum;
-        use_offset      <= row_zero_offset;
-        crossing_offset <= offset_sum;
-      end else begin
-        place      <= zero_sum;
-        use_offset <= offset_sum;
+    if (single_step && frame_end) begin
+      if (use_end) begin
+        landing_due <= 1'b1;
       end
+      reseed <= 1'b1;
     end
-
-    // Target the word of the TI block U back at column (a + F) mod M
     if (single_skip) begin
-      target_column  <= skipped.diagonal - virtual_columns;
-      target_virtual <= skipped.diagonal < virtual_columns;
-      reseed         <= 1'b0;
-      if (reseed) begin
-        place           <= shear_first;
-        place_diagonal  <= shear_first;
-        place_zero      <= shear_first;
-        place_zero_next <= zero_sum;
-      end else if (skip_wrap) begin
-        place      <= place_sum;
+      reseed <= 1'b0;
+    end
+    if (start_single) begin
+      landing_due <= 1'b0;
+      reseed      <= 1'b0;
+    end
+  end
+
+  // Gate the in-place sums
+  logic shear_load;
+  logic shear_clk;
+  logic frame_phase_load;
+  logic frame_phase_clk;
+  logic use_offset_load;
+  logic use_offset_clk;
+  logic crossing_offset_load;
+  logic crossing_offset_clk;
+  logic place_load;
+  logic place_clk;
+  logic place_diagonal_load;
+  logic place_diagonal_clk;
+  logic place_zero_load;
+  logic place_zero_clk;
+  logic landing_zero_load;
+  logic landing_zero_clk;
+  logic target_load;
+  logic target_clk;
+
+  assign shear_load           = start_single | (single_step & frame_end & use_end);
+  assign frame_phase_load     = start_single | (single_step & frame_end);
+  assign use_offset_load      = start_single | single_step | (single_skip & ~reseed & skip_column);
+  assign crossing_offset_load = start_single | (single_step & (frame_end | row_last))
+                              | (single_skip & ~reseed & (skip_diagonal | skip_landing));
+  assign place_load           = start_single | (single_step & ~frame_end) | (single_skip & (reseed | skip_column));
+  assign place_diagonal_load  = start_single | (single_step & ~frame_end & row_last)
+                              | (single_skip & (reseed | skip_diagonal));
+  assign place_zero_load      = start_single | (single_step & ~frame_end & row_last)
+                              | (single_skip & (reseed | skip_diagonal | skip_landing));
+  assign landing_zero_load    = start_single | landing_due;
+  assign target_load          = start_single | single_skip;
+
+  tdi_register_gate u_shear_gate (
+    .clk         (clk_core),
+    .enable      (shear_load),
+    .test_enable (scan_en),
+    .gated_clk   (shear_clk)
+  );
+
+  // Start use 0, where the placement is column-major
+  always_ff @(posedge shear_clk) begin
+    if (start_single) begin
+      shear       <= 19'd0;
+      shear_first <= 19'd0;
+      place_step  <= (start_settings.fec_max == 8'd1) ? 19'd1 : 19'(start_settings.cells) + 19'd1;
+    end else begin
+      shear       <= offset_sum;
+      shear_first <= zero_sum;
+      place_step  <= place_sum;
+    end
+  end
+
+  tdi_register_gate u_frame_phase_gate (
+    .clk         (clk_core),
+    .enable      (frame_phase_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_phase_clk)
+  );
+
+  always_ff @(posedge frame_phase_clk) begin
+    if (start_single || use_end) begin
+      frame_phase <= 5'd0;
+    end else begin
+      frame_phase <= frame_phase + 5'd1;
+    end
+  end
+
+  tdi_register_gate u_use_offset_gate (
+    .clk         (clk_core),
+    .enable      (use_offset_load),
+    .test_enable (scan_en),
+    .gated_clk   (use_offset_clk)
+  );
+
+  always_ff @(posedge use_offset_clk) begin
+    if (start_single) begin
+      use_offset <= start_offset;
+    end else if (single_skip && !reseed && skip_column) begin
+      if (skip_wrap) begin
         use_offset <= crossing_offset;
       end else if (skip_diagonal) begin
-        place           <= place_sum;
-        place_diagonal  <= place_sum;
-        place_zero      <= place_zero_next;
-        place_zero_next <= zero_sum;
-        use_offset      <= row_zero_offset;
-        crossing_offset <= offset_sum;
-      end else if (skip_landing && empty_diagonal) begin
-        place           <= place_sum;
-        place_zero      <= landing_zero;
-        place_zero_next <= zero_sum;
-        use_offset      <= work.landing_words;
-        crossing_offset <= work.landing_words;
-      end else if (skip_landing) begin
-        place           <= place_sum;
-        place_zero      <= place_zero_next;
-        place_zero_next <= zero_sum;
-        use_offset      <= offset_sum;
-        crossing_offset <= offset_sum;
+        use_offset <= row_zero_offset;
+      end else if (empty_diagonal) begin
+        use_offset <= work.landing_words;
+      end else begin
+        use_offset <= offset_sum;
       end
+    end else if (frame_end || row_last) begin
+      use_offset <= row_zero_offset;
+    end else begin
+      use_offset <= offset_sum;
     end
+  end
 
-    // start use 0, where the placement is column-major
+  tdi_register_gate u_crossing_offset_gate (
+    .clk         (clk_core),
+    .enable      (crossing_offset_load),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_offset_clk)
+  );
+
+  always_ff @(posedge crossing_offset_clk) begin
     if (start_single) begin
-      shear           <= 19'd0;
-      shear_first     <= 19'd0;
-      place_step      <= (start_settings.fec_max == 8'd1) ? 19'd1 : 19'(start_settings.cells) + 19'd1;
-      place           <= 19'd0;
-      place_diagonal  <= 19'd0;
+      crossing_offset <= start_offset;
+    end else if (single_skip && !reseed && (skip_diagonal || skip_landing)) begin
+      crossing_offset <= (skip_landing && empty_diagonal) ? work.landing_words : offset_sum;
+    end else if (frame_end) begin
+      crossing_offset <= row_zero_offset;
+    end else begin
+      crossing_offset <= offset_sum;
+    end
+  end
+
+  tdi_register_gate u_place_gate (
+    .clk         (clk_core),
+    .enable      (place_load),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    if (start_single) begin
+      place <= 19'd0;
+    end else if (single_skip && reseed) begin
+      place <= shear_first;
+    end else if ((single_skip && skip_column) || row_last) begin
+      place <= place_sum;
+    end else begin
+      place <= zero_sum;
+    end
+  end
+
+  tdi_register_gate u_place_diagonal_gate (
+    .clk         (clk_core),
+    .enable      (place_diagonal_load),
+    .test_enable (scan_en),
+    .gated_clk   (place_diagonal_clk)
+  );
+
+  always_ff @(posedge place_diagonal_clk) begin
+    if (start_single) begin
+      place_diagonal <= 19'd0;
+    end else if (single_skip && reseed) begin
+      place_diagonal <= shear_first;
+    end else begin
+      place_diagonal <= place_sum;
+    end
+  end
+
+  tdi_register_gate u_place_zero_gate (
+    .clk         (clk_core),
+    .enable      (place_zero_load),
+    .test_enable (scan_en),
+    .gated_clk   (place_zero_clk)
+  );
+
+  always_ff @(posedge place_zero_clk) begin
+    if (start_single) begin
       place_zero      <= 19'd0;
       place_zero_next <= 19'd0;
-      landing_zero    <= 19'd0;
-      landing_due     <= 1'b0;
-      use_offset      <= start_offset;
-      crossing_offset <= start_offset;
-      reseed          <= 1'b0;
-      frame_phase     <= 5'd0;
-      target_column   <= 8'd0 - (start_settings.fec_max - start_settings.fec_actual);
-      target_virtual  <= start_settings.fec_max != start_settings.fec_actual;
+    end else if (single_skip && reseed) begin
+      place_zero      <= shear_first;
+      place_zero_next <= zero_sum;
+    end else if (single_skip && skip_landing && empty_diagonal) begin
+      place_zero      <= landing_zero;
+      place_zero_next <= zero_sum;
+    end else begin
+      place_zero      <= place_zero_next;
+      place_zero_next <= zero_sum;
+    end
+  end
+
+  tdi_register_gate u_landing_zero_gate (
+    .clk         (clk_core),
+    .enable      (landing_zero_load),
+    .test_enable (scan_en),
+    .gated_clk   (landing_zero_clk)
+  );
+
+  always_ff @(posedge landing_zero_clk) begin
+    if (start_single) begin
+      landing_zero <= 19'd0;
+    end else begin
+      landing_zero <= place_sum;
+    end
+  end
+
+  // Target the word of the TI block U back at column (a + F) mod M
+  tdi_register_gate u_target_gate (
+    .clk         (clk_core),
+    .enable      (target_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    if (start_single) begin
+      target_column  <= 8'd0 - (start_settings.fec_max - start_settings.fec_actual);
+      target_virtual <= start_settings.fec_max != start_settings.fec_actual;
+    end else begin
+      target_column  <= skipped.diagonal - virtual_columns;
+      target_virtual <= skipped.diagonal < virtual_columns;
     end
   end
 
@@ -569,15 +735,33 @@ module tdi_write_engine
   always_ff @(posedge clk_core) begin
     for (int plp = 0; plp < PLPS; plp++) begin
       if (core_rst || plp_start[plp]) begin
-        walk[plp]        <= '0;
         frame_start[plp] <= 1'b1;
-      end else if (work_plp == 2'(plp)) begin
-        if (stage_valid) begin
-          frame_start[plp] <= frame_end;
-        end
-        if (skip_valid) begin
-          walk[plp] <= skipped;
-        end
+      end else if (work_plp == 2'(plp) && stage_valid) begin
+        frame_start[plp] <= frame_end;
+      end
+    end
+  end
+
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_walk
+    walk_t plp_walk;
+    logic  walk_load;
+    logic  walk_clk;
+
+    assign walk[plp] = plp_walk;
+    assign walk_load = core_rst | plp_start[plp] | (skip_valid & work_plp == 2'(plp));
+
+    tdi_register_gate u_walk_gate (
+      .clk         (clk_core),
+      .enable      (walk_load),
+      .test_enable (scan_en),
+      .gated_clk   (walk_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      if (core_rst || plp_start[plp]) begin
+        plp_walk <= '0;
+      end else begin
+        plp_walk <= skipped;
       end
     end
   end
@@ -627,14 +811,31 @@ module tdi_write_engine
     pointer_write_value = (pointer_next >= {1'b0, cti_delay}) ? 11'd0 : pointer_next[10:0];
   end
 
-  always_ff @(posedge clk_core) begin
+  // Gate the commutator, the warm-up count and the tags
+  logic commutator_load;
+  logic commutator_clk;
+  logic cti_steps_load;
+  logic cti_steps_clk;
+  logic cti_tag_load;
+  logic cti_tag_clk;
+
+  assign commutator_load = pointer_clear | cti_cell;
+  assign cti_steps_load  = pointer_clear | (cti_cell & ~warm);
+  assign cti_tag_load    = pointer_clear | (cti_cell & warm);
+
+  tdi_register_gate u_commutator_gate (
+    .clk         (clk_core),
+    .enable      (commutator_load),
+    .test_enable (scan_en),
+    .gated_clk   (commutator_clk)
+  );
+
+  always_ff @(posedge commutator_clk) begin
     if (pointer_clear) begin
       cti_row      <= restart_settings.start_row;
       cti_delay    <= restart_settings.rows - restart_settings.start_row - 11'd1;
       cti_row_base <= restart_settings.start_row_base;
-      cti_steps    <= 20'd0;
-      cti_tag      <= 10'd0;
-    end else if (cti_cell) begin
+    end else begin
       cti_row   <= zero_row ? 11'd0 : cti_row + 11'd1;
       cti_delay <= zero_row ? work.rows - 11'd1 : cti_delay - 11'd1;
       if (zero_row) begin
@@ -644,11 +845,36 @@ module tdi_write_engine
       end else begin
         cti_row_base <= cti_row_base - 19'(cti_delay) + 19'd1;
       end
-      if (warm) begin
-        cti_tag <= cti_tag + 10'd1;
-      end else begin
-        cti_steps <= cti_steps + 20'd1;
-      end
+    end
+  end
+
+  tdi_register_gate u_cti_steps_gate (
+    .clk         (clk_core),
+    .enable      (cti_steps_load),
+    .test_enable (scan_en),
+    .gated_clk   (cti_steps_clk)
+  );
+
+  always_ff @(posedge cti_steps_clk) begin
+    if (pointer_clear) begin
+      cti_steps <= 20'd0;
+    end else begin
+      cti_steps <= cti_steps + 20'd1;
+    end
+  end
+
+  tdi_register_gate u_cti_tag_gate (
+    .clk         (clk_core),
+    .enable      (cti_tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (cti_tag_clk)
+  );
+
+  always_ff @(posedge cti_tag_clk) begin
+    if (pointer_clear) begin
+      cti_tag <= 10'd0;
+    end else begin
+      cti_tag <= cti_tag + 10'd1;
     end
   end
 
@@ -688,14 +914,47 @@ module tdi_write_engine
     end else begin
       queue_count <= kept + {1'b0, stage_valid} + {1'b0, push_second};
     end
-    if (accept) begin
-      queue[0] <= queue[1];
+  end
+
+  // Gate each queue entry
+  request_t queue_head;
+  request_t queue_tail;
+  logic     queue_head_load;
+  logic     queue_head_clk;
+  logic     queue_tail_load;
+  logic     queue_tail_clk;
+
+  assign queue           = {queue_tail, queue_head};
+  assign queue_head_load = accept | (stage_valid & ~kept[0]);
+  assign queue_tail_load = (stage_valid & kept[0]) | push_second;
+
+  tdi_register_gate u_queue_head_gate (
+    .clk         (clk_core),
+    .enable      (queue_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_head_clk)
+  );
+
+  always_ff @(posedge queue_head_clk) begin
+    if (stage_valid && !kept[0]) begin
+      queue_head <= first_request;
+    end else begin
+      queue_head <= queue_tail;
     end
-    if (stage_valid) begin
-      queue[kept[0]] <= first_request;
-    end
+  end
+
+  tdi_register_gate u_queue_tail_gate (
+    .clk         (clk_core),
+    .enable      (queue_tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_tail_clk)
+  );
+
+  always_ff @(posedge queue_tail_clk) begin
     if (push_second) begin
-      queue[1] <= second_request;
+      queue_tail <= second_request;
+    end else begin
+      queue_tail <= first_request;
     end
   end
 
@@ -705,12 +964,26 @@ module tdi_write_engine
   assign enq_data    = queue[0].data;
 
   // Count frames whose last write has left
-  always_ff @(posedge clk_core) begin
-    for (int plp = 0; plp < PLPS; plp++) begin
+  for (genvar plp = 0; plp < PLPS; plp++) begin : g_frames
+    logic [5:0] frame_count;
+    logic       frames_load;
+    logic       frames_clk;
+
+    assign frames_written[plp] = frame_count;
+    assign frames_load         = core_rst | plp_start[plp] | (accept & queue[0].frame_end & queue[0].plp == 2'(plp));
+
+    tdi_register_gate u_frames_gate (
+      .clk         (clk_core),
+      .enable      (frames_load),
+      .test_enable (scan_en),
+      .gated_clk   (frames_clk)
+    );
+
+    always_ff @(posedge frames_clk) begin
       if (core_rst || plp_start[plp]) begin
-        frames_written[plp] <= 6'd0;
-      end else if (accept && queue[0].frame_end && queue[0].plp == 2'(plp)) begin
-        frames_written[plp] <= frames_written[plp] + 6'd1;
+        frame_count <= 6'd0;
+      end else begin
+        frame_count <= frame_count + 6'd1;
       end
     end
   end

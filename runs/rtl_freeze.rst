@@ -542,3 +542,42 @@ two fec5 windows, both phases of hti_full, hti_interleaved, hti_units and
 hti_narrow, and the 600-cell hti_interleaved window. No window measures
 single-PLP CTI, FEC blocks of more than 600 cells, or a PLP that restarts
 at a marker while others run.
+
+Register clock gating (release 1.2)
+-----------------------------------
+
+The RTL of release 1.2 gates the clock of every clk_core register group of
+four or more flip-flops that loads under one condition (Register clock
+gating in the plan). Each gate is a tdi_register_gate (sdlclkp_1, test
+enable on scan_en) in the RTL. The input unit's core_word stays ungated
+(R2 of the Design review), and the release unit's head registers are
+gated by u_exchange_head_gate, which the flow feeds from the clock root.
+
+==================== ======= ======== ============ ============ ==========
+unit                  gates   gated    area before  area after   change
+                              flops    (1.1, um2)   (um2)        (um2)
+==================== ======= ======== ============ ============ ==========
+input unit             59     1,459      76,702.2     63,503.2   -13,199
+write engine           24     1,315      93,425.4     80,476.9   -12,949
+read engine            30       938      84,851.5     76,351.8    -8,500
+pointer table           1        10       2,632.5      2,723.9       +91
+bank scheduler         32     1,664      98,466.9     82,804.7   -15,662
+release unit           11       191      40,450.1     38,823.8    -1,626
+clocking, top           0         0       1,381.3      1,381.3         0
+total                 157     5,577     397,910.0    346,065.6   -51,844
+==================== ======= ======== ============ ============ ==========
+
+The areas are those of ``make flow-synth`` (build/flow/reports/synth_cells.txt)
+on the integrated RTL. Synthesis gives 48,749 cells (53,587 in 1.1) and
+7,072 flip-flops, of which 286 are still enable flip-flops: the clk_eq
+skid words, core_word, the clk_dm stage, the write engine's current fields
+that its step logic holds in some cases, and groups of fewer than four.
+The floorplan then starts at 45.86% utilization in the frozen core,
+against 46.77% in 1.1 and the specification's 46%, with 8,010 um2 to spare
+below 354,076 um2. Gated flip-flops are those of the synthesized netlist
+whose clock pin is on a gate's output.
+
+The bank queue entries now sit in the scheduler's generate blocks
+(g_bank[b].g_entry[p].entry_*), and the engines keep each per-PLP context
+in a local register of its generate block, so the flip-flops of those
+groups have new names in the netlist.
