@@ -1,13 +1,13 @@
 # Mulanje-TDI floorplan and scan rules
 
 # The outline was sized at RTL freeze for a start of 46% and is frozen since: the
-# die must stay 2,849.70 x 2,042.72 um. A later RTL change may raise the start above
-# 46% but not past 50%, so that the 7 to 10 points that taps, repair and the tree add
-# keep the routed design under 68%, the most that routed clean on met1 to met4. A start
-# under 45% means that the die is too large for the logic.
+# die must stay 2,849.70 x 2,042.72 um. The RTL reaches the specification's 46% with
+# register clock gating, so the start may no longer rise above it. A start under 45%
+# means that the die is too large for the logic. The routed design must stay under 68%,
+# the most that routed clean on met1 to met4.
 set start_utilization 46.0
 set utilization_tolerance 1.0
-set start_utilization_ceiling 50.0
+set start_utilization_ceiling 46.0
 set frozen_die {2849.70 2042.72}
 set placed_utilization_limit 68.0
 set aspect_target 1.4

@@ -83,8 +83,9 @@ the check could not pair; commit a1aee8f declares it as a packed array.
 Open items (one of them, the starting utilization, stands in signoff/pending; none is a check of the sign-off command):
 
 - The starting utilization of 46% is missed (46.77%), so release 1.1 is not signed off
-  at every target. The floorplan rules keep their 45 to 50% window until a netlist
-  reaches 46%, and the row start_utilization stays in signoff/pending until then.
+  at every target. The gated RTL of release 1.2 on main starts at 45.86%, and the
+  floorplan rules now hold the start between 45% and 46% (the 1.1 floorplan fails
+  them). The row start_utilization stays in signoff/pending until 1.2 is released.
 - Three mutants survive. Two are new in 1.1: last_free inverted in the bank scheduler's
   full flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
   single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
@@ -134,7 +135,8 @@ each. The outline stays frozen; the floorplan takes the die and core from
 flow/settings.tcl. In it the in-place RTL starts at 47.7% utilization, over
 the 46% of the requirements, which sized the outline at the freeze; the
 floorplan rules hold the die to the frozen outline and the start between
-45% and 50%.
+45% and 50%, and since the register clock gating of release 1.2 (45.86%)
+between 45% and 46%.
 
 ## Using the repository
 
