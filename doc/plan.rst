@@ -634,6 +634,21 @@ gains slack: 1.1's worst enable path reads +0.436 ns at a copy against
 clock-gating setup and hold checks at every copy are part of placed and
 routed timing.
 
+Outcome of the tree
+~~~~~~~~~~~~~~~~~~~
+
+Three arrangements of this tree were built and judged at CTS
+(runs/cts_gated.rst): copies by place on 1.1's taps, taps split by their
+loads, and copies made before global placement for every eight registers
+with the taps split by their loads. The flow on main is the third. All
+three missed the 3.0 ns cap and the 0.6 ns skew at ss (at best 2.214 to
+3.383 ns with 1.170 ns of skew), because a gate's registers are not placed
+together, so the copies and leaves number two to four times 1.1's 709
+leaves, and the taps and branch lines above them come late. Release 1.1
+stays the release. A tree that closes with these gates needs each copy's
+registers placed in one region, or a tree with one stage more above the
+leaves and one stage less elsewhere.
+
 Size and power
 ~~~~~~~~~~~~~~
 

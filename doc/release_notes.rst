@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Register clock gating (not released)
+------------------------------------
+
+The register clock gating planned for release 1.2 was carried out in the
+RTL and taken to the clock tree, and not released. The RTL on main gates
+5,577 flip-flops behind 157 gates and starts at 45.86% utilization
+(346,066 um2 of synthesized cells, against 1.1's 397,910 um2), and it
+behaves as 1.1's at every port in every cycle of the lockstep run. Its
+clock tree missed the 3.0 ns insertion cap and the 0.6 ns skew at ss in
+three arrangements (at best 2.214 to 3.383 ns and 1.170 ns at CTS), so it
+was not routed and its power was not measured (runs/cts_gated.rst).
+Release 1.1 stays the release.
+
+Made on main after 1.1, and not part of its build:
+
+- The timing models' output tables have their load axis moved up by the
+  pin's capacitance, so the models agree with the flat block within 1 ps,
+  and the views in views/ were rebuilt from 1.1's layout
+  (runs/views_model_outputs.rst).
+- The floorplan rules hold the start between 45% and 46%.
+- ``make lockstep`` compares the RTL of the working tree with 1.1's.
+
 Release 1.1
 -----------
 

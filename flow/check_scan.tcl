@@ -39,7 +39,12 @@ proc clock_branch {inst pin} {
     if {$driver eq "NULL"} break
     set source [$driver getInst]
     if {[string match clock_branch_* [$source getName]]} { return [$source getName] }
-    if {[string match *sdlclkp* [[$source getMaster] getName]]} { return [$net getName] }
+    if {[regexp {^clock_gate_(.*)_local$} [$source getName]]} { return [$source getName] }
+    if {[string match *sdlclkp* [[$source getMaster] getName]]} {
+      if {[string match u_clocking* [$source getName]]} { return [$net getName] }
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
     set net [[$source findITerm A] getNet]
   }
   return ""

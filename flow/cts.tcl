@@ -43,21 +43,113 @@ set clock_port [$block findBTerm clk_core]
 set root_net [$clock_port getNet]
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+# The divider gates (in tdi_clocking) and the register gates of the groups that exchange
+# data with clk_eq or clk_dm (u_exchange_*) are fed from the root. The other register
+# gates are copied into the tree's leaves below.
 set sinks {}
 set gates {}
+set register_gates {}
 set sram_clocks {}
 foreach iterm [$root_net getITerms] {
   if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[string match *sdlclkp* [$master getName]]} {
-    lappend gates $iterm
+    if {[string match u_clocking* [$inst getName]] || [string match *u_exchange_* [$inst getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend register_gates $iterm
+    }
   } elseif {[$master isBlock]} {
     lappend sram_clocks $iterm
   } else {
     lappend sinks $iterm
   }
 }
-puts "flow: [llength $sinks] registers, [llength $sram_clocks] SRAMs and [llength $gates] divider gates on the port net"
+puts "flow: [llength $sinks] registers, [llength $sram_clocks] SRAMs, [llength $gates] gates fed from the root\
+  and [llength $register_gates] register gates on the port net"
+
+# copy each register gate into clusters of its registers
+# A copy takes the place of a leaf buffer: its clock comes from the tap and it drives its
+# registers alone. sdlclkp_4 is a weaker driver than the leaf buffer (0.44 ns at ss at
+# 25 fF against the leaf's 0.38 ns at 45 fF), so each copy drives at most
+# cts_gate_cluster_size registers within cts_gate_cluster_reach of the first.
+proc gate_clusters {entries} {
+  global cts_gate_cluster_size cts_gate_cluster_reach
+  set clusters {}
+  set remaining [lsort -real -index 1 $entries]
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed seed_x seed_y
+    set ranked [lsort -real -index 3 [lmap entry $remaining {
+      lassign $entry iterm x y
+      list $iterm $x $y [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+    }]]
+    set cluster {}
+    set rest {}
+    foreach entry $ranked {
+      if {[llength $cluster] < $cts_gate_cluster_size && [lindex $entry 3] <= $cts_gate_cluster_reach} {
+        lappend cluster [lrange $entry 0 2]
+      } else {
+        lappend rest [lrange $entry 0 2]
+      }
+    }
+    lappend clusters $cluster
+    set remaining [lsort -real -index 1 $rest]
+  }
+  return $clusters
+}
+
+set copy_master [[ord::get_db] findMaster $cts_gate_copy_cell]
+set gated_entries {}
+set copies {}
+set copied_registers 0
+foreach gate $register_gates {
+  set gate_inst [$gate getInst]
+  set gate_net [[$gate_inst findITerm GCLK] getNet]
+  set entries {}
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend entries [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  if {![llength $entries]} { error "cts: register gate [$gate_inst getName] drives nothing" }
+  # The gate itself becomes the first copy, so that the RTL's instance stays.
+  set index 0
+  foreach cluster [gate_clusters $entries] {
+    if {$index == 0} {
+      set copy $gate_inst
+      $copy swapMaster $copy_master
+      set copy_net $gate_net
+      $copy_net setSigType CLOCK
+    } else {
+      set copy [odb::dbInst_create $block $copy_master [$gate_inst getName]_split$index]
+      [$copy findITerm GATE] connect [[$gate_inst findITerm GATE] getNet]
+      [$copy findITerm SCE] connect [[$gate_inst findITerm SCE] getNet]
+      set copy_net [add_clock_net [$copy getName]]
+      [$copy findITerm GCLK] connect $copy_net
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $cluster {
+      lassign $entry iterm x y
+      if {$index > 0} {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend gated_entries [list [$copy findITerm CLK] $x $y [$copy getName]]
+    }
+    set count [llength $cluster]
+    $copy setLocation [expr {round($sum_x / $count * $dbu) - [$copy_master getWidth] / 2}] \
+      [expr {round($sum_y / $count * $dbu)}]
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    incr copied_registers $count
+    incr index
+  }
+}
+puts "flow: [llength $copies] copies of [llength $register_gates] register gates for $copied_registers registers"
 
 # sort the sinks into rows and sides
 # Each row of the floorplan gets one east and one west branch off the trunk. A sink
@@ -72,13 +164,17 @@ proc row_line {row} {
   return [expr {$core_bottom + ($row + 0.5) * $cts_row_pitch}]
 }
 
+# A gated register counts at its own place, under its copy's clock pin, so that the taps
+# hold as many registers as without gates.
 set branch_sinks {}
-foreach iterm $sinks {
+set sink_entries [lmap iterm $sinks {
   lassign [$iterm getAvgXY] found x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
+  list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] ""
+}]
+foreach entry [concat $sink_entries $gated_entries] {
+  lassign $entry iterm x y copy
   set side [expr {$x < $trunk_x ? "west" : "east"}]
-  dict lappend branch_sinks [list [row_of $y] $side] [list $iterm $x $y]
+  dict lappend branch_sinks [list [row_of $y] $side] $entry
 }
 
 # Move the sinks of a branch smaller than one leaf to the nearest branch on its side
@@ -139,7 +235,7 @@ proc branch_taps {entries} {
 }
 
 # take every sink off the port net
-foreach iterm [concat $sinks $gates $sram_clocks] { $iterm disconnect }
+foreach iterm [concat $sinks $gates $register_gates $sram_clocks] { $iterm disconnect }
 
 # build the root, the feed and the trunk
 # The root buffer stands beside the pin, because the port's own driver is weak. It feeds
@@ -161,6 +257,8 @@ puts [format "flow: trunk driven both ways from y = %.1f um, between the branch 
   [lindex $branch_rows 0] [lindex $branch_rows end]]
 set wide_nets [list $feed_net $lower_net $upper_net]
 set tap_nets {}
+set tree_taps {}
+set copy_votes {}
 set stragglers {}
 set fixed [list $root $lower $upper]
 
@@ -203,41 +301,70 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
   set index 0
   set registers 0
   # split the taps that are too large, by height
+  # A tap drives its copies and the leaves that the tree builder makes for its other
+  # registers (about ten each). In the first gated arrangement taps of 40 to 90 such
+  # loads came 0.3 ns late and clocked the latest registers at 3.45 ns, so a tap is
+  # also split to drive at most cts_tap_max_loads. A split part's buffer stands at the
+  # part's centre and not on the branch line.
   set taps {}
   foreach tap [branch_taps [dict get $branch_sinks $key]] {
-    set parts [expr {int(ceil([llength $tap] / double($cts_tap_max_sinks)))}]
+    set tap_copies {}
+    set tap_registers 0
+    foreach entry $tap {
+      lassign $entry iterm x y copy
+      if {$copy eq ""} { incr tap_registers } else { dict set tap_copies $copy 1 }
+    }
+    set loads [expr {[dict size $tap_copies] + int(ceil($tap_registers / double($cts_leaf_registers)))}]
+    set parts [expr {max(int(ceil([llength $tap] / double($cts_tap_max_sinks))), \
+      int(ceil($loads / double($cts_tap_max_loads))))}]
     if {$parts <= 1} {
-      lappend taps $tap
+      lappend taps [list $tap 0]
       continue
     }
     set sorted [lsort -real -index 2 $tap]
     set size [expr {int(ceil([llength $sorted] / double($parts)))}]
     for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-      lappend taps [lrange $sorted $first [expr {$first + $size - 1}]]
+      lappend taps [list [lrange $sorted $first [expr {$first + $size - 1}]] 1]
     }
   }
-  foreach tap $taps {
+  foreach tap_entry $taps {
+    lassign $tap_entry tap split
     set sum_x 0.0
+    set sum_y 0.0
     set count 0
     foreach entry $tap {
       lassign $entry iterm x y
       set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
       incr count
     }
     if {$count == 0} continue
 
-    # Hang a group too small to get a tree of its own on a leaf, as the SRAMs are.
+    # Hang a group too small to get a tree of its own on a leaf, as the SRAMs are, and
+    # its copies on the nearest tap.
     if {$count < $cts_tap_least_sinks} {
-      foreach entry $tap { lappend stragglers [lindex $entry 0] }
+      foreach entry $tap {
+        lassign $entry iterm x y copy
+        if {$copy eq ""} { lappend stragglers $iterm }
+      }
       continue
     }
     set name clock_tap_${row}_${side}_$index
     set tap_net [add_clock_net $name]
-    lappend fixed [add_clock_buffer $name [expr {$sum_x / $count}] $line $branch_net $tap_net]
+    set tap_y [expr {$split ? $sum_y / $count : $line}]
+    lappend fixed [add_clock_buffer $name [expr {$sum_x / $count}] $tap_y $branch_net $tap_net]
+    set leaf_sinks 0
     foreach entry $tap {
-      [lindex $entry 0] connect $tap_net
+      lassign $entry iterm x y copy
+      if {$copy ne ""} {
+        dict incr copy_votes [list $copy [$tap_net getName]]
+        continue
+      }
+      $iterm connect $tap_net
+      incr leaf_sinks
     }
     lappend tap_nets [$tap_net getName]
+    if {$leaf_sinks} { lappend tree_taps [$tap_net getName] }
     incr index
     incr registers $count
   }
@@ -250,7 +377,7 @@ set gated_nets {}
 foreach gate $gates {
   lappend gated_nets [[[$gate getInst] findITerm GCLK] getNet]
 }
-set tree_roots [concat $tap_nets [lmap net $gated_nets { $net getName }]]
+set tree_roots [concat $tree_taps [lmap net $gated_nets { $net getName }]]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_roots -buf_list $cts_leaf_buffers -sink_clustering_enable \
   -sink_clustering_size $cts_leaf_cluster_size -sink_clustering_max_diameter $cts_leaf_cluster_diameter \
@@ -265,7 +392,7 @@ set_propagated_clock [all_clocks]
 # next level directly instead. The gates keep the root, which stands beside them: a
 # divider gate (sdlclkp_4, the largest) that drove its leaves itself took 0.9 to 1.0 ns.
 set dropped_roots 0
-foreach name $tap_nets {
+foreach name $tree_taps {
   set net [$block findNet $name]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $loads] != 1} continue
@@ -283,7 +410,38 @@ foreach name $tap_nets {
   odb::dbNet_destroy $output_net
   incr dropped_roots
 }
-puts "flow: the tree builder's root buffer taken out below $dropped_roots of [llength $tap_nets] taps"
+puts "flow: the tree builder's root buffer taken out below $dropped_roots of [llength $tree_taps] taps"
+
+# hang each copy on the tap that holds most of its registers
+# A copy whose registers fell only into groups too small for a tap goes to the nearest tap.
+set copy_tap {}
+dict for {key votes} $copy_votes {
+  lassign $key copy tap
+  if {![dict exists $copy_tap $copy] || $votes > [lindex [dict get $copy_tap $copy] 1]} {
+    dict set copy_tap $copy [list $tap $votes]
+  }
+}
+set far_copies 0
+foreach copy $copies {
+  set clock_pin [$copy findITerm CLK]
+  if {[dict exists $copy_tap [$copy getName]]} {
+    $clock_pin connect [$block findNet [lindex [dict get $copy_tap [$copy getName]] 0]]
+    continue
+  }
+  lassign [$clock_pin getAvgXY] found x y
+  set best ""
+  foreach name $tap_nets {
+    lassign [[[$block findNet $name] getFirstOutput] getAvgXY] found tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect [$block findNet $best]
+  incr far_copies
+}
+puts "flow: [llength $copies] copies on their taps, $far_copies of them on the nearest tap"
 
 # hang each SRAM and each straggler on the nearest leaf
 # The tree builder gives a macro its own short branch and puts the registers beside it
@@ -407,8 +565,9 @@ proc tap_sinks {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match *sdlclkp* $master] ? "GCLK" : "X"}]]
+    if {[regexp {__(clkbuf|sdlclkp)_} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend sinks {*}[tap_sinks [$output getNet]]
     } else {
       lappend sinks $iterm

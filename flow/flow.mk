@@ -153,9 +153,14 @@ define flow_scan_check
 	grep -h "^check_scan:" $(FLOW_LOGS)/check_scan.log
 endef
 
-# clock tree, measured at both corners
+# clock tree, measured at both corners, and both modes timed as sign-off holds scan_en
 flow-cts: $(FLOW_BUILD)/cts.odb
 	$(call flow_clock_report,$(FLOW_BUILD)/cts.odb,clock_cts)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(FLOW_ENV) TDI_MODE=$$mode TDI_CORNER=$$corner $(OPENROAD) -exit -no_init flow/cts_modes.tcl \
+	    > $(FLOW_LOGS)/cts_$${mode}_$$corner.log 2>&1 || { tail -15 $(FLOW_LOGS)/cts_$${mode}_$$corner.log; status=1; }; \
+	  grep -h "^flow:\|_ns \|gating_" $(FLOW_LOGS)/cts_$${mode}_$$corner.log; \
+	done; done; exit $$status
 
 # scan chains
 flow-scan: $(FLOW_BUILD)/scan.odb

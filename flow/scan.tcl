@@ -8,6 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Follow a register's clock up the tree to the branch, or divider gate, that it hangs on.
+# A register gate is passed through to its clock. The gates of the exchange groups are
+# fed from the root, so their registers count as a branch of their own at the gate's feed.
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -15,7 +17,12 @@ proc clock_branch {inst} {
     if {$driver eq "NULL"} break
     set source [$driver getInst]
     if {[string match clock_branch_* [$source getName]]} { return [list [$source getName] clk_core] }
-    if {[string match *sdlclkp* [[$source getMaster] getName]]} { return [list [$net getName] [$net getName]] }
+    if {[regexp {^clock_gate_(.*)_local$} [$source getName]]} { return [list [$source getName] clk_core] }
+    if {[string match *sdlclkp* [[$source getMaster] getName]]} {
+      if {[string match u_clocking* [$source getName]]} { return [list [$net getName] [$net getName]] }
+      set net [[$source findITerm CLK] getNet]
+      continue
+    }
     set net [[$source findITerm A] getNet]
   }
   error "scan: [$inst getName] hangs on no branch of the clock tree"
@@ -50,8 +57,15 @@ puts "flow: $flops scan flops on [dict size $branches] branches"
 # The walk starts in the south-west corner with clk_eq, crosses the south row to clk_dm,
 # and then snakes north row by row, so that each chain stays within few branches.
 proc branch_rank {name} {
+  global block
   if {$name eq "clk_eq"} { return [list 0 -1] }
   if {$name eq "clk_dm"} { return [list 0 2] }
+  # An exchange group sits beside its port stage, at the south ends of the west and east edges.
+  if {[string match clock_gate_* $name]} {
+    set gate_x [lindex [[$block findInst $name] getLocation] 0]
+    set root_x [lindex [[$block findInst clock_root] getLocation] 0]
+    return [list 0 [expr {$gate_x < $root_x ? -0.5 : 1.5}]]
+  }
   regexp {clock_branch_(\d+)_(\w+)} $name -> row side
   set eastward [expr {$row % 2 == 0}]
   return [list $row [expr {($side eq "east") == $eastward}]]
@@ -85,11 +99,12 @@ foreach branch $walk {
 }
 
 # cut the walk into balanced chains
-# A chain must end on a clk_core flop that no input port feeds, so that its scan output
-# leaves no synchronizer's first stage, and so its output budget counts from clk_core.
+# A chain must end on a flop of a clk_core branch that no input port feeds, so that its
+# scan output leaves no synchronizer's first stage, and so its output budget counts from
+# clk_core.
 proc safe_end {entry} {
-  lassign $entry inst x y clock
-  if {$clock ne "clk_core"} { return 0 }
+  lassign $entry inst x y clock branch
+  if {$clock ne "clk_core" || ![string match clock_branch_* $branch]} { return 0 }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
     if {[from_port [$iterm getNet]]} { return 0 }

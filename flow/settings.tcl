@@ -52,6 +52,11 @@ set cts_tap_least_sinks 10
 set cts_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_leaf_cluster_size 30
 set cts_leaf_cluster_diameter 60
+set cts_gate_copy_cell sky130_fd_sc_hd__sdlclkp_4
+set cts_gate_cluster_size 8
+set cts_gate_cluster_reach 60.0
+set cts_tap_max_loads 16
+set cts_leaf_registers 10
 set cts_wide_width {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
 set cts_wide_spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6}
 

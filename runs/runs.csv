@@ -35,3 +35,6 @@ closure_a1aee8f,2026-12-22,commit a1aee8f netlist (flow of f80ee6f; 8 threads; r
 clean_rebuild_857b388,2026-12-22,fresh clone of 857b388 (make signoff; 8 threads),GDS and full sign-off (SIGNOFF PASS; every step passed),0.222,0.000,0.111,0,0,588240,69273
 views_model_outputs,2026-12-22,commit 6c872aa (make flow-final and make views; 8 threads),GDS and views (views equal to the committed ones; make views-check passed),0.033,0.000,0.118,0,0,588240,69273
 views_output_axes,2026-12-22,closure_a1aee8f layout (6c872aa rebuild; views of the output table fix),views and view checks (make views-check passed; views-check-test 12 of 12),0.033,0.000,0.118,0,0,588240,69273
+cts_gated_1,2026-12-22,commit 1784c8e netlist (gated RTL; make flow-place 6 threads then make flow-cts 8 threads; copies by place on 1.1's taps),clock tree (clock report: clk_core 2.480-3.452 ns skew 0.972 ns at ss; not routed),0.036,0.000,0.052,not routed,not run,453552,55138
+cts_gated_2,2026-12-22,same placement as cts_gated_1 (make flow-cts 8 threads; taps split by loads),clock tree (clock report: clk_core 2.289-3.410 ns skew 1.121 ns at ss; not routed),0.036,0.000,0.052,not routed,not run,453552,55138
+cts_gated_3,2026-12-22,commit 1784c8e netlist with copies before global placement (make flow-cts 8 threads from synthesis),clock tree (clock report: clk_core 2.214-3.383 ns skew 1.170 ns at ss; not routed),0.088,0.000,0.051,not routed,not run,470130,56030

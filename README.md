@@ -28,6 +28,21 @@ Release 1.0 is commit 6325839 (closure_adbc3a4, and a clean rebuild from commit 
 runs/clean_rebuild_e02106b.rst). To rebuild it, clone the repository, check out commit
 6325839 and run `make signoff` (about 2.5 hours on 8 threads).
 
+## Register clock gating on main (not released)
+
+The head of main is not a release. It holds the RTL of the register clock
+gating planned for release 1.2 (Register clock gating in the plan): 157
+register gates over 5,577 flip-flops, 346,066 um2 and 48,749 synthesized
+cells, a start of 45.86% in the frozen core, the testbench's logs equal to
+1.1's, and no port differing from 1.1's RTL in 1,263,560 cycles of
+`make lockstep` (runs/rtl_freeze.rst, runs/lockstep_gated.rst). Its clock
+tree was built in three arrangements, and each missed the 3.0 ns cap and
+the 0.6 ns skew at ss at CTS, at best 2.214 to 3.383 ns with 1.170 ns of
+skew (runs/cts_gated.rst). None was routed, and its power was not
+measured. Release 1.1 therefore stays the release, and its 46.77% start
+stays in signoff/pending. `make signoff` on main is expected to stop at
+the clock report; it was not run.
+
 ## Area recovery in release 1.1
 
 The changes are a fix of a CTI handover at one marker that 1.0 got wrong (A6 of the Design
@@ -85,8 +100,16 @@ Open items (one of them, the starting utilization, stands in signoff/pending; no
 - The starting utilization of 46% is missed (46.77%), so release 1.1 is not signed off
   at every target. The gated RTL of release 1.2 on main starts at 45.86%, and the
   floorplan rules now hold the start between 45% and 46% (the 1.1 floorplan fails
-  them). The row start_utilization stays in signoff/pending until 1.2 is released.
-- Three mutants survive. Two are new in 1.1: last_free inverted in the bank scheduler's
+  them). The gated RTL's tree does not meet the cap (runs/cts_gated.rst), so the row
+  start_utilization stays in signoff/pending.
+- On the gated RTL of main, sign-off's draw caught 26 of 30 mutants and 19 of 20 in
+  control logic (coverage 99.86% of lines and 99.65% of branches), within the bars. Its
+  survivors are the two of 1.1 below that remain in its draw (last_free and
+  single_place) and three new ones: plp_start[2] inverted in the read engine's
+  freed_clear, the clock pin of one bank queue entry's gate inverted, and the condition
+  that clears the read engine's freed_column stuck at 1. Their tests wait until the
+  testbench is unlocked.
+- Three mutants survive on release 1.1. Two are new in 1.1: last_free inverted in the bank scheduler's
   full flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
   single_place stuck at 0 (runs/rtl_freeze.rst). Their tests wait until the testbench is
   unlocked after 1.1. The third is 1.0's mutant of the read engine's PREPARE_STEPS case
@@ -163,7 +186,7 @@ compare's bad-input cases.
 | `make lockstep` and `make lockstep-broken` | the working tree's RTL beside release 1.1's (commit a1aee8f, or LOCKSTEP_REFERENCE) under every run of the testbench (Verilator) and the handover and four-state benches (Icarus), every output compared in every core cycle; the broken case must end in a mismatch |
 | `make handover` | Icarus runs in which CTI passes from one PLP to another at one marker (cti), and an HTI PLP starts at the marker that stops a CTI PLP (hti), checked cell by cell; `make handover-broken` shows cti failing without the CTI wait and hti failing when the leaving PLP still counts as CTI |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
-| `make flow-cts` | the clock tree and its insertion, skew and alignment report |
+| `make flow-cts` | the clock tree and its insertion, skew and alignment report, then each mode's timing at ss and ff with scan_en held as sign-off holds it (flow/cts_modes.tcl) |
 | `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in, antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
 | `make flow-eco` | the flow up to the slew ECO and the antenna rounds after it, with the ECO's summary |
 | `make flow-clock-test` | the clock report on the tree, on a copy with one late register and on a database without a tree |
