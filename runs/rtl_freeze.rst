@@ -581,3 +581,18 @@ The bank queue entries now sit in the scheduler's generate blocks
 (g_bank[b].g_entry[p].entry_*), and the engines keep each per-PLP context
 in a local register of its generate block, so the flip-flops of those
 groups have new names in the netlist.
+
+On this RTL, sign-off's coverage and mutants (``signoff run --only
+coverage,mutants`` on 4 threads) passed: 99.86% of lines and 99.65% of
+branches, 26 of 30 mutants and 19 of 20 in control logic caught. The
+draw changed with the new code. Its survivors are 1.1's last_free and
+single_place mutants and three new ones: plp_start[2] inverted in the read
+engine's freed_clear, the clock of the gate of bank 0's entry 0 inverted at
+the gate cell of bank 3's entry 2, and the condition that clears
+freed_column stuck at 1. They wait for better tests until the testbench is
+unlocked.
+
+Placed at ss with scan flops, the gates, 5% derate and 0.4 ns uncertainty
+(``make flow-place``, ideal clocks, gating checks included), this RTL gave
+setup +0.036 ns and hold +0.052 ns, and +0.088 ns and +0.051 ns with the
+copies of arrangement 3 made before placement (runs/cts_gated.rst).
