@@ -51,7 +51,7 @@ for fault in "${faults[@]}"; do
   case "$fault" in
     cti)
       echo "handover: broken run, a PLP entering CTI does not wait for the PLP leaving it"
-      perl -0pi -e 's/(work_cells <= \(operand == 20.d0\) \? 19.d0 : triangle;\s+phase\s+<= )PHASE_HANDOVER;/$1PHASE_LOAD;/' "$input"
+      perl -0pi -e 's/(PHASE_START_ROW: begin\s+phase\s+<= )PHASE_HANDOVER;/$1PHASE_LOAD;/' "$input"
       ;;
     hti)
       echo "handover: broken run, a PLP entering HTI does not wait for a PLP leaving CTI"
