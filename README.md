@@ -13,7 +13,7 @@ with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](runs/closure_a1aee8f.png)
 
-Release 1.1 is commit 0b541cd. It recovers area from release 1.0 with the same function, on the
+Release 1.1 is commit 0b541cd; to rebuild it, clone the repository, check out that commit and run `make signoff` (about 75 minutes on 8 threads). It recovers area from release 1.0 with the same function, on the
 same outline, macro places, grid and constraints. Its RTL (commit a1aee8f) has been taken to a GDS by the
 flow of commit f80ee6f (runs/closure_a1aee8f.rst). On that layout
 `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS with 30 groups passed, and
