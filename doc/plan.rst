@@ -770,9 +770,9 @@ The first synthesis gave 63,567 cells at depth 16, so QUEUE_DEPTH is 8,
 the smallest legal depth. The in-place HTI map then took release 1.0 to
 66,407 synthesized cells (455,889 um2) and 73,411 placed, which start at
 47.8% in the frozen core. Release 1.1 recovers area with the same function,
-toward the 46% that the outline was sized for (354,093 um2 of synthesized
+toward the 46% that the outline was sized for (354,076 um2 of synthesized
 cells). Its RTL (commit a1aee8f) synthesizes to 53,587 cells and 397,910
-um2 and starts at 46.77%, which misses 46% by 43,817 um2, and its layout
+um2 and starts at 46.77%, which misses 46% by 43,834 um2, and its layout
 holds 69,273 cells (runs/closure_a1aee8f.rst). The planned size is
 corrected to these figures. runs/rtl_freeze.rst gives them by unit, and
 the README lists the three attempts at 46%.

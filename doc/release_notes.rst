@@ -30,8 +30,8 @@ Release 1.1 is release 1.0's block with the same function in less logic,
 on the same outline, macro places, grid and constraints. The RTL of
 commit a1aee8f synthesizes to 397,910 um2 and 53,587 cells, against 1.0's
 455,889 um2 and 66,407, and starts at 46.77% utilization in the frozen
-core, against 47.78%. The specification's 46% (354,093 um2) is not met:
-the release misses it by 43,817 um2, and the planned size is corrected to
+core, against 47.78%. The specification's 46% (354,076 um2) is not met:
+the release misses it by 43,834 um2, and the planned size is corrected to
 these figures. Three attempts at 46% are recorded in the README. Release
 1.1 is the one of them that passed everything that 1.0 passes. It draws
 112.6 mW on the workload at tt, against 1.0's 116.4 mW.
@@ -49,7 +49,7 @@ Release 1.1 passes every check of the sign-off command, but it misses the
 specification's 46% starting utilization, which the floorplan rules measure
 and the command does not. It is therefore not signed off at every target,
 and the miss stands in signoff/pending under the project's own key
-start_utilization (46.77% against 46%, 43,817 um2 of synthesized cells over).
+start_utilization (46.77% against 46%, 43,834 um2 of synthesized cells over).
 
 Changes from 1.0
 ~~~~~~~~~~~~~~~~

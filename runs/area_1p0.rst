@@ -4,8 +4,12 @@ Area of release 1.0 and the plan for 1.1
 Release 1.0 (RTL 5662e64, flow adbc3a4) synthesizes to 66,407 cells and
 455,889 um2 of cells. With the 2,276,308 um2 of the eight macros it starts at
 47.78% utilization in the frozen core of 2,829.46 x 2,020.96 um
-(5,718,264 um2). The specification's 46% leaves 354,093 um2 for the cells,
-101,796 um2 (22.3%) less than 1.0.
+(5,718,225 um2). The specification's 46% leaves 354,076 um2 for the cells,
+101,813 um2 (22.3%) less than 1.0.
+(Corrected after release 1.1: this record first gave the core as
+5,718,264 um2 and the allowance as 354,093 um2, an arithmetic slip: the
+core's sides in flow/settings.tcl multiply to 5,718,225 um2, and 46% of
+that less the macros is 354,076 um2.)
 
 The figures below come from the 1.0 synthesized netlist (build/flow/synth.v
 of closure_adbc3a4, byte-identical in clean_rebuild_e02106b) with the ss
@@ -183,7 +187,7 @@ the others are estimates from the groups above.
 M1 to R1 add up to 131,961 um2 at the 1.0 mapping. The RTL items (66,000)
 shrink with the area mapping, which gave 14.5% less area overall; counted at
 85% they give about 56,100 um2 on top of M1, 122,000 um2 in all, against
-the 101,796 um2 needed. The reserve, if the measured savings fall short:
+the 101,813 um2 needed. The reserve, if the measured savings fall short:
 
 .. list-table::
    :header-rows: 1

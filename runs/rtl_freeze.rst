@@ -442,7 +442,7 @@ which varies with the rest of the netlist.
 The synthesized area is 59,462 um2 (13.0%) less than 1.0 and 12,727 cells
 fewer. With the macros it starts at 46.74% utilization in the frozen
 core, against 47.78% for 1.0 and the specification's 46%: 42,334 um2 of
-cells over the 354,093 um2 that 46% allows. The plan's RTL items came to
+cells over the 354,076 um2 that 46% allows. The plan's RTL items came to
 57,447 um2 of the 78,700 estimated (S1, which was in reserve, included):
 
 ===== ============ ==========

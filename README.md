@@ -19,7 +19,7 @@ flow of commit f80ee6f (runs/closure_a1aee8f.rst). On that layout
 `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS with 30 groups passed, and
 `signoff run signoff/tdi.toml --release` at commit f8b5e52 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending). The project's own
 checks on the same layout pass too: the scan shift, the chain trace, the floorplan rules,
-the clock report and the hand-off view checks. Release 1.1 therefore passes every check of the sign-off command, but it misses the specification's 46% starting utilization (46.77%, measured by the floorplan rules), so it is not signed off at every target. That miss stands in signoff/pending under the project's own key start_utilization, and with it the release run no longer has nothing pending. `make signoff` from a clean checkout was run: from from a fresh clone of commit 857b388 with an empty build/ and HOME on 8 threads, `make signoff` passed every step in 74 min 34 s, its sign-off command ended in SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's layout: the same final DEF, netlist, views and reports, and the GDS equal by geometry (runs/clean_rebuild_857b388.rst). The table gives each target
+the clock report and the hand-off view checks. Release 1.1 therefore passes every check of the sign-off command, but it misses the specification's 46% starting utilization (46.77%, measured by the floorplan rules), so it is not signed off at every target. That miss stands in signoff/pending under the project's own key start_utilization, and with it the release run no longer has nothing pending. `make signoff` from a clean checkout was run: from a fresh clone of commit 857b388 with an empty build/ and HOME on 8 threads, `make signoff` passed every step in 74 min 34 s, its sign-off command ended in SIGNOFF PASS with the record's 17 figures matched, and it rebuilt the closing run's layout: the same final DEF, netlist, views and reports, and the GDS equal by geometry (runs/clean_rebuild_857b388.rst). The table gives each target
 against release 1.1's figure, with the run that made it. Runs are recorded in
 [runs/](runs/), and the open items in [signoff/pending](signoff/pending). The release notes
 (doc/release_notes.rst) compare 1.1 with 1.0.
@@ -51,8 +51,8 @@ shared adders in both engines, and bank queue entries that stay where they are w
 (runs/rtl_freeze.rst). The testbench is the one of release 1.0, unchanged and locked, and
 every throughput window that it measures is equal to 1.0's.
 
-The specification's 46% starting utilization in the frozen core allows 354,093 um2 of
-synthesized cells. Release 1.1 starts at 46.77% and misses it by 43,817 um2. Three attempts
+The specification's 46% starting utilization in the frozen core allows 354,076 um2 of
+synthesized cells. Release 1.1 starts at 46.77% and misses it by 43,834 um2. Three attempts
 were made, and the one that ships is the best that passes everything that 1.0 passes and
 draws no more power:
 
@@ -60,7 +60,7 @@ draws no more power:
 |---|---|---|---|---|
 | release 1.0 | 455,889 um2, 66,407 cells | 47.78% | | runs/area_1p0.rst |
 | area mapping in ABC, 1.0 RTL | 389,928 um2, 44,767 cells | 46.6% | 3.98 ns late at placement, and only 19,580 um2 smaller once placed; withdrawn | runs/area_mapping.rst |
-| RTL items of the plan, **release 1.1** (commit a1aee8f; af62f5c and 2c45b5b before it) | 397,910 um2, 53,587 cells | 46.77% | 43,817 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay. Signed off: setup +0.222 ns, hold +0.111 ns, 112.6 mW on the workload (1.0: 116.4) | runs/rtl_freeze.rst, runs/closure_a1aee8f.rst |
+| RTL items of the plan, **release 1.1** (commit a1aee8f; af62f5c and 2c45b5b before it) | 397,910 um2, 53,587 cells | 46.77% | 43,834 um2 over; the bank queue's 1,664 payload and row flip-flops and the per-PLP contexts stay. Signed off: setup +0.222 ns, hold +0.111 ns, 112.6 mW on the workload (1.0: 116.4) | runs/rtl_freeze.rst, runs/closure_a1aee8f.rst |
 | clock gating of 94 register groups (a trial whose RTL was not kept; release 1.2 gates the registers again on main) | 352,194 um2, 49,215 cells | 45.97% | meets the area, but the clock tree reaches 3.6 ns at ss, over the 3.0 ns cap and the 0.6 ns skew, in nine trials; not routed, power not measured | runs/area_clock_gating.rst |
 
 The closure trials of af62f5c and 2c45b5b (runs/closure_af62f5c.rst,
@@ -76,7 +76,7 @@ the check could not pair; commit a1aee8f declares it as a packed array.
 | Throughput, every window that the testbench measures | at most 11 | worst 9.165 written and 9.637 released (the 600-cell in-place HTI interleaved window), every window equal to 1.0's; workload 8.165 and 8.061, fec5 8.237 and 8.256, hti_full 8.999 and 9.031 | signoff bench logs, closure_a1aee8f |
 | RTL line and branch coverage | at least 90% | 99.857% and 99.636% | signoff coverage, closure_a1aee8f |
 | Mutants caught, all and control | 85% and 70% | 28 of 30 and 19 of 20 (survivors below) | signoff mutants, closure_a1aee8f |
-| Starting utilization in the frozen core | 46% | 46.77%, missed by 43,817 um2 of synthesized cells (1.0: 47.78%) | floorplan, closure_a1aee8f |
+| Starting utilization in the frozen core | 46% | 46.77%, missed by 43,834 um2 of synthesized cells (1.0: 47.78%) | floorplan, closure_a1aee8f |
 | Placed cells (estimate 37,000) | estimate | 60,788 after placement (+64%), 69,273 routed with diodes and ECO cells (1.0: 73,411 and 84,279) | closure_a1aee8f |
 | Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.136 to 2.649 ns at ss, 0.820 to 1.010 ns at ff; clk_eq and clk_dm 2.195 to 2.311 ns at ss | clock report read back, closure_a1aee8f |
 | Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.513, clk_eq 0.015, clk_dm 0.086 ns | clock report read back, closure_a1aee8f |
