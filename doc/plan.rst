@@ -649,6 +649,147 @@ stays the release. A tree that closes with these gates needs each copy's
 registers placed in one region, or a tree with one stage more above the
 leaves and one stage less elsewhere.
 
+Register placement by gate (second attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second attempt keeps the tree's stages (root, trunk, branch line, tap,
+leaf) and removes the cause recorded for the three arrangements: each
+copy's registers are placed together before the tree is built.
+
+Copy groups. The groups are formed before global placement from the RTL's
+structure: each register gate's flip-flops are taken in name order, so
+that the bits of one register and the entries of one register file or
+queue lie next to each other, and cut into groups of at most eight
+(cts_gate_cluster_size). The gate keeps the first group and a copy of it
+(sdlclkp_4, same enable and test enable) takes each further one. Counted
+on the synthesized netlist of the gated RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - register gates (divider and exchange gates not counted)
+     - 156, of 4 to 266 flip-flops each
+   * - gated flip-flops
+     - 5,542
+   * - copy groups at eight (at six, ten, twelve)
+     - 760 (999, 622, 540)
+   * - clk_core flip-flops under no gate and on the taps
+     - 1,385, about 140 leaves at ten each; the tree builder made
+       248 to 368 in the three arrangements
+   * - leaf level: copies and leaves
+     - 1,010 to 1,130 (1.1: 709 leaves)
+
+Stage budget. The tap and branch-line stages are loaded by pins and wire.
+A copy's clock pin is 4.0 fF (sdlclkp_4 CLK) and a leaf's is 7.45 fF
+(clkbuf_16 A), so the leaf level's pins load the taps with
+760 x 4.0 + 248 to 368 x 7.45 = 4.9 to 5.8 pF, against 1.1's
+709 x 7.45 = 5.28 pF. What grows is the number of points, and with it the
+wire. The estimate below takes a tap's wire as a Steiner tree over its
+loads in a region of 300 by 250 um (the tap span by the row pitch),
+0.7 x sqrt(loads x area), at 0.18 fF/um (the platform's met3 and met4
+figures), and the clkbuf_16 rise delay at 0.30 ns of input slew from the
+kit's ss tables (scripts/gate_budget.py), which grows by 1.05 ps per fF
+between 100 and 400 fF.
+
+1.1's own stages were measured on its CTS database, rebuilt from commit
+0b541cd with ``make flow-cts`` (clk_core 2.375 to 2.868 ns and 0.493 ns of
+skew at ss, as recorded), from each stage buffer's input to its loads'
+inputs at ss on placement parasitics:
+
+.. list-table:: Stages of 1.1's tree at CTS, ss
+   :header-rows: 1
+
+   * - Stage
+     - Loads
+     - Delay to the loads' inputs
+   * - branch line (13 lines)
+     - 1 to 8 taps
+     - 0.393 ns at one tap, 0.584 to 0.673 ns at five to eight
+   * - tap, untrimmed (41 of 58)
+     - 8 leaves
+     - 0.335 to 0.514 ns
+   * - tap, untrimmed
+     - 16 or 17 leaves
+     - 0.432 to 0.644 ns
+   * - leaf inputs
+     - 709 leaves
+     - 2.066 to 2.453 ns
+
+So a tap of 16 loads costs about 0.1 ns more than one of 8, and a branch
+line of eight taps about 0.25 ns more than one of one. A leaf level of
+1,010 to 1,130 loads in taps of at most 16 needs about 70 to 80 taps (1.1:
+58), which adds one or two taps to the busiest branch lines, at about
+0.04 ns a tap (0.393 ns at one tap to 0.673 ns at eight).
+
+.. list-table:: Estimated stage loads and delays at ss, placement parasitics
+   :header-rows: 1
+
+   * - Stage
+     - 1.1 (709 leaves on 58 taps)
+     - Gated, taps split at 16 loads (about 75 taps)
+   * - tap load, typical
+     - 12 leaves: 91 fF pins and 121 fF wire, 212 fF, 0.538 ns
+     - 14 loads, seven in ten copies: 70 fF pins and 129 fF wire,
+       199 fF, 0.524 ns
+   * - tap load, largest
+     -
+     - 16 leaves: 119 fF pins and 138 fF wire, 257 fF, 0.585 ns
+   * - branch line, most taps
+     - 8 taps
+     - 9 or 10 taps: 0.04 to 0.08 ns later
+   * - latest leaf input (1.1 measured)
+     - 2.453 ns
+     - 2.45 to 2.53 ns
+   * - copy stage at eight registers drawn together (13 fF pins, about
+       8 fF wire)
+     -
+     - 0.45 to 0.47 ns (leaf buffer 0.38 ns)
+   * - latest gated register
+     - 2.868 ns (latest register)
+     - 2.93 to 3.01 ns
+
+So at eight registers a copy the leaf level's pins load the taps as 1.1's
+leaves did, and the latest leaf input stays at 2.45 to 2.53 ns if the
+taps are split at 16 loads. The count is not cut further. The skew then
+runs from 1.1's earliest register (2.375 ns) to 2.93 to 3.01 ns, 0.55 to
+0.63 ns, so the early taps' trim decides whether the skew meets, and the
+arrangement is judged on the clock report at CTS.
+
+Placement. After the first global placement each copy group is drawn to
+its registers' centroid as one block (its registers in columns 1.6
+register widths apart on consecutive rows, the copy beside them), held
+fixed while an incremental global placement moves the rest of the logic,
+and released for legalization (flow/global_place.tcl). A block that would
+come within 5 um of a macro or a channel blockage is left where it is.
+After placement the tree splits each group by place (at most eight
+registers within 60 um of the first) and reports the registers per copy,
+the farthest register from its copy and the groups split.
+
+Placed timing. At global placement and placement each copy's clock pin is
+set 0.47 ns ahead of the ideal clock (flow/load.tcl, tdi_copy_lead), the
+copy's delay at about 25 fF at ss, so that the clock-gating checks read
+what they read after the tree, with OCV and uncertainty in. A placement
+is accepted at no worse than 1.1's -0.148 ns at ss. An enable that misses
+by more than placement's repair recovers is moved a cycle earlier in the
+RTL before the tree is built.
+
+Exchange registers. The clk_core registers that exchange data with clk_eq
+and clk_dm are taken from the clock report's exchange pairs, not from a
+list. The release unit's head group stays fed from the root as the
+divider gates are. Each ungated exchange register (core_word, head_valid,
+loaded_copy) must sit on a tap whose registers come within 0.4 ns of its
+divided clock's, and the clock report's pairs show it at CTS.
+
+Judgement. The clock report at CTS on placement parasitics decides, at ss
+and ff: the skew within each clock and the exchange pairs meet their
+limits there, and the insertion may exceed the 3.0 ns cap by at most
+0.19 ns, the amount by which 1.1's leaf inputs came earlier extracted
+than at CTS (the offset lies above the leaves and barely moves the skew).
+Such a tree is routed and judged on sign-off's extraction. At most three
+placement arrangements are built, each from the report of the one before.
+
 Size and power
 ~~~~~~~~~~~~~~
 

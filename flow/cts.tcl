@@ -17,6 +17,17 @@ set cts_tap_max_sinks 190
 # A tap whose sinks are on average this much earlier than the reference tap's gets a
 # buffer after it (see the trim below).
 set cts_trim_threshold 0.18
+# A tap's ungated registers get a tree of their own only if there are this many (see
+# the taps below).
+set cts_tap_least_leaf_sinks 4
+set cts_small_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set small_leaves 0
+# A branch line drives at most this many taps (see the branches below).
+set cts_branch_max_taps 8
+# An ungated exchange register more than the margin from a partner's clock moves to a
+# leaf within the reach (see the exchange registers below).
+set cts_exchange_margin 0.3
+set cts_exchange_reach 300.0
 
 # The net takes its driver's name with a suffix. A net named exactly as its buffer
 # makes the written Verilog declare one name twice, and a SPEF read back then loses the net.
@@ -69,6 +80,28 @@ foreach iterm [$root_net getITerms] {
 puts "flow: [llength $sinks] registers, [llength $sram_clocks] SRAMs, [llength $gates] gates fed from the root\
   and [llength $register_gates] register gates on the port net"
 
+# find the clk_core registers that exchange data with clk_eq or clk_dm
+# They are found as the clock report finds them, from the timed paths between the clocks,
+# here before the tree is built (see the exchange registers below).
+proc register_clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate is_register_clock]} { return $candidate }
+  }
+  return ""
+}
+set exchange {}
+foreach {from to} {clk_core clk_eq clk_eq clk_core clk_core clk_dm clk_dm clk_core} {
+  foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set launch [register_clock_pin [get_property $path_end startpoint]]
+    set capture [register_clock_pin [get_property $path_end endpoint]]
+    if {$launch eq "" || $capture eq ""} continue
+    lassign [expr {$from eq "clk_core" ? [list $launch $capture] : [list $capture $launch]}] core other
+    dict lappend exchange [get_full_name $core] [get_full_name $other]
+  }
+}
+puts "flow: [dict size $exchange] clk_core registers exchange data with clk_eq or clk_dm"
+
 # copy each register gate into clusters of its registers
 # A copy takes the place of a leaf buffer: its clock comes from the tap and it drives its
 # registers alone. sdlclkp_4 is a weaker driver than the leaf buffer (0.44 ns at ss at
@@ -103,6 +136,9 @@ set copy_master [[ord::get_db] findMaster $cts_gate_copy_cell]
 set gated_entries {}
 set copies {}
 set copied_registers 0
+set split_groups 0
+set copy_counts {}
+set copy_reaches {}
 foreach gate $register_gates {
   set gate_inst [$gate getInst]
   set gate_net [[$gate_inst findITerm GCLK] getNet]
@@ -115,7 +151,9 @@ foreach gate $register_gates {
   if {![llength $entries]} { error "cts: register gate [$gate_inst getName] drives nothing" }
   # The gate itself becomes the first copy, so that the RTL's instance stays.
   set index 0
-  foreach cluster [gate_clusters $entries] {
+  set clusters [gate_clusters $entries]
+  if {[llength $clusters] > 1} { incr split_groups }
+  foreach cluster $clusters {
     if {$index == 0} {
       set copy $gate_inst
       $copy swapMaster $copy_master
@@ -141,6 +179,13 @@ foreach gate $register_gates {
       lappend gated_entries [list [$copy findITerm CLK] $x $y [$copy getName]]
     }
     set count [llength $cluster]
+    set reach 0.0
+    foreach entry $cluster {
+      lassign $entry iterm x y
+      set reach [expr {max($reach, abs($x - $sum_x / $count) + abs($y - $sum_y / $count))}]
+    }
+    lappend copy_counts $count
+    lappend copy_reaches $reach
     $copy setLocation [expr {round($sum_x / $count * $dbu) - [$copy_master getWidth] / 2}] \
       [expr {round($sum_y / $count * $dbu)}]
     $copy setPlacementStatus PLACED
@@ -150,6 +195,14 @@ foreach gate $register_gates {
   }
 }
 puts "flow: [llength $copies] copies of [llength $register_gates] register gates for $copied_registers registers"
+# registers per copy and the farthest register from its copy's place (Manhattan)
+set ranked_counts [lsort -integer $copy_counts]
+set ranked_reaches [lsort -real $copy_reaches]
+puts [format "flow: registers per copy median %d, tenth percentile %d; farthest register from its copy median %.1f um, largest %.1f um; %d of %d groups split by place" \
+  [lindex $ranked_counts [expr {[llength $ranked_counts] / 2}]] \
+  [lindex $ranked_counts [expr {[llength $ranked_counts] / 10}]] \
+  [lindex $ranked_reaches [expr {[llength $ranked_reaches] / 2}]] [lindex $ranked_reaches end] \
+  $split_groups [llength $register_gates]]
 
 # sort the sinks into rows and sides
 # Each row of the floorplan gets one east and one west branch off the trunk. A sink
@@ -285,6 +338,11 @@ foreach gate $gates {
   lappend fixed [add_clock_buffer ${name}_local $x [expr {$y + 2.72}] $gate_net $local_net]
   $gate connect $local_net
   lappend wide_nets $gate_net
+  # The exchange gate is the RTL's smallest gate (sdlclkp_1), which drives the root of
+  # its group's tree. In the second gated attempt a far group split off that root loaded
+  # it and clocked the head registers at 3.71 ns. It takes the copies' cell, as the
+  # divider gates are (sdlclkp_4).
+  if {[[$gate_inst getMaster] getName] ne $cts_gate_copy_cell} { $gate_inst swapMaster $copy_master }
   puts [format "flow: %s fed from the root by %s" [$gate_inst getName] $name]
 }
 
@@ -293,10 +351,7 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
   lassign $key row side
   set line [row_line $row]
   set offset [expr {$side eq "west" ? -12.0 : 12.0}]
-  set branch_net [add_clock_net clock_branch_${row}_$side]
   set trunk_net [expr {$line <= $trunk_middle ? $lower_net : $upper_net}]
-  lappend fixed [add_clock_buffer clock_branch_${row}_$side [expr {$trunk_x + $offset}] $line $trunk_net $branch_net]
-  lappend wide_nets $branch_net
 
   set index 0
   set registers 0
@@ -327,8 +382,35 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
       lappend taps [list [lrange $sorted $first [expr {$first + $size - 1}]] 1]
     }
   }
+  # drive the branch's taps from one line for every cts_branch_max_taps of them
+  # In the first arrangement of the second gated attempt the leaf level's 1,100 loads
+  # came to 87 taps, and the branch lines of the input unit's rows drove 13 and 15 taps
+  # (1.1: at most 8). Their taps' registers came 0.2 to 0.3 ns after the others'. The
+  # taps of such a branch are cut by distance from the trunk into lines of at most
+  # cts_branch_max_taps, each with its own buffer beside the trunk, so that each line
+  # carries no more taps than 1.1's did.
+  set taps [lsort -real -index 2 [lmap tap_entry $taps {
+    lassign $tap_entry tap split
+    set far 0.0
+    foreach entry $tap { set far [expr {$far + abs([lindex $entry 1] - $trunk_x)}] }
+    list $tap $split [expr {$far / max(1, [llength $tap])}]
+  }]]
+  set lines [expr {max(1, int(ceil([llength $taps] / double($cts_branch_max_taps))))}]
+  set per_line [expr {int(ceil([llength $taps] / double($lines)))}]
+  set line_nets {}
+  for {set part 0} {$part < $lines} {incr part} {
+    set name [expr {$part == 0 ? "clock_branch_${row}_$side" : "clock_branch_${row}_${side}_$part"}]
+    set net [add_clock_net $name]
+    lappend fixed [add_clock_buffer $name [expr {$trunk_x + $offset}] [expr {$line + $part * 2 * 2.72}] $trunk_net $net]
+    lappend wide_nets $net
+    lappend line_nets $net
+  }
+  if {$lines > 1} { puts "flow: branch ${row} $side drives [llength $taps] taps from $lines lines" }
+  set tap_number 0
   foreach tap_entry $taps {
     lassign $tap_entry tap split
+    set branch_net [lindex $line_nets [expr {$tap_number / $per_line}]]
+    incr tap_number
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -353,13 +435,41 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
     set tap_net [add_clock_net $name]
     set tap_y [expr {$split ? $sum_y / $count : $line}]
     lappend fixed [add_clock_buffer $name [expr {$sum_x / $count}] $tap_y $branch_net $tap_net]
+    # A tap's ungated registers get a tree of their own below it only if there are at
+    # least cts_tap_least_leaf_sinks of them. The tree builder skips a net of one sink and
+    # builds a lone root over two or three, whose removal below leaves them on the tap
+    # net: in the first tree of the second gated attempt five such registers were clocked
+    # a stage early (2.181 to 2.301 ns, against 2.45 ns for the next). Fewer get one leaf
+    # buffer at their centre instead. (Hung on the nearest leaf below no gate, as the
+    # stragglers are, they hung up to 830 um away where the taps hold mostly copies.)
+    set ungated [lmap entry $tap { expr {[lindex $entry 3] eq "" ? [lindex $entry 0] : [continue]} }]
+    if {[llength $ungated] && [llength $ungated] < $cts_tap_least_leaf_sinks} {
+      set leaf_x 0.0
+      set leaf_y 0.0
+      foreach iterm $ungated {
+        lassign [$iterm getAvgXY] found x y
+        set leaf_x [expr {$leaf_x + $x / double($dbu) / [llength $ungated]}]
+        set leaf_y [expr {$leaf_y + $y / double($dbu) / [llength $ungated]}]
+      }
+      set leaf_master [[ord::get_db] findMaster $cts_small_leaf_buffer]
+      set leaf [odb::dbInst_create $block $leaf_master leaf_$name]
+      $leaf setLocation [expr {round($leaf_x * $dbu) - [$leaf_master getWidth] / 2}] [expr {round($leaf_y * $dbu)}]
+      $leaf setPlacementStatus PLACED
+      set leaf_net [add_clock_net leaf_$name]
+      [$leaf findITerm A] connect $tap_net
+      [$leaf findITerm X] connect $leaf_net
+      foreach iterm $ungated { $iterm connect $leaf_net }
+      incr small_leaves
+      set ungated {}
+    }
     set leaf_sinks 0
     foreach entry $tap {
       lassign $entry iterm x y copy
       if {$copy ne ""} {
         dict incr copy_votes [list $copy [$tap_net getName]]
-        continue
       }
+    }
+    foreach iterm $ungated {
       $iterm connect $tap_net
       incr leaf_sinks
     }
@@ -370,6 +480,7 @@ foreach key [lsort -dictionary [dict keys $branch_sinks]] {
   }
   puts [format "flow: clock_branch_%s_%s at y = %.1f um, %d taps, %d sinks" $row $side $line $index $registers]
 }
+puts "flow: $small_leaves taps' few ungated registers on a leaf buffer of their own"
 
 # build the leaves below the taps and the gates
 # Only the listed nets get a tree, so the trunk and branches stay as placed here.
@@ -402,6 +513,12 @@ foreach name $tree_taps {
   set output_net [[$inst findITerm X] getNet]
   if {$output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
   set moved [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  # A root that drives registers itself is their leaf, and stays.
+  set leaf_root 0
+  foreach iterm $moved {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { set leaf_root 1 }
+  }
+  if {$leaf_root} continue
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $net
@@ -421,16 +538,22 @@ dict for {key votes} $copy_votes {
     dict set copy_tap $copy [list $tap $votes]
   }
 }
-set far_copies 0
-foreach copy $copies {
-  set clock_pin [$copy findITerm CLK]
-  if {[dict exists $copy_tap [$copy getName]]} {
-    $clock_pin connect [$block findNet [lindex [dict get $copy_tap [$copy getName]] 0]]
-    continue
-  }
-  lassign [$clock_pin getAvgXY] found x y
+# A tap takes at most cts_tap_max_loads loads, its tree's first level and its copies
+# counted as built. The split above counts a tap's leaves before the tree builder makes
+# them, and in the first tree of the second gated attempt one tap came to 18 loads and
+# clocked its copies' registers latest (2.934 ns). A copy whose tap is full goes to the
+# nearest tap with room.
+set tap_load_count {}
+foreach name $tap_nets {
+  set count 0
+  foreach iterm [[$block findNet $name] getITerms] { if {[$iterm isInputSignal]} { incr count } }
+  dict set tap_load_count $name $count
+}
+proc nearest_tap_with_room {x y} {
+  global tap_nets tap_load_count cts_tap_max_loads block
   set best ""
   foreach name $tap_nets {
+    if {[dict get $tap_load_count $name] >= $cts_tap_max_loads} continue
     lassign [[[$block findNet $name] getFirstOutput] getAvgXY] found tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -438,10 +561,34 @@ foreach copy $copies {
       set best_distance $distance
     }
   }
-  $clock_pin connect [$block findNet $best]
-  incr far_copies
+  if {$best eq ""} { error "cts: every tap holds $cts_tap_max_loads loads" }
+  return $best
 }
-puts "flow: [llength $copies] copies on their taps, $far_copies of them on the nearest tap"
+set far_copies 0
+set moved_copies 0
+# copies with the most votes are hung first
+set ranked_copies [lsort -integer -decreasing -index 1 [lmap copy $copies {
+  list $copy [expr {[dict exists $copy_tap [$copy getName]] ? [lindex [dict get $copy_tap [$copy getName]] 1] : 0}]
+}]]
+foreach entry $ranked_copies {
+  set copy [lindex $entry 0]
+  set clock_pin [$copy findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  if {[dict exists $copy_tap [$copy getName]]} {
+    set tap [lindex [dict get $copy_tap [$copy getName]] 0]
+    if {[dict get $tap_load_count $tap] >= $cts_tap_max_loads} {
+      set tap [nearest_tap_with_room $x $y]
+      incr moved_copies
+    }
+  } else {
+    set tap [nearest_tap_with_room $x $y]
+    incr far_copies
+  }
+  $clock_pin connect [$block findNet $tap]
+  dict incr tap_load_count $tap
+}
+puts "flow: [llength $copies] copies on their taps, $far_copies of them on the nearest tap,\
+  $moved_copies moved from a full tap"
 
 # hang each SRAM and each straggler on the nearest leaf
 # The tree builder gives a macro its own short branch and puts the registers beside it
@@ -617,6 +764,62 @@ dict for {name mean} $tap_means {
 }
 puts [format "flow: %d of %d taps trimmed, reference tap mean %.3f ns at the slow corner" $trimmed \
   [dict size $tap_means] $latest_tap]
+
+# hang the ungated exchange registers on leaves that come with their divided clock
+# The clk_core registers that exchange data with clk_eq or clk_dm are found as the clock
+# report finds them, from the timed paths between the clocks. In the three arrangements of
+# the first gated attempt the ungated ones (core_word, head_valid, loaded_copy) hung on
+# late taps and missed the 0.4 ns limit by up to 0.216 ns. Each ungated one whose clock
+# is more than cts_exchange_margin from a partner's moves to the leaf below no gate, within
+# cts_exchange_reach, whose registers' mean arrival is nearest its partners'. The release
+# unit's head group is fed from the root and is not moved.
+estimate_parasitics -placement
+set leaf_means {}
+foreach entry $leaf_nets {
+  lassign $entry net x y
+  set sum 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {$count} { lappend leaf_means [list $net $x $y [expr {$sum / $count}]] }
+}
+set exchange_moved 0
+set exchange_worst 0.0
+dict for {name partner_pins} $exchange {
+  set partners [lmap partner $partner_pins { get_property [get_pins $partner] arrival_max_rise }]
+  set pin [get_pins $name]
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [below_gate [$iterm getNet]]} continue
+  set own [get_property $pin arrival_max_rise]
+  set gap [tcl::mathfunc::max {*}[lmap partner $partners { expr {abs($partner - $own)} }]]
+  set exchange_worst [expr {max($exchange_worst, $gap)}]
+  if {$gap <= $cts_exchange_margin} continue
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach entry $leaf_means {
+    lassign $entry net net_x net_y mean
+    if {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu) > $cts_exchange_reach} continue
+    set leaf_gap [tcl::mathfunc::max {*}[lmap partner $partners { expr {abs($partner - $mean)} }]]
+    if {$best eq "" || $leaf_gap < $best_gap} {
+      set best $net
+      set best_gap $leaf_gap
+    }
+  }
+  if {$best eq "" || $best_gap >= $gap} {
+    puts [format "flow: exchange register %s is %.3f ns from a partner, and no leaf within reach is nearer" $name $gap]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr exchange_moved
+  puts [format "flow: exchange register %s moved to %s, %.3f ns from a partner instead of %.3f ns" $name \
+    [$best getName] $best_gap $gap]
+}
+puts [format "flow: %d clk_core exchange registers, %d moved to another leaf; largest gap before %.3f ns" \
+  [dict size $exchange] $exchange_moved $exchange_worst]
 
 # put the trunk and branches on the wide rule
 create_ndr -name clock_wide -width $cts_wide_width -spacing $cts_wide_spacing

@@ -28,6 +28,26 @@ proc tdi_read_constraints {} {
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 }
 
+# Set each register gate copy's clock pin ahead of its registers' by the copy's delay,
+# while the clocks are ideal. The divider gates and the exchange gate drive trees of their
+# own and keep the ideal clock. After the tree the clocks are propagated and these
+# latencies no longer apply.
+proc tdi_copy_lead {} {
+  global place_copy_lead
+  set copies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocking* [$inst getName]] || [string match *u_exchange_* [$inst getName]]} continue
+    # An ideal latency on a pin carries on to the clock pins after it, so the copy's
+    # output gets the registers' latency of zero back.
+    set_clock_latency -clock clk_core [expr {-$place_copy_lead}] [get_pins [$inst getName]/CLK]
+    set_clock_latency -clock clk_core 0.0 [get_pins [$inst getName]/GCLK]
+    incr copies
+  }
+  if {$copies == 0} { error "no register gate copy to set ahead" }
+  puts [format "flow: %d copies' clock pins set %.2f ns ahead of their registers" $copies $place_copy_lead]
+}
+
 proc tdi_open {stage} {
   global tdi_build
   tdi_read_libs

@@ -6,6 +6,7 @@ tdi_open global_place
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+tdi_copy_lead
 estimate_parasitics -placement
 
 # buffer the ports

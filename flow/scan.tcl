@@ -66,7 +66,7 @@ proc branch_rank {name} {
     set root_x [lindex [[$block findInst clock_root] getLocation] 0]
     return [list 0 [expr {$gate_x < $root_x ? -0.5 : 1.5}]]
   }
-  regexp {clock_branch_(\d+)_(\w+)} $name -> row side
+  regexp {clock_branch_(\d+)_(east|west)} $name -> row side
   set eastward [expr {$row % 2 == 0}]
   return [list $row [expr {($side eq "east") == $eastward}]]
 }

@@ -31,6 +31,14 @@ set place_density 0.60
 set place_setup_margin 0.0
 set place_slew_margin 20
 set place_macro_buffer sky130_fd_sc_hd__buf_4
+# A copy of a register gate drives its registers one stage after its own clock pin: at
+# placement each copy's clock pin is set this far ahead of its registers' (sdlclkp_4 at
+# about 25 fF at ss in the kit's tables). The copy groups are drawn together as blocks
+# whose register columns stand this many register widths apart, and no block comes
+# within the clearance of a macro or a channel blockage.
+set place_copy_lead 0.47
+set place_draw_spread 1.6
+set place_draw_clearance 5.0
 
 # clock-tree trial
 set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
