@@ -12,7 +12,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Leave room on the lower layers, which carry the pin access and most short nets.
 # met1 gives up more than the others, because its long runs broke the antenna rule.
-set route_adjustments {met1 0.55 met2 0.45 met3 0.35 met4 0.1}
+# With the register gates' copy groups drawn together, 1.1's derates (met1 0.55, met3
+# 0.35) left an overflow of 6 (1 on met1, 5 on met3) after 100 extra iterations, in two
+# gcells of a 90 x 80 um window at (1380, 750) um that holds 87 registers at 54% cell
+# density: blocks of the write engine's work register and the input unit's landing
+# registers, drawn to nearby centroids, where the settings buses cross. The whole design
+# uses 27% of the routing. met1 and met3 give up 5 points less.
+set route_adjustments {met1 0.50 met2 0.45 met3 0.30 met4 0.1}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

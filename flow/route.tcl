@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the global-route stage's adjustments
-set route_adjustments {met1 0.55 met2 0.45 met3 0.35 met4 0.1}
+set route_adjustments {met1 0.50 met2 0.45 met3 0.30 met4 0.1}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
