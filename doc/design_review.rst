@@ -511,3 +511,79 @@ at ff loses 0.02 to 0.06 ns at a copy, which hold repair absorbs, the gated
 registers behave as the enable flip-flops through resets, sync
 realignment, four-state start-up, scan shift and capture, and the copies
 do not disturb the divided clocks' definitions.
+
+Release 1.2 second attempt (register placement by gate)
+-------------------------------------------------------
+
+The second attempt (Register placement by gate in the plan) was reviewed
+before the job started, and its five findings were fixed in the plan
+(C1 to C5). The last column names the run that covers each; the runs are
+in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - At most eight registers a copy gives at least 760 copies, and with
+       the ungated registers' leaves the leaf level carries 1,010 to
+       1,290 loads, not 850 to 1,050. The only budget was built on 1.1's
+       taps at 709 loads; on the line to the third arrangement's taps the
+       latest register reaches 3.06 to 3.15 ns at CTS with 0.68 to
+       0.78 ns of skew.
+     - The plan counts the copy groups from the synthesized netlist (760
+       at eight), derives the tap and branch-line stages from the kit's
+       tables and 1.1's measured stages before placing (latest leaf input
+       2.45 to 2.53 ns with taps of at most 16 loads), and the tree drives
+       at most eight taps from a branch line.
+     - stage budget in the plan; clock report at CTS of tree c
+       (clk_core 2.443 to 2.915 ns, skew 0.472 ns at ss, 761 copies and
+       285 leaf buffers)
+   * - C2
+     - medium
+     - The CTS-to-extracted offset lies above the leaves and barely
+       changes skew, so a rule that routes any tree within the offset lets
+       a 0.82 ns skew through.
+     - Skew and the exchange pairs must meet at CTS, and only insertion
+       may use 0.19 ns of the offset.
+     - clock report at CTS of tree c (insertion within 3.0 ns, so the
+       offset was not used). On the final database of closure_6f0b729 the
+       extracted tree fails (clk_core 2.182 to 3.523 ns at ss) because of
+       one branch net's route, so this finding is not yet closed
+   * - C3
+     - medium
+     - Ideal clocks hide the gating checks: arrangement 3 placed at
+       +0.088 ns and read -0.501 ns after CTS.
+     - Each copy's clock pin is set 0.47 ns ahead of its registers at
+       placement, placement is held to 1.1's -0.148 ns, and enables that
+       miss by more than repair recovers move a cycle earlier in the RTL.
+     - placement of arrangement 2 at -0.055 ns with the lead; worst gating
+       setup +0.488 ns at CTS, so no enable was moved
+   * - C4
+     - medium
+     - head_valid and loaded_copy, plain clk_core registers outside the
+       head gate, and core_word hung on late taps in every arrangement
+       (exchange 0.522 to 0.616 ns).
+     - The exchange registers are read from the timed paths between the
+       clocks, and each ungated one more than 0.3 ns from a partner moves
+       to a leaf nearer its divided clock.
+     - clock report's exchange pairs at CTS of tree c (0.299 ns at ss,
+       none moved) and on the final database of closure_6f0b729 (0.356 ns
+       at ss, 0.152 ns at ff)
+   * - C5
+     - medium
+     - The floorplan rules' ceiling is 46.0%, so after a return to 1.1's
+       design CI's floorplan step fails on every landing.
+     - The rules keep 46% and accept 1.1's 46.77% only as the miss named
+       in signoff/pending under start_utilization.
+     - not on main: the gated design starts at 45.86% and did not return
+       to 1.1's. The rule and its bad-input case were written for the
+       return and run on 1.1's floorplan rebuilt from commit 0b541cd in a
+       separate checkout (7 of 7 floorplan cases as expected, the start
+       failing once the row was removed); they were not committed.

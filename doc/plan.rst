@@ -790,6 +790,23 @@ than at CTS (the offset lies above the leaves and barely moves the skew).
 Such a tree is routed and judged on sign-off's extraction. At most three
 placement arrangements are built, each from the report of the one before.
 
+Outcome of the second attempt. Two placement arrangements were built
+(runs/cts_by_gate.rst). With the logic placed again from scratch around
+the held groups, placement read -3.292 ns. With the placer restarted from
+the first placement, it read -0.055 ns with the copies' lead, a copy held
+a median of eight registers (tenth percentile four) with its farthest
+register at most 38 um away, and one group of 760 was split. On that
+placement the third tree met every clock target at CTS: clk_core 2.443 to
+2.915 ns with 0.472 ns of skew at ss, exchange pairs within 0.299 ns, from
+761 copies and 285 leaf buffers. Routed (runs/closure_6f0b729.rst), the
+layout passed DRC, LVS and the antenna rule and drew 79.80 mW on the
+workload at tt (12.26 mW of it in the clock network, against 1.1's 112.56
+and 25.11 mW), but sign-off failed: one branch line's route took 2.66 mm
+for a 400 um span and clocked its taps' registers at up to 3.523 ns, which
+fails the cap, the skew, the clock slew and 0.216 ns of setup, and sign-off's
+rtl check could not pair 48 of the bank scheduler's registers. Release 1.1
+stays the release until those two are fixed.
+
 Size and power
 ~~~~~~~~~~~~~~
 

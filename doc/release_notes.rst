@@ -11,8 +11,17 @@ RTL and taken to the clock tree, and not released. The RTL on main gates
 behaves as 1.1's at every port in every cycle of the lockstep run. Its
 clock tree missed the 3.0 ns insertion cap and the 0.6 ns skew at ss in
 three arrangements (at best 2.214 to 3.383 ns and 1.170 ns at CTS), so it
-was not routed and its power was not measured (runs/cts_gated.rst).
-Release 1.1 stays the release.
+was not routed (runs/cts_gated.rst). In a second attempt each gate copy's
+registers were drawn together after global placement (runs/cts_by_gate.rst):
+the tree then met every clock target at CTS (clk_core 2.443 to 2.915 ns,
+0.472 ns of skew at ss), and the layout was routed with the flow of commit
+6f0b729 (runs/closure_6f0b729.rst). It passed DRC, LVS, the antenna rule,
+the bench, gatesim and equiv, and drew 79.80 mW on the workload at tt
+(12.26 mW in the clock network; 1.1: 112.56 and 25.11 mW), but sign-off
+failed: one clock branch net routed over 2.66 mm clocked its taps'
+registers at up to 3.523 ns at ss (cap, skew, clock slew, and setup at
+-0.216 ns), and the rtl check could not pair 48 of the bank scheduler's
+registers. Release 1.1 stays the release.
 
 Made on main after 1.1, and not part of its build:
 
@@ -22,6 +31,10 @@ Made on main after 1.1, and not part of its build:
   (runs/views_model_outputs.rst).
 - The floorplan rules hold the start between 45% and 46%.
 - ``make lockstep`` compares the RTL of the working tree with 1.1's.
+- Global placement makes the copies of each register gate, draws each
+  copy's registers together and times the copies 0.47 ns ahead of them;
+  the clock tree drives at most eight taps from a branch line; global
+  routing gives up 5 points less on met1 and met3.
 
 Release 1.1
 -----------

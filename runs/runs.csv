@@ -38,3 +38,6 @@ views_output_axes,2026-12-22,closure_a1aee8f layout (6c872aa rebuild; views of t
 cts_gated_1,2026-12-22,commit 1784c8e netlist (gated RTL; make flow-place 6 threads then make flow-cts 8 threads; copies by place on 1.1's taps),clock tree (clock report: clk_core 2.480-3.452 ns skew 0.972 ns at ss; not routed),0.036,0.000,0.052,not routed,not run,453552,55138
 cts_gated_2,2026-12-22,same placement as cts_gated_1 (make flow-cts 8 threads; taps split by loads),clock tree (clock report: clk_core 2.289-3.410 ns skew 1.121 ns at ss; not routed),0.036,0.000,0.052,not routed,not run,453552,55138
 cts_gated_3,2026-12-22,commit 1784c8e netlist with copies before global placement (make flow-cts 8 threads from synthesis),clock tree (clock report: clk_core 2.214-3.383 ns skew 1.170 ns at ss; not routed),0.088,0.000,0.051,not routed,not run,470130,56030
+cts_by_gate_1,2026-12-23,commit 1784c8e netlist (gated RTL; copy groups drawn and held; logic placed again from scratch; 8 threads),placement (stopped in the congestion estimate; 1.1: -0.148),-3.292,-682.668,-0.278,not run,not run,568557,66174
+cts_by_gate_2,2026-12-23,commit 1784c8e netlist (copy groups drawn and held; placer restarted from the first placement; copies 0.47 ns ahead; 8 threads),placement,-0.055,-0.117,0.051,0,not run,467551,55609
+closure_6f0b729,2026-12-23,commit 1784c8e RTL with the flow of 6f0b729 (tree c on cts_by_gate_2; make signoff 8 threads),routed and signed off: SIGNOFF FAIL (slack -0.216 ns; clk_core 2.182-3.523 ns at ss extracted from one detoured branch net; rtl register pairing; views and record not updated),-0.216,-0.247,0.102,0,0,529200,65170

@@ -35,13 +35,33 @@ gating planned for release 1.2 (Register clock gating in the plan): 157
 register gates over 5,577 flip-flops, 346,066 um2 and 48,749 synthesized
 cells, a start of 45.86% in the frozen core, the testbench's logs equal to
 1.1's, and no port differing from 1.1's RTL in 1,263,560 cycles of
-`make lockstep` (runs/rtl_freeze.rst, runs/lockstep_gated.rst). Its clock
-tree was built in three arrangements, and each missed the 3.0 ns cap and
-the 0.6 ns skew at ss at CTS, at best 2.214 to 3.383 ns with 1.170 ns of
-skew (runs/cts_gated.rst). None was routed, and its power was not
-measured. Release 1.1 therefore stays the release, and its 46.77% start
-stays in signoff/pending. `make signoff` on main is expected to stop at
-the clock report; it was not run.
+`make lockstep` (runs/rtl_freeze.rst, runs/lockstep_gated.rst). Its first
+three clock trees missed the 3.0 ns cap and the 0.6 ns skew at ss at CTS
+(runs/cts_gated.rst), because the placer spread each gate's registers.
+
+The flow now draws each gate copy's registers together after global
+placement (Register placement by gate in the plan, runs/cts_by_gate.rst).
+On that placement (setup -0.055 ns at ss with the copies timed 0.47 ns
+ahead; 1.1: -0.148 ns) the tree met every clock target at CTS: clk_core
+2.443 to 2.915 ns with 0.472 ns of skew at ss, exchange pairs within
+0.299 ns. `make signoff` on main (flow of commit 6f0b729, 95 min on 8
+threads from the CTS database) routed it with no DRC, LVS or antenna
+violation, and sign-off measured 79.80 mW on the workload at tt, 12.26 mW
+of it in the clock network (1.1: 112.56 and 25.11 mW). Sign-off failed
+all the same (runs/closure_6f0b729.rst): one clock branch net was routed
+over 2.66 mm for a 400 um span, which clocks its taps' registers at up to
+3.523 ns at ss extracted and fails the cap, the skew, the clock slew and
+setup (-0.216 ns), and the rtl check could not pair 48 of the bank
+scheduler's registers with the final netlist's. Release 1.1 therefore
+stays the release, and its 46.77% start stays in signoff/pending.
+`make signoff` on main fails at the final clock report and in the sign-off
+command as that record shows.
+
+| Attempt on the gated RTL | Start | Best clock figures, ss | What limits it | Record |
+|---|---|---|---|---|
+| copies by place after placement, three trees | 45.86% | 2.214-3.383 ns, skew 1.170 ns at CTS | a copy finds 2 to 4 of its registers, so the leaf level carries 1,607 to 2,772 loads | runs/cts_gated.rst |
+| copy groups drawn together, logic placed again | 45.86% | not built | placement at -3.292 ns | runs/cts_by_gate.rst |
+| copy groups drawn together, placer restarted | 45.86% | 2.443-2.915 ns, skew 0.472 ns at CTS; 2.182-3.523 ns extracted | one branch net's detailed route (2.66 mm), setup -0.216 ns, rtl check register pairing | runs/cts_by_gate.rst, runs/closure_6f0b729.rst |
 
 ## Area recovery in release 1.1
 
@@ -100,8 +120,16 @@ Open items (one of them, the starting utilization, stands in signoff/pending; no
 - The starting utilization of 46% is missed (46.77%), so release 1.1 is not signed off
   at every target. The gated RTL of release 1.2 on main starts at 45.86%, and the
   floorplan rules now hold the start between 45% and 46% (the 1.1 floorplan fails
-  them). The gated RTL's tree does not meet the cap (runs/cts_gated.rst), so the row
-  start_utilization stays in signoff/pending.
+  them). The gated layout does not sign off yet (runs/closure_6f0b729.rst), so the
+  row start_utilization stays in signoff/pending.
+- The gated layout's open items: clock_branch_4_west_net's detailed route (2,663 um
+  where 1.1's took 826 um; why the global route took that loop was not found), and
+  the rtl check's register pairing in the bank scheduler (48 RTL and 59 netlist
+  registers without a partner; an RTL naming change under the locked bench).
+- A return to 1.1's RTL and flow, with the floorplan rules accepting 1.1's 46.77% only
+  as the miss named in signoff/pending, was prepared and run on a rebuild of 1.1
+  outside main (it signed off), and is not on main, since the gated design has not
+  used up its placement arrangements (two of three built).
 - On the gated RTL of main, sign-off's draw caught 26 of 30 mutants and 19 of 20 in
   control logic (coverage 99.86% of lines and 99.65% of branches), within the bars. Its
   survivors are the two of 1.1 below that remain in its draw (last_free and
