@@ -128,7 +128,9 @@ Open items (one of them, the starting utilization, stands in signoff/pending; no
   registers without a partner; an RTL naming change under the locked bench).
 - A return to 1.1's RTL and flow, with the floorplan rules accepting 1.1's 46.77% only
   as the miss named in signoff/pending, was prepared and run on a rebuild of 1.1
-  outside main (it signed off), and is not on main, since the gated design has not
+  outside main (its `make signoff`, from an existing build on 4 threads, passed every
+  step, and its sign-off command ended in SIGNOFF PASS with the lock check not
+  applicable in that checkout), and is not on main, since the gated design has not
   used up its placement arrangements (two of three built).
 - On the gated RTL of main, sign-off's draw caught 26 of 30 mutants and 19 of 20 in
   control logic (coverage 99.86% of lines and 99.65% of branches), within the bars. Its
