@@ -102,8 +102,14 @@ Causes
   is launched there (its clock reaches tap 4_west_2's output at 3.019 ns).
   The route was already so in the route stage's database, before the
   antenna stage and the ECO; the ECO reported the net over its slew target
-  with a fixed driver. Why the global route took this loop was not found
-  in this run.
+  with a fixed driver. Two global routes were repeated afterwards outside
+  the flow, with their guides written out: one of the groute database with
+  the route stage's derates gave the net a compact guide (x 1,111 to
+  1,414 um, y 1,076 to 1,221 um), and the route stage's own script run up
+  to the detailed route gave it the loop (x 994 to 1,635 um, y 1,063 to
+  1,732 um). The loop therefore comes from the route stage's global
+  routing (its diode top-up and incremental reroutes), not from the
+  detailed router. Which reroute makes it was not found.
 - **Register pairing in the rtl check.** The check left 48 registers of
   the RTL and 59 of the final netlist without a partner (in the bank
   scheduler: occupied, pick_plp, pick_valid and others), and the next

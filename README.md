@@ -123,7 +123,8 @@ Open items (one of them, the starting utilization, stands in signoff/pending; no
   them). The gated layout does not sign off yet (runs/closure_6f0b729.rst), so the
   row start_utilization stays in signoff/pending.
 - The gated layout's open items: clock_branch_4_west_net's detailed route (2,663 um
-  where 1.1's took 826 um; why the global route took that loop was not found), and
+  where 1.1's took 826 um; the loop comes from the route stage's global routing, and
+  which of its reroutes makes it was not found), and
   the rtl check's register pairing in the bank scheduler (48 RTL and 59 netlist
   registers without a partner; an RTL naming change under the locked bench).
 - A return to 1.1's RTL and flow, with the floorplan rules accepting 1.1's 46.77% only
