@@ -77,7 +77,19 @@ module tdi_bank_scheduler
   logic [16:0] queue_row     [BANKS][QUEUE_DEPTH];
   logic [31:0] queue_payload [BANKS][QUEUE_DEPTH];
   rank_t       queue_rank    [BANKS][QUEUE_DEPTH];
-  positions_t  occupied      [BANKS];
+  // Packed, as last_served below: as an unpacked array the synthesis front end
+  // inferred a memory and merged its words two banks to a word, so that the
+  // mapped flip-flops no longer carried the bank and position of the RTL.
+  positions_t [BANKS-1:0] occupied;
+  // The logic reads the register through this unpacked view, since Icarus
+  // cannot index a packed array by two loop variables.
+  positions_t             occupied_now [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      occupied_now[bank] = occupied[bank];
+    end
+  end
   logic [BANKS-1:0] queue_full;
 
   // A count of QUEUE_DEPTH wraps to 0 when that is a power of two. It is
@@ -93,9 +105,10 @@ module tdi_bank_scheduler
   // registered picks
   // A choice is made on the ranks as they will be after the edge, so the
   // chosen entry is the one of rank 0 of pick_plp and no position is kept.
-  logic        pick_chosen   [BANKS];
-  logic        pick_valid    [BANKS];
-  logic [1:0]  pick_plp      [BANKS];
+  // Packed for the same reason as occupied (pick_chosen was merged to two words).
+  logic [BANKS-1:0]      pick_chosen;
+  logic [BANKS-1:0]      pick_valid;
+  logic [BANKS-1:0][1:0] pick_plp;
   // Packed, so that synthesis keeps it as registers. As an unpacked array it was
   // inferred as a memory whose read ports were merged into one two-word port, and
   // the mapped flip-flops were then named bit before bank.
@@ -104,7 +117,7 @@ module tdi_bank_scheduler
   // entry leaving this cycle
   // The issued entry leaves one cycle after its request, from registers,
   // so that mem_slot_* reaches nothing but the request and pick registers.
-  logic        leave_here    [BANKS];
+  logic [BANKS-1:0] leave_here;
 
   logic       prefer_read;
 
@@ -170,7 +183,7 @@ module tdi_bank_scheduler
         count_now[bank][plp] = plp_count[bank][plp] - RANK_BITS'(moving_up[bank][plp]);
       end
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        leaving[bank][position]  = occupied[bank][position]
+        leaving[bank][position]  = occupied_now[bank][position]
                                  & moving_up[bank][queue_plp[bank][position]]
                                  & (queue_rank[bank][position] == '0);
         rank_now[bank][position] = queue_rank[bank][position] - RANK_BITS'(moving_up[bank][queue_plp[bank][position]]);
@@ -187,7 +200,7 @@ module tdi_bank_scheduler
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int plp = 0; plp < PLPS; plp++) begin
         for (int position = 0; position < QUEUE_DEPTH; position++) begin
-          head[bank][plp][position] = occupied[bank][position]
+          head[bank][plp][position] = occupied_now[bank][position]
                                     & (queue_plp[bank][position] == 2'(plp))
                                     & (queue_rank[bank][position] == RANK_BITS'(moving_up[bank][plp]));
         end
@@ -206,9 +219,9 @@ module tdi_bank_scheduler
     for (int bank = 0; bank < BANKS; bank++) begin
       enqueue_here[bank] = enqueue_valid && enqueue_bank == 2'(bank);
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        first_free[bank][position] = ~occupied[bank][position] & &(occupied[bank] | ~below(position));
+        first_free[bank][position] = ~occupied_now[bank][position] & &(occupied_now[bank] | ~below(position));
       end
-      last_free[bank] = &(occupied[bank] | first_free[bank]);
+      last_free[bank] = &(occupied_now[bank] | first_free[bank]);
       append[bank]    = enqueue_here[bank] ? first_free[bank] : '0;
     end
     enqueue_rank = count_now[enqueue_bank][enqueue_plp];
@@ -266,14 +279,12 @@ module tdi_bank_scheduler
 
   always_ff @(posedge clk_core) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int position = 0; position < QUEUE_DEPTH; position++) begin
-        if (core_rst) begin
-          occupied[bank][position] <= 1'b0;
-        end else if (append[bank][position]) begin
-          occupied[bank][position] <= 1'b1;
-        end else if (leaving[bank][position]) begin
-          occupied[bank][position] <= 1'b0;
-        end
+      // An appended position is set and a leaving one cleared, the append first.
+      // Whole banks are written, for the same reason as the view above.
+      if (core_rst) begin
+        occupied[bank] <= '0;
+      end else begin
+        occupied[bank] <= append[bank] | (occupied[bank] & ~leaving[bank]);
       end
       // A leave always frees an entry, and a full queue takes none.
       if (core_rst) begin
@@ -389,7 +400,7 @@ module tdi_bank_scheduler
       picked_payload[bank] = 32'd0;
       for (int position = 0; position < QUEUE_DEPTH; position++) begin
         picked[bank][position] = pick_chosen[bank]
-                               & occupied[bank][position]
+                               & occupied_now[bank][position]
                                & (queue_plp[bank][position] == pick_plp[bank])
                                & (queue_rank[bank][position] == '0);
         if (picked[bank][position]) begin

@@ -596,3 +596,71 @@ Placed at ss with scan flops, the gates, 5% derate and 0.4 ns uncertainty
 (``make flow-place``, ideal clocks, gating checks included), this RTL gave
 setup +0.036 ns and hold +0.052 ns, and +0.088 ns and +0.051 ns with the
 copies of arrangement 3 made before placement (runs/cts_gated.rst).
+
+Bank scheduler registers kept by name (release 1.2)
+---------------------------------------------------
+
+Sign-off's rtl check failed on the layout of closure_6f0b729: it found 48
+registers of the RTL and 59 of the final netlist without a partner, and
+2,291 next states then differed. The netlist showed the cause. Synthesis
+had inferred the scheduler's unpacked ``occupied`` array as a memory and
+merged its words two banks to a word, so its flip-flops were named
+``occupied[0..1][0..15]`` where the RTL has ``occupied[0..3][0..7]``, and
+``pick_chosen`` came out as two words of two bits in the same way. The
+check paired ``occupied[1][0..7]`` of the netlist, which holds bank 2, with
+bank 1 of the RTL. Release 1.1's netlist, which the check passed, kept the
+RTL's names.
+
+The change declares ``occupied``, ``pick_chosen``, ``pick_valid``,
+``pick_plp`` and ``leave_here`` as packed arrays, as 1.1 did for
+``last_served``. Icarus cannot index a packed array by two loop variables,
+so the logic reads ``occupied`` through an unpacked combinational view,
+and each bank's positions are written as one vector, the append first as
+before. The function is unchanged. On this RTL, run on 3 threads:
+
+=========================================== =========================================
+check                                        result
+=========================================== =========================================
+``make lockstep`` against 1.1 (a1aee8f)      LOCKSTEP PASS, 15 runs, no mismatch, the
+                                             same cycle counts as runs/lockstep_gated.rst
+``make bench`` (locked bench)                PASS, 15 of 15; 8.165 and 8.061 cycles per
+                                             cell, latency 9, as before
+``make four-state``, ``make handover``       FOUR-STATE PASS, HANDOVER PASS
+rtl check on the synthesized netlist         PASS, 7 of 7 items (``signoff run --only
+                                             rtl`` on a copy of signoff/tdi.toml that
+                                             reads the floorplan database)
+sign-off coverage and mutants                PASS: 99.865% of lines, 99.649% of
+(``--only coverage,mutants``)                branches; 26 of 30 mutants (one more
+                                             proved equivalent) and 19 of 20 in
+                                             control logic caught
+=========================================== =========================================
+
+The mutant survivors are the five listed above for the gated RTL:
+plp_start[2] in freed_clear, last_free[1] in the full flag, the clock of
+bank 0's entry 0 gate inverted at bank 3's entry 2 gate, bit 10 of
+single_place stuck at 0 and the condition that clears freed_column stuck
+at 1. They still wait for the testbench to be unlocked.
+
+Synthesis by unit (``make flow-synth``, build/flow/reports/synth_cells.txt),
+before on the RTL of 6f0b729:
+
+==================== ============ ============ ============ ============
+unit                 cells before cells after  area before  area after
+                                               (um2)        (um2)
+==================== ============ ============ ============ ============
+tdi (top)                     165          165        802.0        802.0
+tdi_bank_scheduler         10,750       10,087     82,804.7     79,970.4
+tdi_clocking                   66           66        579.3        579.3
+tdi_input                   7,447        7,457     63,503.2     63,474.2
+tdi_pointer_table             505          494      2,723.9      2,484.9
+tdi_read_engine            12,052       11,931     76,351.8     76,242.5
+tdi_release                 5,525        5,525     38,823.8     38,823.8
+tdi_write_engine           12,239       12,327     80,476.9     80,574.4
+total                      48,749       48,052    346,065.6    342,951.5
+==================== ============ ============ ============ ============
+
+The flip-flops stay 7,072. Units whose RTL did not change move by up to
+240 um2, as synthesis of this design does from run to run of different
+RTL (see the bank scheduler's note above). The floorplan starts at 45.80%
+(342,893 um2 of cells in the floorplan's count), 11,183 um2 below the
+354,076 um2 that 46% allows.
