@@ -60,7 +60,7 @@ $(eval $(call flow_stamp,cts,$(FLOW_COMMON) flow/cts.tcl $(FLOW_BUILD)/place.odb
 $(eval $(call flow_stamp,scan,$(FLOW_COMMON) flow/scan.tcl $(FLOW_BUILD)/cts.odb))
 $(eval $(call flow_stamp,repair,$(FLOW_COMMON) flow/repair.tcl $(FLOW_BUILD)/scan.odb))
 $(eval $(call flow_stamp,groute,$(FLOW_COMMON) flow/groute.tcl $(FLOW_BUILD)/repair.odb))
-$(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl $(FLOW_BUILD)/groute.odb))
+$(eval $(call flow_stamp,route,$(FLOW_COMMON) flow/route.tcl flow/check_wide_guides.tcl $(FLOW_BUILD)/groute.odb))
 $(eval $(call flow_stamp,antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/route.odb))
 $(eval $(call flow_stamp,eco,$(FLOW_COMMON) flow/eco_extract.tcl flow/eco.tcl $(FLOW_BUILD)/antenna.odb))
 $(eval $(call flow_stamp,eco_antenna,$(FLOW_COMMON) flow/antenna.tcl $(FLOW_BUILD)/eco.odb))

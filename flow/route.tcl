@@ -2,7 +2,41 @@
 
 source flow/load.tcl
 source flow/settings.tcl
+source flow/check_wide_guides.tcl
 tdi_open groute
+
+# how far a wide-rule clock net's guides may reach beyond the box of its pins: a
+# quarter of the box's longer side, and 30 um at least
+# A full global route of the 6f0b729 groute database kept 19 of the 23 wide nets
+# within 7 um of that box and the other four within 17% of their longer side
+# (27 to 101 um); the loop that this stage left there reached 510 um, 1.3 times
+# the side.
+set route_wide_guide_share 0.25
+set route_wide_guide_floor 30
+
+# hold the cells of the wide-rule clock nets in place
+# The tree's buffers and the diodes on its nets stay PLACED after CTS, so the
+# legalizations of this stage (in the diode top-up and after the repairs) may shift
+# them, and the incremental global routes then reroute their nets into a grid that
+# the other nets already fill. On the 6f0b729 database three branch nets came back
+# 170 to 510 um beyond their pins; clock_branch_4_west_net was routed over 2.66 mm
+# (0.83 mm in 1.1) and took clk_core to 3.52 ns when extracted. With these cells
+# LOCKED, two of the three kept the routes of the full global route; the third was
+# still rerouted, 308 um beyond its pins, so the guides are judged below before the
+# detailed route.
+proc tdi_hold_wide_cells {names} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach name $names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
+  }
+  return $held
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -40,9 +74,12 @@ foreach net [$block getNets] {
   unset_dont_touch [get_nets [$net getName]]
   $net setNonDefaultRule NULL
 }
+puts "flow: [tdi_hold_wide_cells [dict keys $wide_rules]] cells of [dict size $wide_rules] wide-rule nets locked"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations $route_antenna_iterations -ratio_margin $route_antenna_margin
 dict for {name rule} $wide_rules { [$block findNet $name] setNonDefaultRule $rule }
 puts "flow: the wide rule back on [dict size $wide_rules] nets"
+# the top-up's new diodes on those nets too
+puts "flow: [tdi_hold_wide_cells [dict keys $wide_rules]] new diodes of wide-rule nets locked"
 check_placement -verbose
 global_connect
 tdi_check_supplies
@@ -70,6 +107,14 @@ global_route -end_incremental -congestion_report_file [tdi_report route_congesti
 check_placement -verbose
 global_connect
 tdi_check_supplies
+
+# judge the wide-rule nets' guides, which the detailed router follows
+write_guides $tdi_build/route.guide
+set over [tdi_check_wide_guides $tdi_build/route.guide [dict keys $wide_rules] $route_wide_guide_share $route_wide_guide_floor]
+if {[llength $over]} {
+  error "the guides of [llength $over] wide-rule clock nets reach too far beyond their pins: $over"
+}
+puts "flow: the guides of [dict size $wide_rules] wide-rule nets within their reach"
 
 # report slew, capacitance and timing before the detailed route
 estimate_parasitics -global_routing
