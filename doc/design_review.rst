@@ -518,7 +518,8 @@ Release 1.2 second attempt (register placement by gate)
 The second attempt (Register placement by gate in the plan) was reviewed
 before the job started, and its five findings were fixed in the plan
 (C1 to C5). The last column names the run that covers each; the runs are
-in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
+in runs/cts_by_gate.rst, runs/closure_6f0b729.rst and
+runs/closure_ce4ae8d.rst.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +545,8 @@ in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
        at most eight taps from a branch line.
      - stage budget in the plan; clock report at CTS of tree c
        (clk_core 2.443 to 2.915 ns, skew 0.472 ns at ss, 761 copies and
-       285 leaf buffers)
+       285 leaf buffers), and on the netlist of closure_ce4ae8d 2.472 to
+       2.975 ns, skew 0.503 ns, 768 copies
    * - C2
      - medium
      - The CTS-to-extracted offset lies above the leaves and barely
@@ -554,8 +556,10 @@ in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
        may use 0.19 ns of the offset.
      - clock report at CTS of tree c (insertion within 3.0 ns, so the
        offset was not used). On the final database of closure_6f0b729 the
-       extracted tree fails (clk_core 2.182 to 3.523 ns at ss) because of
-       one branch net's route, so this finding is not yet closed
+       extracted tree failed (clk_core 2.182 to 3.523 ns at ss) because of
+       one branch net's route; on that of closure_ce4ae8d it passes
+       (2.317 to 2.810 ns, skew 0.493 ns at ss; at CTS 2.472 to 2.975 ns,
+       skew 0.503 ns), and so do sign-off's clocks
    * - C3
      - medium
      - Ideal clocks hide the gating checks: arrangement 3 placed at
@@ -564,7 +568,11 @@ in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
        placement, placement is held to 1.1's -0.148 ns, and enables that
        miss by more than repair recovers move a cycle earlier in the RTL.
      - placement of arrangement 2 at -0.055 ns with the lead; worst gating
-       setup +0.488 ns at CTS, so no enable was moved
+       setup +0.488 ns at CTS, so no enable was moved. On the netlist of
+       closure_ce4ae8d the same placement read -0.230 ns, worse than
+       1.1's -0.148 ns, on the scan_en broadcast that sign-off holds low;
+       the gating setup was +0.284 ns at CTS and the repair reached
+       +0.084 ns, so again no enable was moved
    * - C4
      - medium
      - head_valid and loaded_copy, plain clk_core registers outside the
@@ -575,15 +583,16 @@ in runs/cts_by_gate.rst and runs/closure_6f0b729.rst.
        to a leaf nearer its divided clock.
      - clock report's exchange pairs at CTS of tree c (0.299 ns at ss,
        none moved) and on the final database of closure_6f0b729 (0.356 ns
-       at ss, 0.152 ns at ff)
+       at ss, 0.152 ns at ff); closure_ce4ae8d: 0.363 ns at CTS and
+       0.285 ns at ss, 0.147 ns at ff on the final database
    * - C5
      - medium
      - The floorplan rules' ceiling is 46.0%, so after a return to 1.1's
        design CI's floorplan step fails on every landing.
      - The rules keep 46% and accept 1.1's 46.77% only as the miss named
        in signoff/pending under start_utilization.
-     - not on main: the gated design starts at 45.86% and did not return
-       to 1.1's. The rule and its bad-input case were written for the
+     - not on main: the gated design starts at 45.80% (45.86% before
+       commit 734ed33) and did not return to 1.1's. The rule and its bad-input case were written for the
        return and run on 1.1's floorplan rebuilt from commit 0b541cd in a
        separate checkout (7 of 7 floorplan cases as expected, the start
        failing once the row was removed); they were not committed.

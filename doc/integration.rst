@@ -85,8 +85,8 @@ neighbours' clock pins. The skew within each clock is held to 0.6 ns,
 and each divided clock stays within 0.4 ns of clk_core at the registers
 where the two exchange data.
 
-The figures are those of release 1.1, the closing run on the netlist of
-commit a1aee8f (runs/closure_a1aee8f.rst), extracted with the kit's rules
+The figures are those of release 1.2, the closing run on the netlist of
+commit 734ed33 (runs/closure_ce4ae8d.rst), extracted with the kit's rules
 at each corner and read back by scripts/clock_report.tcl.
 
 .. list-table::
@@ -97,21 +97,21 @@ at each corner and read back by scripts/clock_report.tcl.
      - Insertion at ff_n40C_1v95 (ns)
      - Skew at ss (ns)
    * - clk_core
-     - 2.136 to 2.649
-     - 0.820 to 1.010
-     - 0.513
+     - 2.317 to 2.810
+     - 0.869 to 1.042
+     - 0.493
    * - clk_eq
-     - 2.195 to 2.210
-     - 0.812 to 0.819
-     - 0.015
+     - 2.222 to 2.234
+     - 0.826 to 0.831
+     - 0.012
    * - clk_dm
-     - 2.225 to 2.311
-     - 0.826 to 0.866
-     - 0.086
+     - 2.407 to 2.623
+     - 0.877 to 0.966
+     - 0.216
 
 At the registers where the clocks exchange data, clk_eq and clk_dm are
-within 0.169 ns of clk_core at ss (clk_dm to clk_core) and 0.093 ns at ff
-(clk_eq to clk_core), the worst over the four exchange pairs. The figures of the
+within 0.285 ns of clk_core at ss and 0.147 ns at ff (both clk_eq to
+clk_core), the worst over the four exchange pairs. The figures of the
 delivered layout are in the clock table of ``build/views/tables.rst``.
 The timing models also carry the earliest and latest insertion to the
 registers as clock tree arcs on clk_core, taken from the views' own SPEF.
@@ -214,12 +214,12 @@ met5 straps at tt_025C_1v80 with each SRAM taken at 5 mW. The drop of the
 chip's own grid up to those straps adds to it, so the chip's budget for
 the drop at the block's cells is its own share plus these 3%.
 
-The sign-off run of closure_a1aee8f (release 1.1) gave 112.6 mW at tt on
-the testbench's four-PLP workload, 25.1 mW of it in the clock network, with
+The sign-off run of closure_ce4ae8d (release 1.2) gave 80.4 mW at tt on
+the testbench's four-PLP workload, 12.8 mW of it in the clock network, with
 the SRAMs counted as the specification sets them, and a static drop of
 0.0837% on VDD (1.51 mV) and 0.0845% on VSS (1.52 mV), fed over the 68 VDD
-and 68 VSS met5 pin shapes. Release 1.0 gave 116.4 mW on the same
-workload. The 5 mW per SRAM is an assumption of the
+and 68 VSS met5 pin shapes. Releases 1.1 and 1.0 gave 112.6 mW and
+116.4 mW on the same workload. The 5 mW per SRAM is an assumption of the
 specification and not a figure of the macro, so the SRAM share of both
 figures is an estimate.
 
@@ -228,11 +228,11 @@ Scan
 
 The block has eight chains of muxed flip-flops, from scan_in[7:0] to
 scan_out[7:0], stitched by location after the clock tree. In release
-1.1 (closure_a1aee8f) each chain holds 884 flops, and 14 lockup
+1.2 (closure_ce4ae8d) each chain holds 884 flops, and 19 lockup
 latches (sky130_fd_sc_hd__dlxtn) stand where a chain passes from one clock
-branch to another. In shift mode (scan_en high) both clock gates are held
-open, every register runs on clk_core at 20 MHz (50 ns), and every SRAM is
-deselected. scan_en must be low in functional mode, because it opens the
+branch to another. In shift mode (scan_en high) both clock gates and every
+register gate (their test enable) are held open, every register runs on
+clk_core at 20 MHz (50 ns), and every SRAM is deselected. scan_en must be low in functional mode, because it opens the
 clock gates and deselects the SRAMs. It changes only with the clock
 stopped, and neither mode times it.
 
@@ -272,8 +272,9 @@ A/322.
 Known limitations and open items
 --------------------------------
 
-The sign-off runs of release 1.1, on the closing run of commit a1aee8f
-(runs/closure_a1aee8f.rst), passed every layout and netlist group:
+The sign-off runs of release 1.2, on the closing run of the netlist of
+commit 734ed33 (runs/closure_ce4ae8d.rst), passed every layout and
+netlist group:
 routing, LVS, DRC, antennas, parasitics, slew, setup and hold in both modes
 at every corner, the clocks check, power and static drop. These items
 remain open.

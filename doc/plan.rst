@@ -807,6 +807,23 @@ fails the cap, the skew, the clock slew and 0.216 ns of setup, and sign-off's
 rtl check could not pair 48 of the bank scheduler's registers. Release 1.1
 stays the release until those two are fixed.
 
+Closure. Both causes were then removed (runs/closure_ce4ae8d.rst). The
+bank scheduler declares occupied and its pick registers as packed arrays,
+so that synthesis no longer merges them into two-bank words whose
+flip-flops the rtl check paired with the wrong bank (commit 734ed33,
+lockstep-equal to 1.1, 342,952 um2 and a 45.80% start). The route stage
+locks the cells of the wide-rule clock nets before its diode top-up, whose
+legalization and incremental reroutes had sent the branch net round the
+congestion, and stops before the detailed route when a wide net's guides
+reach more than a quarter of its pins' box beyond it (commit ce4ae8d). On
+arrangement 2's placement of the new netlist, tree c met the targets at
+CTS again (clk_core 2.472 to 2.975 ns, skew 0.503 ns at ss), and on the
+final database clk_core arrives at 2.317 to 2.810 ns at ss (skew
+0.493 ns) and 0.869 to 1.042 ns at ff, with every exchange pair within
+0.285 ns. Sign-off passed with setup at +0.211 ns and 80.40 mW on the
+workload at tt, 12.76 mW of it in the clock network. No third placement
+arrangement was needed.
+
 Size and power
 ~~~~~~~~~~~~~~
 

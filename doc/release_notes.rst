@@ -1,40 +1,97 @@
 Release notes
 =============
 
-Register clock gating (not released)
-------------------------------------
+Release 1.2
+-----------
 
-The register clock gating planned for release 1.2 was carried out in the
-RTL and taken to the clock tree, and not released. The RTL on main gates
-5,577 flip-flops behind 157 gates and starts at 45.86% utilization
-(346,066 um2 of synthesized cells, against 1.1's 397,910 um2), and it
-behaves as 1.1's at every port in every cycle of the lockstep run. Its
-clock tree missed the 3.0 ns insertion cap and the 0.6 ns skew at ss in
-three arrangements (at best 2.214 to 3.383 ns and 1.170 ns at CTS), so it
-was not routed (runs/cts_gated.rst). In a second attempt each gate copy's
-registers were drawn together after global placement (runs/cts_by_gate.rst):
-the tree then met every clock target at CTS (clk_core 2.443 to 2.915 ns,
-0.472 ns of skew at ss), and the layout was routed with the flow of commit
-6f0b729 (runs/closure_6f0b729.rst). It passed DRC, LVS, the antenna rule,
-the bench, gatesim and equiv, and drew 79.80 mW on the workload at tt
-(12.26 mW in the clock network; 1.1: 112.56 and 25.11 mW), but sign-off
-failed: one clock branch net routed over 2.66 mm clocked its taps'
-registers at up to 3.523 ns at ss (cap, skew, clock slew, and setup at
--0.216 ns), and the rtl check could not pair 48 of the bank scheduler's
-registers. Release 1.1 stays the release.
+Release 1.2 is release 1.1's block with the clock of its clk_core register
+groups gated, on the same outline, macro places, grid and constraints,
+with the same function at every port. The RTL of commit 734ed33 gates
+5,577 flip-flops behind 157 register gates, synthesizes to 342,952 um2 and
+48,052 cells (1.1: 397,910 um2 and 53,587), and starts at 45.80%
+utilization in the frozen core, which meets the specification's 46%
+(1.1: 46.77%, a miss). On the workload at tt it draws 80.40 mW, 12.76 mW
+of it in the clock network, against 1.1's 112.56 and 25.11 mW.
 
-Made on main after 1.1, and not part of its build:
+These notes carry the figures of the closing run (runs/closure_ce4ae8d.rst)
+on the RTL of commit 734ed33 with the flow of commit ce4ae8d.
 
-- The timing models' output tables have their load axis moved up by the
-  pin's capacitance, so the models agree with the flat block within 1 ps,
-  and the views in views/ were rebuilt from 1.1's layout
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- Register gates. Every clk_core register group of four or more
+  flip-flops that loads under one condition runs on a tdi_register_gate
+  (sdlclkp, test enable on scan_en); the input unit's core_word stays
+  ungated, and the release unit's head registers hang on their own gate
+  fed from the clock root (runs/rtl_freeze.rst). The bank scheduler's
+  occupied, pick_chosen, pick_valid, pick_plp and leave_here registers are
+  packed arrays, so that synthesis keeps their names.
+- Copies and their placement. Global placement makes 604 copies of the
+  register gates, so that each of 760 groups of at most eight registers
+  (in name order) has a gate cell of its own, draws each group to its
+  centroid after the first global placement, holds it and restarts the
+  placer, with each copy's clock pin timed 0.47 ns ahead of its registers.
+  The tree splits the groups that placement split, which gives 768 copies. A copy holds a
+  median of 8 registers (tenth percentile 4), its farthest register is
+  18.6 um away at the median and 43.5 um at most, and 8 of 760 groups were
+  split by place.
+- Clock tree. Each branch line drives at most eight taps, a tap's few
+  ungated registers get a leaf buffer of their own, a tap takes at most 16
+  loads, and the exchange gate is an sdlclkp_4 (runs/cts_by_gate.rst).
+- Routing. Global routing gives up 5 points less on met1 and met3, and the
+  route stage locks the cells of the wide-rule clock nets and judges their
+  guides before the detailed route (runs/closure_ce4ae8d.rst).
+- Views. The timing models' output tables move their load axis by the
+  pin's capacitance, so the models agree with the flat block within 1 ps
   (runs/views_model_outputs.rst).
-- The floorplan rules hold the start between 45% and 46%.
-- ``make lockstep`` compares the RTL of the working tree with 1.1's.
-- Global placement makes the copies of each register gate, draws each
-  copy's registers together and times the copies 0.47 ns ahead of them;
-  the clock tree drives at most eight taps from a branch line; global
-  routing gives up 5 points less on met1 and met3.
+- Floorplan rules. The start must lie between 45% and 46%.
+- ``make lockstep`` compares the RTL of the working tree with 1.1's at
+  every port in every cycle of every bench run.
+
+Cells and area by unit, from synthesis (``make flow-synth``; 1.1's from
+its rebuild from commit 0b541cd):
+
+==================== ============ ============ ============ ============
+unit                 cells 1.1    cells 1.2    area 1.1     area 1.2
+                                               (um2)        (um2)
+==================== ============ ============ ============ ============
+input unit                  9,712        7,457     76,702.2     63,474.2
+write engine               14,108       12,327     93,425.4     80,574.4
+read engine                12,867       11,931     84,851.5     76,242.5
+pointer table                 494          494      2,632.5      2,484.9
+bank scheduler             10,578       10,087     98,466.9     79,970.4
+release unit                5,597        5,525     40,450.1     38,823.8
+clocking, top                 231          231      1,381.3      1,381.3
+total                      53,587       48,052    397,910.0    342,951.5
+==================== ============ ============ ============ ============
+
+======================================= ===================== =====================
+figure                                  release 1.1           release 1.2
+======================================= ===================== =====================
+starting utilization                    46.77%                45.80%
+cells, placed and routed                60,788 and 69,273     54,974 and 64,444
+cell area of the final layout           588,240 um2           521,555 um2
+power on the workload at tt             112.56 mW             80.40 mW
+clock network's power                   25.11 mW              12.76 mW
+setup and hold slack, sign-off          +0.222 and +0.111 ns  +0.211 and +0.099 ns
+clk_core insertion at ss, extracted     2.136 to 2.649 ns     2.317 to 2.810 ns
+clk_core skew at ss                     0.513 ns              0.493 ns
+clk_core insertion at ff                0.820 to 1.010 ns     0.869 to 1.042 ns
+worst exchange pair, ss and ff          0.169 and 0.093 ns    0.285 and 0.147 ns
+coverage, lines and branches            99.857% and 99.636%   99.865% and 99.649%
+mutants, all and control                28 of 30, 19 of 20    26 of 30, 19 of 20
+======================================= ===================== =====================
+
+Still open
+~~~~~~~~~~
+
+- Five mutants survive sign-off's draw (listed in the README); their tests
+  wait until the testbench is unlocked.
+- Placement reads -0.230 ns at ss on the scan_en broadcast, worse than
+  1.1's -0.148 ns; the repair after the tree recovers it.
+- The route stage's lock kept two of three detoured clock nets of the
+  earlier layout compact; its guide check stops the flow on the third kind.
+- The items of 1.1 below that are not listed as fixed.
 
 Release 1.1
 -----------
