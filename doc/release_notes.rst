@@ -14,7 +14,13 @@ utilization in the frozen core, which meets the specification's 46%
 of it in the clock network, against 1.1's 112.56 and 25.11 mW.
 
 These notes carry the figures of the closing run (runs/closure_ce4ae8d.rst)
-on the RTL of commit 734ed33 with the flow of commit ce4ae8d.
+on the RTL of commit 734ed33 with the flow of commit ce4ae8d, and the views
+committed at dc30dcb. ``signoff run signoff/tdi.toml --record`` on that
+layout ended in SIGNOFF PASS (30 groups) and wrote runs/signoff.csv, and
+``signoff run signoff/tdi.toml --release`` at commit dc30dcb ended in
+SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing
+pending). The start of 45.80% meets the specification's 46%, so
+signoff/pending is empty and the block is signed off at every target.
 
 Changes from 1.1
 ~~~~~~~~~~~~~~~~

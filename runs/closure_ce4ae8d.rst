@@ -184,3 +184,7 @@ The start_utilization row left signoff/pending with it, since the floorplan
 rules measure a start of 45.80% on this run's floorplan database, within
 the specification's 46%.
 
+``signoff run signoff/tdi.toml -j 6 --release`` at commit dc30dcb, on the
+same layout, ended in **SIGNOFF PASS**: 31 groups passed, the record's 17
+figures matched, nothing pending; frozen, levels and faults not applicable.
+

@@ -25,7 +25,12 @@ detailed route if a clock branch net's global route strays from its pins. It
 took that RTL to a GDS (runs/closure_ce4ae8d.rst). On that layout every group
 of the sign-off command passed but rebuilt and record, which compared it with
 1.1's views and record; the views that the run built were then copied to
-views/, and `signoff run signoff/tdi.toml --record` wrote runs/signoff.csv.
+views/, and `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS (30 groups
+passed) and wrote runs/signoff.csv. `signoff run signoff/tdi.toml --release` at commit
+dc30dcb then ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures
+matched, nothing pending). The project's own checks on the same layout pass too: the
+scan shift, the chain trace, the floorplan rules, the clock report and the hand-off view
+checks.
 The block draws 80.40 mW on the workload at tt, 12.76 mW of it in the clock
 network (1.1: 112.56 and 25.11 mW). The table gives each target against
 release 1.2's figure, with the run that made it. Runs are recorded in
