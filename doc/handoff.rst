@@ -202,7 +202,7 @@ model and the flat session compute setup and hold in the same way, so
 these agree exactly. An output table holds the port's own net once, and
 its load axis includes the pin's capacitance, so an output also agrees
 within the interpolation of the table (0.1 ps on closure_a1aee8f's
-layout). The tolerance of 1 ps still catches the faults that matter, such
+layout, and on closure_ce4ae8d's, release 1.2). The tolerance of 1 ps still catches the faults that matter, such
 as a model written from another corner, an arc that is missing, a table
 that counts the port's wire twice, or a model that is older than the
 netlist.

@@ -84,6 +84,7 @@ wide-rule clock nets and judges their guides before the detailed route.
 | RTL line and branch coverage | at least 90% | 99.865% and 99.649% | 99.857% and 99.636% | signoff coverage, closure_ce4ae8d |
 | Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (survivors below) | 28 of 30 and 19 of 20 | signoff mutants, closure_ce4ae8d |
 | Starting utilization in the frozen core | 46% | 45.80%, 11,183 um2 of synthesized cells to spare | 46.77%, missed | floorplan rules on the floorplan database, closure_ce4ae8d |
+| Cell area (reported) | | 342,952 um2 synthesized (48,052 cells), 521,555 um2 routed | 397,910 and 588,240 um2 | synthesis and signoff, closure_ce4ae8d |
 | Placed cells (estimate 37,000) | estimate | 54,974 after placement (+49%), 64,444 routed with diodes and ECO cells | 60,788 and 69,273 | closure_ce4ae8d |
 | Clock insertion, ss and ff | at most 3.0 ns | clk_core 2.317 to 2.810 ns at ss, 0.869 to 1.042 ns at ff; clk_eq 2.222 to 2.234 ns and clk_dm 2.407 to 2.623 ns at ss | clk_core 2.136 to 2.649 ns at ss | clock report read back, closure_ce4ae8d |
 | Clock skew within each clock, ss | at most 0.6 ns | clk_core 0.493, clk_eq 0.012, clk_dm 0.216 ns | 0.513, 0.015, 0.086 ns | clock report read back, closure_ce4ae8d |
