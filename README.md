@@ -30,7 +30,11 @@ passed) and wrote runs/signoff.csv. `signoff run signoff/tdi.toml --release` at 
 dc30dcb then ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures
 matched, nothing pending). The project's own checks on the same layout pass too: the
 scan shift, the chain trace, the floorplan rules, the clock report and the hand-off view
-checks.
+checks. `make signoff` from a fresh clone of commit dc30dcb with an empty build/ and HOME on
+8 threads passed every step in 111 min 19 s, its sign-off command ended in SIGNOFF PASS
+with the README's figures, and it rebuilt the closing run's layout (runs/clean_rebuild_dc30dcb.rst).
+To rebuild release 1.2, clone the repository, check out the commit that adds that record
+and run `make signoff` (about two hours on 8 threads).
 The block draws 80.40 mW on the workload at tt, 12.76 mW of it in the clock
 network (1.1: 112.56 and 25.11 mW). The table gives each target against
 release 1.2's figure, with the run that made it. Runs are recorded in
@@ -100,6 +104,8 @@ wide-rule clock nets and judges their guides before the detailed route.
 | LVS | clean | pass (10 of 10) | pass | signoff lvs, closure_ce4ae8d |
 | Antenna | none | pass, 0 nets | pass | signoff antenna, closure_ce4ae8d |
 | DRC | clean | pass, 0 markers (the deck run leaves density out) | pass | signoff drc, closure_ce4ae8d |
+| Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 111 min 19 s on 8 threads; SIGNOFF PASS; the final DEF, netlist and reports equal to closure_ce4ae8d's (GDS by geometry) | pass | make signoff, clean_rebuild_dc30dcb |
+| Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff within 0.1 ps of the flat block | pass | make views-check, closure_ce4ae8d |
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
 
