@@ -13,6 +13,10 @@ utilization in the frozen core, which meets the specification's 46%
 (1.1: 46.77%, a miss). On the workload at tt it draws 80.40 mW, 12.76 mW
 of it in the clock network, against 1.1's 112.56 and 25.11 mW.
 
+Release 1.2 is commit 712f5a6. To rebuild it, clone the repository, check
+out that commit and run ``make signoff`` (about two hours on 8 threads;
+runs/clean_rebuild_dc30dcb.rst).
+
 These notes carry the figures of the closing run (runs/closure_ce4ae8d.rst)
 on the RTL of commit 734ed33 with the flow of commit ce4ae8d, and the views
 committed at dc30dcb. ``signoff run signoff/tdi.toml --record`` on that

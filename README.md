@@ -33,7 +33,7 @@ scan shift, the chain trace, the floorplan rules, the clock report and the hand-
 checks. `make signoff` from a fresh clone of commit dc30dcb with an empty build/ and HOME on
 8 threads passed every step in 111 min 19 s, its sign-off command ended in SIGNOFF PASS
 with the README's figures, and it rebuilt the closing run's layout (runs/clean_rebuild_dc30dcb.rst).
-To rebuild release 1.2, clone the repository, check out the commit that adds that record
+To rebuild release 1.2, clone the repository, check out commit 712f5a6
 and run `make signoff` (about two hours on 8 threads).
 The block draws 80.40 mW on the workload at tt, 12.76 mW of it in the clock
 network (1.1: 112.56 and 25.11 mW). The table gives each target against
