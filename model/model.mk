@@ -58,3 +58,17 @@ $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 # on some hosts. -mcx16 gives the verifier its 16-byte compare-and-swap.
 $(addprefix $(MODEL_BUILD)/,$(MODEL_PASS) $(MODEL_FAIL)): %: %.c
 	gcc -O2 -mcx16 -o $@ $< -lpthread
+
+# Cell interleaver against a third-party statement of A/322's generator
+.PHONY: cell-interleaver-compare cell-interleaver-compare-broken
+
+cell-interleaver-compare:
+	python3 model/compare_a322.py
+
+# The broken statement drops a feedback tap, so its own checks must stop it
+cell-interleaver-compare-broken:
+	@if python3 model/compare_a322.py --broken; then \
+	  echo "cell-interleaver-compare-broken: a broken statement passed its checks"; exit 1; \
+	else \
+	  echo "cell-interleaver-compare-broken: the broken statement failed its checks as it must"; \
+	fi
