@@ -14,6 +14,7 @@ all: ci
 -include scripts/handover.mk
 -include scripts/signoff.mk
 -include scripts/lockstep.mk
+-include scripts/sram_margin.mk
 
 # everything that CI runs
 ci:
