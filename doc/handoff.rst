@@ -293,6 +293,26 @@ the capture and the launch register's latency, which must stay within
 Note that ``scripts/handoff_tables.sh`` reads the SRAM LEF for the clock
 report from ``build/flow/kit``, whichever database you name.
 
+SRAM margin
+-----------
+
+``make sram-margin`` reports the slack of every SRAM arc class on the final
+database, read data and the setup of the inputs at ss and their hold at
+ff, with the worst path of each class on each macro. It runs
+``scripts/sram_margin.sh``, which reads sign-off's extraction from
+``build/signoff/*/parasitics`` (the newest run that holds both corners) or
+else the views' SPEF, says which, and fails when neither exists. Name
+another build folder with ``SRAM_MARGIN_BUILD=DIR``. The script also times
+each class under trial derates on the macro and confirms the derates at
+which the first path reaches zero slack. It ends with ``SRAM-MARGIN PASS``
+and writes ``build/sram_margin/tables.rst``. ``make sram-margin-test``
+shows it failing without a SPEF and on a report with a class missing.
+
+On release 1.2 the block tolerates, as estimates, a clock-to-output time
+of 3.280 ns at ss (7.78 times the typical view), an input setup of
+0.863 ns at ss and an input hold of +0.215 ns at ff
+(runs/sram_margin.rst). The Integration notes compare them with the kit.
+
 Scan shift check
 ----------------
 

@@ -253,6 +253,43 @@ each macro before any logic, and no port reaches an SRAM without a
 register between them, so the port figures of the timing models do not
 rest on an SRAM arc.
 
+Tolerated SRAM figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, on the routed database of release 1.2, the macro figures
+at which the first path of each kind reaches zero slack
+(runs/sram_margin.rst). They are estimates, because the slack itself rests
+on the typical view. Compare them with the macro figures that your own
+characterization gives at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical view (ns)
+     - Tolerated (ns)
+     - Worst path
+   * - read data, clock to output after the falling edge, at ss
+     - 0.422 at the path's load
+     - 3.280 (7.78 times)
+     - u_staging_1 dout0[30] to its capture register
+   * - input setup (address, data in, select, write enable), at ss
+     - 0.103
+     - 0.863
+     - u_staging_3 addr0[1]
+   * - input hold, at ff
+     - -0.056
+     - +0.215
+     - u_staging_2 addr0[2]
+
+At ff the read data tolerates any clock-to-output time. The like cells of
+the kit are at most 1.95 times slower at ss than at tt (a flip-flop's
+clock to output), and at most 2.25 times for a flip-flop's setup, so each
+tolerance covers the typical figure scaled by these ratios. The second
+port and the write mask are tied off and are not timed. In your own
+timing, note that a ``-cell_delay`` derate on the macro moves only its
+clock-to-output arcs. Its setup and hold checks follow ``-cell_check``.
+
 Limits of the block
 -------------------
 
@@ -284,6 +321,11 @@ remain open.
 - The cell interleaver's pseudo-random generator has not been checked
   against A/322.
 - Every figure on an SRAM path is an estimate from the typical view.
+- The read data at ss tolerates a clock-to-output time of 3.280 ns, below
+  the 5.56 ns that the kit's 100 C view of another macro of the same
+  compiler (sram_1rw1r_32_256_8_sky130, 13.2 times its typical figure)
+  would give this macro. That view is doubtful, but nothing in the kit
+  rules it out (runs/sram_margin.rst).
 - The divided edges of the cell input and the demapper output cannot be
   expressed by the timing models, so you set them at the top.
 
