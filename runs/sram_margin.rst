@@ -53,18 +53,18 @@ timed, tied or unconnected, and fails on a pin that is none of these.
 Read data leaves the macro on the falling clock edge (the Liberty's
 ``falling_edge`` arc) and is captured on the next rising edge.
 
-============================== ============ ========================================================= ============ ==========================================================
-Class                          Setup at ss  Worst path at ss                                          Hold at ff   Worst path at ff
-============================== ============ ========================================================= ============ ==========================================================
-read data, port 0 (dout0)      +2.816       u_staging_1 dout0[30] to u_input/captured_data[62]        +6.582       u_reorder dout0[27] to u_release/landing_data[27]
-address, port 0 (addr0)        +0.760       write engine plp_walk[113] to u_staging_3 addr0[1]       +0.271       u_input/read_pointer[20] to u_staging_2 addr0[2]
-data in (din0)                 +2.744       u_pointer_table/read_value[0] to u_pointer_0 din0[9]      +0.334       u_input/core_word[0][2] to u_staging_3 din0[2]
-select, port 0 (csb0)          +1.061       write engine plp_walk[113] to u_staging_3 csb0            +0.755       u_release/tag_valid[4] to u_reorder csb0
-write enable (web0)            +1.206       write engine plp_walk[113] to u_staging_0 web0            +0.705       u_pointer_table/busy to u_pointer_1 web0
-write mask (wmask0)            none         32 pins tied high                                         none
-address and select, port 1     none         80 pins tied                                              none
-read data, port 1 (dout1)      none         256 pins not connected                                    none
-============================== ============ ========================================================= ============ ==========================================================
+========================== =========== ==================================================== ========== =================================================
+Class                      Setup at ss Worst path at ss                                     Hold at ff Worst path at ff
+========================== =========== ==================================================== ========== =================================================
+read data, port 0 (dout0)  +2.816      u_staging_1 dout0[30] to u_input/captured_data[62]   +6.582     u_reorder dout0[27] to u_release/landing_data[27]
+address, port 0 (addr0)    +0.760      write engine plp_walk[113] to u_staging_3 addr0[1]   +0.271     u_input/read_pointer[20] to u_staging_2 addr0[2]
+data in (din0)             +2.744      u_pointer_table/read_value[0] to u_pointer_0 din0[9] +0.334     u_input/core_word[0][2] to u_staging_3 din0[2]
+select, port 0 (csb0)      +1.061      write engine plp_walk[113] to u_staging_3 csb0       +0.755     u_release/tag_valid[4] to u_reorder csb0
+write enable (web0)        +1.206      write engine plp_walk[113] to u_staging_0 web0       +0.705     u_pointer_table/busy to u_pointer_1 web0
+write mask (wmask0)        none        32 pins tied high                                    none
+address and select, port 1 none        80 pins tied                                         none
+read data, port 1 (dout1)  none        256 pins not connected                               none
+========================== =========== ==================================================== ========== =================================================
 
 Slack in ns. Of dout0, 193 pins are timed and 63 are open (the pointer
 table reads 11 bits), and of din0, 193 are timed and 63 tied to zero.
