@@ -14,6 +14,7 @@ all: ci
 -include scripts/handover.mk
 -include scripts/signoff.mk
 -include scripts/lockstep.mk
+-include scripts/proofs.mk
 
 # everything that CI runs
 ci:

@@ -220,6 +220,7 @@ compare's bad-input cases.
 | `make model` | the Murphi models of the memory protocol and the scheduler (outside CI) |
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make lockstep` and `make lockstep-broken` | the working tree's RTL beside release 1.1's (commit a1aee8f, or LOCKSTEP_REFERENCE) under every run of the testbench (Verilator) and the handover and four-state benches (Icarus), every output compared in every core cycle; the broken case must end in a mismatch |
+| `make mutant-proofs` and `make mutant-proofs-broken` | equivalence proofs (Yosys, ABC's dprove) of the bank scheduler's gate-clock mutant and of the read engine's column_step under its PREPARE_STEPS mutant, outside CI (runs/mutant_proofs.rst); the broken case runs them on two mutants that sign-off catches and must end in counterexamples |
 | `make handover` | Icarus runs in which CTI passes from one PLP to another at one marker (cti), and an HTI PLP starts at the marker that stops a CTI PLP (hti), checked cell by cell; `make handover-broken` shows cti failing without the CTI wait and hti failing when the leaving PLP still counts as CTI |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report, then each mode's timing at ss and ff with scan_en held as sign-off holds it (flow/cts_modes.tcl) |
