@@ -15,6 +15,7 @@ all: ci
 -include scripts/signoff.mk
 -include scripts/lockstep.mk
 -include scripts/sram_margin.mk
+-include scripts/proofs.mk
 
 # everything that CI runs
 ci:
