@@ -26,3 +26,45 @@ handover-broken:
 	    echo "handover-broken: test $$test failed in simulation as it must"; \
 	  fi; \
 	done
+
+# Prove that the HTI wait never alone keeps a cell from a new HTI PLP, on the RTL and
+# on a copy without the wait, and show in the hti test that the wait does hold a PLP.
+# Outside CI.
+.PHONY: handover-proof handover-proof-broken
+
+handover-proof:
+	@mkdir -p $(HANDOVER_OUT)
+	scripts/handover_proof.sh --copy original --out $(HANDOVER_OUT)/handover_proof_original
+	scripts/handover_proof.sh --copy nowait --out $(HANDOVER_OUT)/handover_proof_nowait
+	@scripts/handover.sh --probe --test hti --out $(HANDOVER_OUT)/handover_probe > $(HANDOVER_OUT)/handover_probe.log 2>&1; \
+	  status=$$?; grep "^hti_wait_probe:" $(HANDOVER_OUT)/handover_probe.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^hti_wait_probe: held by the HTI wait alone in [1-9]" $(HANDOVER_OUT)/handover_probe.log; then \
+	    echo "handover-proof: the hti test never held a PLP by the HTI wait alone"; exit 1; \
+	  fi
+
+# Each claim must fail on a copy where it is false: the cell claim without the wait and
+# without the marker's drain step, the wait claim with an HTI PLP accepted beside a PLP
+# that stays in CTI. On each copy the proof must not pass, and a bounded search must end
+# in a trace at that claim.
+handover-proof-broken:
+	@mkdir -p $(HANDOVER_OUT)
+	@for run in nowait:drain:hti_cell_after_drain original:hti-alone:hti_wait_later; do \
+	  copy=$${run%%:*}; rest=$${run#*:}; fault=$${rest%%:*}; claim=$${rest#*:}; \
+	  log=$(HANDOVER_OUT)/handover_proof_broken_$${fault}_induction.log; \
+	  scripts/handover_proof.sh --copy $$copy --fault $$fault --induction \
+	    --out $(HANDOVER_OUT)/handover_proof_broken_$${fault}_induction > $$log 2>&1; status=$$?; \
+	  grep "^handover_proof: \(DONE\|SBY returned\)" $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^handover_proof: DONE (\(FAIL\|UNKNOWN\)" $$log; then \
+	    echo "handover-proof-broken: the proof did not fail on the $$fault copy"; exit 1; \
+	  fi; \
+	  log=$(HANDOVER_OUT)/handover_proof_broken_$$fault.log; \
+	  scripts/handover_proof.sh --copy $$copy --fault $$fault --out $(HANDOVER_OUT)/handover_proof_broken_$$fault \
+	    > $$log 2>&1; status=$$?; grep "^handover_proof: \(failed claim\|SBY returned\)" $$log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "handover-proof-broken: no trace on the $$fault copy"; exit 1; \
+	  elif ! grep -q "^handover_proof: failed claim $$claim at step" $$log; then \
+	    echo "handover-proof-broken: the $$fault copy stopped before a trace at $$claim"; exit 1; \
+	  else \
+	    echo "handover-proof-broken: $$claim failed on the $$fault copy as it must"; \
+	  fi; \
+	done

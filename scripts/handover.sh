@@ -6,7 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: scripts/handover.sh [--rtl DIR] [--test cti|hti|all] [--broken] [--broken-hti] [--broken-hti-check] [--out DIR]" >&2
+  echo "usage: scripts/handover.sh [--rtl DIR] [--test cti|hti|all] [--broken] [--broken-hti] [--broken-hti-check] [--probe] [--out DIR]" >&2
   exit 2
 }
 
@@ -14,6 +14,8 @@ override=""
 faults=()
 tests="cti hti"
 out=build/xcheck/handover
+roots=(-s handover_tb)
+probes=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -28,6 +30,7 @@ while [ $# -gt 0 ]; do
     --broken) faults+=(cti); shift ;;
     --broken-hti) faults+=(hti); shift ;;
     --broken-hti-check) faults+=(hti-check); shift ;;
+    --probe) roots+=(-s hti_wait_probe); probes=(tests/cases/handover/hti_wait_probe.sv); shift ;;
     --out) out="$2"; shift 2 ;;
     *) usage ;;
   esac
@@ -83,8 +86,8 @@ fi
 echo "handover: compiling ${#sources[@]} RTL files with Icarus"
 echo "+timescale+1ns/1ps" > "$out/timescale.cmd"
 if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -c "$out/timescale.cmd" \
-    -s handover_tb -o "$out/handover.vvp" \
-    tests/cases/handover/handover_tb.sv \
+    "${roots[@]}" -o "$out/handover.vvp" \
+    tests/cases/handover/handover_tb.sv "${probes[@]}" \
     "${sources[@]}" \
     "$out/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
     -l "$cells_dir/primitives.v" \
