@@ -335,7 +335,8 @@ netlist.
        CTI and the HTI PLP is refused. Removing the HTI wait changes
        nothing at the ports in that test, because the marker takes no
        further word until the leaving PLP has drained, so no test shows
-       that wait to be needed.
+       that wait to be needed. make handover-proof proves by k-induction
+       that it never is (runs/handover_hti_wait.rst).
    * - A7
      - high
      - With entries kept in place (B1), PLP 0 enqueues into a bank in

@@ -131,8 +131,11 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
 - Every figure on an SRAM path is an estimate from the macro's typical-only view.
 - The timing models refer the cell input and the demapper output to clk_core edges, so
   the chip sets their divided edges with multicycle paths (Integration notes).
-- The HTI wait of the handover fix is not shown to be needed by any test: removing it
-  changes nothing at the ports of `make handover`'s hti test.
+- The HTI wait of the handover fix is never needed: no case from the Interface
+  specification's settings changes fails without it, and a k-induction proof on the input
+  unit shows that the wait only ever holds a PLP for one that the same marker still has
+  to drain, and that without it no cell reaches an HTI PLP while a CTI PLP owes cells
+  (`make handover-proof`, runs/handover_hti_wait.rst). The RTL keeps the wait.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
 - With the views of release 1.1 (commit 0b541cd), keep 3.1 ps of hold margin on the
   block's output paths: those timing models read their outputs up to 9.3 ps later at ss,
@@ -221,6 +224,7 @@ compare's bad-input cases.
 | `make four-state` | four-state Icarus run: no control output unknown after reset |
 | `make lockstep` and `make lockstep-broken` | the working tree's RTL beside release 1.1's (commit a1aee8f, or LOCKSTEP_REFERENCE) under every run of the testbench (Verilator) and the handover and four-state benches (Icarus), every output compared in every core cycle; the broken case must end in a mismatch |
 | `make handover` | Icarus runs in which CTI passes from one PLP to another at one marker (cti), and an HTI PLP starts at the marker that stops a CTI PLP (hti), checked cell by cell; `make handover-broken` shows cti failing without the CTI wait and hti failing when the leaving PLP still counts as CTI |
+| `make handover-proof` and `make handover-proof-broken` | the k-induction proof (SBY, yices) that the input unit's HTI wait never alone holds back a new HTI PLP, on the RTL and on a copy without the wait, with the hti test showing that the wait does hold a PLP; the broken case must end in a trace at each claim on a copy where it is false (outside CI) |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report, then each mode's timing at ss and ff with scan_en held as sign-off holds it (flow/cts_modes.tcl) |
 | `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in (the clock tree's wide-rule nets' cells locked, and their guides judged first), antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
