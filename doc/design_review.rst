@@ -597,3 +597,85 @@ runs/closure_ce4ae8d.rst.
        return and run on 1.1's floorplan rebuilt from commit 0b541cd in a
        separate checkout (7 of 7 floorplan cases as expected, the start
        failing once the row was removed); they were not committed.
+
+Release 1.2.1 (open items closed by test and analysis)
+-------------------------------------------------------
+
+The plan of release 1.2.1 (Open items closed by test and analysis in the
+plan) was reviewed before the job started, and its five findings were fixed
+in the plan (E1 to E5). The last column names the run or record that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The sign-off bench already has the twelve runs that the sign-off
+       command allows, and an extra bench does not count at a release, so
+       new runs for the survivors could not reach the release draw. A
+       phase added to a run changes its last lines, so every log could not
+       stay equal.
+     - New cases go in as phases at the end of existing runs. Each log
+       stays unchanged up to its first new phase, every figure of 1.2 is
+       printed again with the same value, and all runs stay under 40 s.
+     - the new phase at the end of hti_full (runs/survivor_trace_write.rst):
+       the other eleven logs equal 1.2's, and hti_full's equal up to the
+       phase's first line; sign-off's bench, coverage and mutants on the
+       release run (README)
+   * - E2
+     - high
+     - A check that holds a request only while its bank queue is full
+       needs the dut's internals and fails on the correct RTL, whose write
+       ready is also held back when the read engine takes its turn. The
+       interface section states no full-queue rule that a port can check.
+     - The mutant is traced to a port first, and if it only slows
+       queueing it stays a survivor with that reason.
+     - traced in runs/survivor_trace_write.rst: bank 1 then holds at most
+       one entry, no entry is lost, and the first difference at a port is
+       always a memory slot left unused or given to another PLP's entry;
+       every run still passes (workload 8.480 and 8.346 cycles per cell,
+       latency 9), so the mutant stays a survivor
+   * - E3
+     - medium
+     - hti_full's in-place phase places up to 1,799 words with *U* = 1,
+       and the mutated subtraction serves only a unit that fills a TI
+       block read earlier, which needs *U* of 2 or more. A run to the
+       plan's first condition passes and leaves the survivor.
+     - The case is an in-place PLP with *U* of 2 or more and *N* x *M*
+       above 1,024, checked cell by cell.
+     - the new hti_full phase (600 x 2 and 600 x 3 cells in 2 units at
+       the top of the store), which fails on the hand-mutated copy at
+       mem_req and on sign-off's mutant netlist (runs/survivor_trace_write.rst)
+   * - E4
+     - high
+     - With its gate's clock inverted a bank queue entry loads at the
+       falling edge inside its append cycle, from inputs held all cycle,
+       while every reader of the place is masked by its occupied flag. No
+       port sees it, and a gated-clock check would reach inside the dut.
+     - The mutant gets a sequential equivalence proof of the mutated
+       scheduler and no run.
+     - make mutant-proofs (runs/mutant_proofs.rst): every output of the
+       scheduler proved equal in both clock phases by ABC's dprove; the
+       PREPARE_STEPS mutant of 1.0 was proved only as far as column_step
+       at its two readers, so it stays a survivor
+   * - E5
+     - high
+     - OpenSTA applies the constraints' cell-delay derate to the SRAM's
+       clock-to-output arcs but not to its setup and hold checks, so a
+       delay-derate sweep cannot fail on the inputs, and the read-data
+       class needs a factor near ten. The first plan also changed the
+       constraints on an unchanged layout.
+     - Slack is reported in ns by arc class with the tolerated figures
+       beside the kit's ss-to-tt ratio, and a change of the constraints
+       is a release of its own.
+     - make sram-margin on 1.2's routed database (runs/sram_margin.rst):
+       read data +2.816 ns at ss, inputs +0.760 ns at ss and +0.271 ns
+       of hold at ff; the delay derate moves only read data and the check
+       derate only the inputs
