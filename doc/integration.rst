@@ -303,8 +303,9 @@ keep them out of the chip's configuration software.
   holds.
 
 The cell interleaver's pseudo-random generator is the one defined in the
-Interface specification, and it has not been checked bit for bit against
-A/322.
+Interface specification. It differs from A/322's generator as a
+third-party transmitter states it, in both the basic permutation and the
+shift of each FEC block (runs/cell_interleaver_generator.rst).
 
 Known limitations and open items
 --------------------------------
@@ -318,8 +319,11 @@ remain open.
 
 - A second in-place HTI PLP is refused with cfg_error (case R7 of the
   Design review).
-- The cell interleaver's pseudo-random generator has not been checked
-  against A/322.
+- The cell interleaver is the one of the Interface specification, not
+  A/322's. Compared with a third-party transmitter's statement of A/322's
+  generator, no FEC block of any ATSC cell count is placed the same
+  (runs/cell_interleaver_generator.rst). With the cell interleaver on, do
+  not expect the block to restore the cells of an A/322 transmitter.
 - Every figure on an SRAM path is an estimate from the typical view.
 - The read data at ss tolerates a clock-to-output time of 3.280 ns, below
   the 5.56 ns that the kit's 100 C view of another macro of the same
