@@ -13,6 +13,13 @@ with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](runs/closure_ce4ae8d.png)
 
+Release 1.2.1 is release 1.2's layout, RTL, constraints and flow, unchanged,
+with the open items of 1.2's record settled by test, proof and analysis
+(section "Release 1.2.1" below). The testbench gained one phase at the end of
+its hti_full run, which kills one more of sign-off's mutants, and the project
+gained equivalence proofs, a proof of the handover's HTI wait, an SRAM margin
+analysis and a comparison of the cell interleaver with A/322's generator.
+
 Release 1.2 is release 1.1's block with its clk_core registers clock-gated,
 on the same outline, macro places, grid and constraints. Its RTL (commit
 734ed33) gates 5,577 flip-flops behind 157 register gates, synthesizes to
@@ -52,6 +59,24 @@ rebuild in runs/clean_rebuild_857b388.rst), but missed the 46% start at
 Release 1.0 is commit 6325839 (closure_adbc3a4, and a clean rebuild from commit e02106b in
 runs/clean_rebuild_e02106b.rst). To rebuild it, clone the repository, check out commit
 6325839 and run `make signoff` (about 2.5 hours on 8 threads).
+
+## Release 1.2.1
+
+Each open item of release 1.2 was traced or analysed first, and then got a
+testbench phase, a proof or a record. The RTL, constraints, flow, floorplan
+and layout are those of 1.2.
+
+| Item | What was done | Result | Record |
+|---|---|---|---|
+| Mutant: bit 10 of the write engine's single_place stuck at 0 | traced, then a phase at the end of hti_full: PLP 2 in place in 2 units with 600 x 2 and 600 x 3 cells, checked cell by cell | caught (the mutated copy sends filler 425 to bank 2 row 130772 instead of bank 3 row 131028); sign-off's draw now catches 27 of 30 | runs/survivor_trace_write.rst |
+| Mutant: last_free inverted in bank 1's full flag | traced on a mutated copy with `make lockstep`'s script against 712f5a6 | survivor: bank 1 holds one entry at a time and no entry is lost, so only the timing and order of memory requests change, which the specification leaves free; every run passes (workload 8.480 and 8.346 cycles per cell) | runs/survivor_trace_write.rst |
+| Mutant: plp_start[2] inverted in the read engine's freed_clear | traced on a mutated copy, not settled in this release | survivor: the runs tried on the copy finished later than on the correct RTL with no wrong cell at a port, and no phase was written | not recorded |
+| Mutant: the condition that clears freed_column stuck at 1 | traced on a mutated copy, not settled in this release | survivor: as for freed_clear, the runs tried finished later with no wrong cell, and no phase was written | not recorded |
+| Mutant: clock of bank 3 entry 2's register gate inverted | sequential equivalence proof of the bank scheduler (`make mutant-proofs`, ABC's dprove, induction depth 1) | proved equal at every output in both clock phases, from a start of zeros with scan_en low; sign-off's own proof leaves it a survivor | runs/mutant_proofs.rst |
+| Mutant of 1.0: the read engine's PREPARE_STEPS match stuck at 1 | proof of the read engine | the full proof is undecided (dprove 171 s, PDR 40 min), so it stays a survivor; column_step is proved equal wherever the engine reads it | runs/mutant_proofs.rst |
+| HTI wait of the CTI handover fix | no case from the specification's settings changes fails without it; k-induction proof on the input unit (`make handover-proof`, SBY and yices) | proved: the wait only ever holds a PLP for one that the same marker still has to drain, and without it no cell reaches an HTI PLP while a CTI PLP owes cells; the other units are not in the proof | runs/handover_hti_wait.rst |
+| Cell interleaver's generator | a third-party transmitter's statement of A/322's generator, checked against A/322's printed shift example, compared with the model (`make cell-interleaver-compare`) | differs: no FEC block of any ATSC cell count is placed the same, so the block's cell interleaver (as its specification defines it) is not A/322's | runs/cell_interleaver_generator.rst |
+| SRAM margin at ss and ff | slack by arc class on 1.2's routed database (`make sram-margin`) | read data +2.816 ns at ss, inputs +0.760 ns at ss and +0.271 ns of hold at ff; tolerated: 3.280 ns clock to output, 0.863 ns setup, +0.215 ns hold, each above the typical figure times the kit's ratio of like cells (1.95, 2.25, 0.65) | runs/sram_margin.rst |
 
 ## Register clock gating in release 1.2
 
@@ -109,15 +134,15 @@ wide-rule clock nets and judges their guides before the detailed route.
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
 
-- Sign-off's draw on release 1.2 caught 26 of 30 mutants and 19 of 20 in control logic,
-  within the bars. Its five survivors: last_free inverted in the bank scheduler's full
-  flag for bank 1, which only throttles the ports, and bit 10 of the write engine's
-  single_place stuck at 0 (both of 1.1), plp_start[2] inverted in the read engine's
-  freed_clear, the clock pin of one bank queue entry's gate inverted, and the condition
-  that clears the read engine's freed_column stuck at 1 (runs/rtl_freeze.rst). Their
-  tests wait until the testbench is unlocked. 1.0's mutant of the read engine's
-  PREPARE_STEPS case match is not in this draw; tb/tdi_tb.sv and runs/rtl_freeze.rst
-  argue that no port can observe it, and no test kills it.
+- Sign-off's draw on the RTL of 1.2 with the testbench of 1.2.1 catches 27 of 30 mutants
+  and 19 of 20 in control logic. Its survivors: last_free inverted in bank 1's full flag,
+  which only delays and reorders memory requests; the clock of bank 3 entry 2's register
+  gate inverted, which `make mutant-proofs` proves equivalent at every output of the bank
+  scheduler but which sign-off's own proof leaves undecided; and plp_start[2] inverted in the read engine's freed_clear and the condition that
+  clears freed_column stuck at 1, whose traces showed only slower runs and were not
+  finished
+  (Release 1.2.1 above). 1.0's PREPARE_STEPS mutant is not in this draw, and its full
+  proof is undecided.
 - Placement of the gated netlist reads -0.230 ns at ss on the scan_en broadcast, with the
   copies timed 0.47 ns ahead, worse than 1.1's -0.148 ns by the same measure; the repair
   after the tree reaches +0.084 ns, and sign-off's setup is +0.211 ns.
@@ -126,16 +151,23 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   stops the flow before the detailed route when such a net reaches too far
   (runs/closure_ce4ae8d.rst).
 - A second in-place PLP is still refused by the RTL (case R7 of the Design review).
-- The cell interleaver's pseudo-random generator has not been checked bit for bit
-  against A/322.
-- Every figure on an SRAM path is an estimate from the macro's typical-only view.
+- The cell interleaver follows the Interface specification, not A/322: against a
+  third-party transmitter's statement of A/322's generator no FEC block of any ATSC cell
+  count is placed the same (runs/cell_interleaver_generator.rst). A generator that
+  follows A/322 changes the specification, the model, both engines and the testbench, and
+  would be a release of its own.
+- Every figure on an SRAM path is an estimate from the macro's typical-only view. The
+  read data tolerates 3.280 ns of clock to output at ss, below the 5.56 ns that the kit's
+  100 C view of another macro of the same compiler (13.2 times its typical figure) would
+  give; that view looks faulty, but nothing in the kit rules it out (runs/sram_margin.rst).
 - The timing models refer the cell input and the demapper output to clk_core edges, so
   the chip sets their divided edges with multicycle paths (Integration notes).
-- The HTI wait of the handover fix is never needed: no case from the Interface
-  specification's settings changes fails without it, and a k-induction proof on the input
-  unit shows that the wait only ever holds a PLP for one that the same marker still has
-  to drain, and that without it no cell reaches an HTI PLP while a CTI PLP owes cells
-  (`make handover-proof`, runs/handover_hti_wait.rst). The RTL keeps the wait.
+- The HTI wait of the handover fix: no case from the Interface specification's settings
+  changes fails without it, and a k-induction proof on the input unit shows that the wait
+  only ever holds a PLP for one that the same marker still has to drain, and that without
+  it no cell reaches an HTI PLP while a CTI PLP owes cells (`make handover-proof`,
+  runs/handover_hti_wait.rst). The proof covers the input unit only; what the other units
+  would do without the wait is argued, not proved. The RTL keeps the wait.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
 - With the views of release 1.1 (commit 0b541cd), keep 3.1 ps of hold margin on the
   block's output paths: those timing models read their outputs up to 9.3 ps later at ss,
