@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's block, unchanged: the same RTL (commit
+734ed33), constraints, flow, floorplan and layout (runs/closure_ce4ae8d.rst).
+It settles the open items of 1.2's record by test, proof and analysis, and
+says plainly which stay open. ``signoff run signoff/tdi.toml --record`` on the
+layout with 1.2.1's testbench ended in SIGNOFF PASS (30 groups) and left
+runs/signoff.csv unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- Testbench. The hti_full run ends with a new phase: PLP 2 in place at the
+  top of the store in 2 units, first with 600 x 2 cells and then with
+  600 x 3 cells, the cell interleaver on and one virtual FEC block, each
+  checked cell by cell against the reference model over 6 frames. Every
+  other log is equal to 1.2's, hti_full's is equal up to the phase's first
+  line, and the bench's figures are 1.2's (8.165 and 8.061 cycles per cell
+  written and released on the workload, latency 9 cycles). The twelve runs
+  took 26.0 s together on the sign-off command's bench run of 1.2.1's
+  testbench (1.2: 25.3 s).
+- Proofs, outside CI. ``make mutant-proofs`` proves the bank scheduler with
+  one entry's gate clock inverted equivalent to 1.2's at every output, and
+  ``make handover-proof`` proves that the input unit's HTI wait never alone
+  holds back a new HTI PLP. Each has a broken target that must end in a
+  counterexample.
+- Analyses, outside CI. ``make sram-margin`` reports the SRAM slack by arc
+  class and the macro figures that the block tolerates, and ``make
+  cell-interleaver-compare`` compares the model's cell interleaver with a
+  third-party statement of A/322's generator.
+
+What was found
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item of 1.2
+     - Finding
+     - Record
+   * - bit 10 of the write engine's single_place stuck at 0
+     - caught by the new phase, so sign-off's draw catches 27 of 30 (1.2: 26)
+     - runs/survivor_trace_write.rst
+   * - last_free inverted in bank 1's full flag
+     - delays and reorders memory requests only, which the specification
+       leaves free; stays a survivor
+     - runs/survivor_trace_write.rst
+   * - plp_start[2] inverted in freed_clear, and freed_column's clear
+       stuck at 1
+     - the traces were not finished; the runs tried on mutated copies
+       finished later than on the correct RTL with no wrong cell; both stay
+       survivors
+     - none
+   * - clock of one bank queue entry's gate inverted
+     - proved equivalent at every output of the bank scheduler (ABC's
+       dprove, induction depth 1, from a start of zeros with scan_en low)
+     - runs/mutant_proofs.rst
+   * - 1.0's PREPARE_STEPS mutant
+     - full proof undecided; column_step proved equal wherever it is read;
+       stays a survivor
+     - runs/mutant_proofs.rst
+   * - HTI wait of the CTI handover fix
+     - no case from the specification fails without it; proved never the
+       only condition holding the new PLP on the input unit (SBY, k-induction)
+     - runs/handover_hti_wait.rst
+   * - cell interleaver's generator
+     - differs from a third-party statement of A/322's generator at every
+       ATSC cell count; the block follows its own specification
+     - runs/cell_interleaver_generator.rst
+   * - SRAM margin
+     - read data +2.816 ns at ss; inputs +0.760 ns of setup at ss and
+       +0.271 ns of hold at ff; tolerated 3.280 ns clock to output, 0.863 ns
+       setup and +0.215 ns hold, above the typical figures times the kit's
+       ratios of like cells
+     - runs/sram_margin.rst
+
+Still open
+~~~~~~~~~~
+
+- Four mutant survivors of sign-off's draw (last_free, the gate clock that
+  the project's proof settles but sign-off's does not, and the two of
+  freed_clear and freed_column) and 1.0's PREPARE_STEPS mutant.
+- The cell interleaver is not A/322's. Making it so is a functional change
+  of the specification, the model, both engines and the testbench.
+- The read data's tolerated 3.280 ns lies below the 5.56 ns that the kit's
+  doubtful 100 C view of another macro of the same compiler would give.
+- The other items of 1.2 below (placement timing, the route lock, case R7,
+  the SRAM estimates, the Murphi queue depth and the repeated code).
+
 Release 1.2
 -----------
 

@@ -102,16 +102,18 @@ wide-rule clock nets and judges their guides before the detailed route.
 | copy groups drawn together, placer restarted | 45.86% | 2.443-2.915 ns, skew 0.472 ns at CTS; 2.182-3.523 ns extracted | one branch net's route (2.66 mm), setup -0.216 ns, rtl check register pairing | runs/cts_by_gate.rst, runs/closure_6f0b729.rst |
 | the same placement on the RTL of 734ed33, wide-net cells locked in routing, **release 1.2** | 45.80% | 2.472-2.975 ns, skew 0.503 ns at CTS; 2.317-2.810 ns, skew 0.493 ns extracted | signed off | runs/closure_ce4ae8d.rst |
 
-## Targets of release 1.2
+## Targets of releases 1.2 and 1.2.1
 
-| Target | Limit | Measured, release 1.2 | Release 1.1 | Run |
+Release 1.2.1 has 1.2's layout, so every figure but the mutants' is the same in both.
+
+| Target | Limit | Measured, releases 1.2 and 1.2.1 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Cells written, core cycles per cell | at most 11 | 8.165 | 8.165 | signoff bench (workload), closure_ce4ae8d |
 | Cells released, core cycles per cell | at most 11 | 8.061 | 8.061 | signoff bench (workload), closure_ce4ae8d |
 | Release latency, core cycles | at most 12 | 9 | 9 | signoff bench (latency), closure_ce4ae8d |
 | Throughput, every window that the testbench measures | at most 11 | every bench log equal to 1.1's line for line but Verilator's path and time lines, so every window equal to 1.1's: worst 9.165 written and 9.637 released (the 600-cell in-place HTI interleaved window) | the same | signoff bench logs, closure_ce4ae8d |
 | RTL line and branch coverage | at least 90% | 99.865% and 99.649% | 99.857% and 99.636% | signoff coverage, closure_ce4ae8d |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (survivors below) | 28 of 30 and 19 of 20 | signoff mutants, closure_ce4ae8d |
+| Mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 with the testbench of 1.2.1 (26 of 30 with 1.2's; survivors below) | 28 of 30 and 19 of 20 | signoff mutants, release run of 1.2.1 |
 | Starting utilization in the frozen core | 46% | 45.80%, 11,183 um2 of synthesized cells to spare | 46.77%, missed | floorplan rules on the floorplan database, closure_ce4ae8d |
 | Cell area (reported) | | 342,952 um2 synthesized (48,052 cells), 521,555 um2 routed | 397,910 and 588,240 um2 | synthesis and signoff, closure_ce4ae8d |
 | Placed cells (estimate 37,000) | estimate | 54,974 after placement (+49%), 64,444 routed with diodes and ECO cells | 60,788 and 69,273 | closure_ce4ae8d |
@@ -138,11 +140,10 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   and 19 of 20 in control logic. Its survivors: last_free inverted in bank 1's full flag,
   which only delays and reorders memory requests; the clock of bank 3 entry 2's register
   gate inverted, which `make mutant-proofs` proves equivalent at every output of the bank
-  scheduler but which sign-off's own proof leaves undecided; and plp_start[2] inverted in the read engine's freed_clear and the condition that
-  clears freed_column stuck at 1, whose traces showed only slower runs and were not
-  finished
-  (Release 1.2.1 above). 1.0's PREPARE_STEPS mutant is not in this draw, and its full
-  proof is undecided.
+  scheduler but which sign-off's own proof leaves undecided; and plp_start[2] inverted in
+  the read engine's freed_clear and the condition that clears freed_column stuck at 1,
+  whose traces showed only slower runs and were not finished (Release 1.2.1 above).
+  1.0's PREPARE_STEPS mutant is not in this draw, and its full proof is undecided.
 - Placement of the gated netlist reads -0.230 ns at ss on the scan_en broadcast, with the
   copies timed 0.47 ns ahead, worse than 1.1's -0.148 ns by the same measure; the repair
   after the tree reaches +0.084 ns, and sign-off's setup is +0.211 ns.
