@@ -9,7 +9,9 @@ Release 1.2.1 is release 1.2's block, unchanged: the same RTL (commit
 It settles the open items of 1.2's record by test, proof and analysis, and
 says plainly which stay open. ``signoff run signoff/tdi.toml --record`` on the
 layout with 1.2.1's testbench ended in SIGNOFF PASS (30 groups) and left
-runs/signoff.csv unchanged.
+runs/signoff.csv unchanged, and ``signoff run signoff/tdi.toml --release`` at
+commit 59da1b2 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures
+matched, nothing pending).
 
 What changed
 ~~~~~~~~~~~~
@@ -21,8 +23,8 @@ What changed
   other log is equal to 1.2's, hti_full's is equal up to the phase's first
   line, and the bench's figures are 1.2's (8.165 and 8.061 cycles per cell
   written and released on the workload, latency 9 cycles). The twelve runs
-  took 26.0 s together on the sign-off command's bench run of 1.2.1's
-  testbench (1.2: 25.3 s).
+  took 23.8 s together in the release run of 1.2.1 (1.2: 25.3 s, on
+  another load of the machine).
 - Proofs, outside CI. ``make mutant-proofs`` proves the bank scheduler with
   one entry's gate clock inverted equivalent to 1.2's at every output, and
   ``make handover-proof`` proves that the input unit's HTI wait never alone
@@ -51,10 +53,10 @@ What was found
      - runs/survivor_trace_write.rst
    * - plp_start[2] inverted in freed_clear, and freed_column's clear
        stuck at 1
-     - the traces were not finished; the runs tried on mutated copies
-       finished later than on the correct RTL with no wrong cell; both stay
-       survivors
-     - none
+     - both only hold an in-place PLP's writes back longer, never early,
+       with no hang and no figure over its limit at full input rate; the
+       ports differ in timing, so no equivalence proof; both stay survivors
+     - runs/survivor_trace_read.rst
    * - clock of one bank queue entry's gate inverted
      - proved equivalent at every output of the bank scheduler (ABC's
        dprove, induction depth 1, from a start of zeros with scan_en low)

@@ -19,6 +19,11 @@ with the open items of 1.2's record settled by test, proof and analysis
 its hti_full run, which kills one more of sign-off's mutants, and the project
 gained equivalence proofs, a proof of the handover's HTI wait, an SRAM margin
 analysis and a comparison of the cell interleaver with A/322's generator.
+On 1.2's layout with the new testbench, `signoff run signoff/tdi.toml --record` ended in
+SIGNOFF PASS (30 groups) and left runs/signoff.csv unchanged, and `signoff run
+signoff/tdi.toml --release` at commit 59da1b2 ended in **SIGNOFF PASS** (31 groups passed,
+the record's 17 figures matched, nothing pending), with 27 of 30 mutants and 19 of 20 in
+control logic caught and the twelve bench runs taking 23.8 s.
 
 Release 1.2 is release 1.1's block with its clk_core registers clock-gated,
 on the same outline, macro places, grid and constraints. Its RTL (commit
@@ -70,8 +75,8 @@ and layout are those of 1.2.
 |---|---|---|---|
 | Mutant: bit 10 of the write engine's single_place stuck at 0 | traced, then a phase at the end of hti_full: PLP 2 in place in 2 units with 600 x 2 and 600 x 3 cells, checked cell by cell | caught (the mutated copy sends filler 425 to bank 2 row 130772 instead of bank 3 row 131028); sign-off's draw now catches 27 of 30 | runs/survivor_trace_write.rst |
 | Mutant: last_free inverted in bank 1's full flag | traced on a mutated copy with `make lockstep`'s script against 712f5a6 | survivor: bank 1 holds one entry at a time and no entry is lost, so only the timing and order of memory requests change, which the specification leaves free; every run passes (workload 8.480 and 8.346 cycles per cell) | runs/survivor_trace_write.rst |
-| Mutant: plp_start[2] inverted in the read engine's freed_clear | traced on a mutated copy, not settled in this release | survivor: the runs tried on the copy finished later than on the correct RTL with no wrong cell at a port, and no phase was written | not recorded |
-| Mutant: the condition that clears freed_column stuck at 1 | traced on a mutated copy, not settled in this release | survivor: as for freed_clear, the runs tried finished later with no wrong cell, and no phase was written | not recorded |
+| Mutant: plp_start[2] inverted in the read engine's freed_clear | traced on mutated copies and sign-off's mutant netlist, 21 in-place shapes | survivor: the read count of in-place PLP 2 stays 0, so its unit-0 writes wait for the whole TI block under read; never early, no hang, and at full input rate the store's slots bound the rate either way (8.00 to 9.66 cycles per cell against 1.2's 7.92 to 9.52). The ports differ in timing, so no equivalence proof. Paced at one word in 10 cycles it falls to 11.81 cycles per cell, but the specification bounds throughput only at full rate | runs/survivor_trace_read.rst |
+| Mutant: the condition that clears freed_column stuck at 1 | traced as freed_clear | survivor: freed_column stays 0, so writes into later FEC blocks wait for the whole TI block; never early, no figure over its limit (10.32 cycles per cell even paced) | runs/survivor_trace_read.rst |
 | Mutant: clock of bank 3 entry 2's register gate inverted | sequential equivalence proof of the bank scheduler (`make mutant-proofs`, ABC's dprove, induction depth 1) | proved equal at every output in both clock phases, from a start of zeros with scan_en low; sign-off's own proof leaves it a survivor | runs/mutant_proofs.rst |
 | Mutant of 1.0: the read engine's PREPARE_STEPS match stuck at 1 | proof of the read engine | the full proof is undecided (dprove 171 s, PDR 40 min), so it stays a survivor; column_step is proved equal wherever the engine reads it | runs/mutant_proofs.rst |
 | HTI wait of the CTI handover fix | no case from the specification's settings changes fails without it; k-induction proof on the input unit (`make handover-proof`, SBY and yices) | proved: the wait only ever holds a PLP for one that the same marker still has to drain, and without it no cell reaches an HTI PLP while a CTI PLP owes cells; the other units are not in the proof | runs/handover_hti_wait.rst |
@@ -142,7 +147,8 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   gate inverted, which `make mutant-proofs` proves equivalent at every output of the bank
   scheduler but which sign-off's own proof leaves undecided; and plp_start[2] inverted in
   the read engine's freed_clear and the condition that clears freed_column stuck at 1,
-  whose traces showed only slower runs and were not finished (Release 1.2.1 above).
+  which only hold in-place writes back longer, with no figure of the specification over
+  its limit at full input rate (runs/survivor_trace_read.rst, Release 1.2.1 above).
   1.0's PREPARE_STEPS mutant is not in this draw, and its full proof is undecided.
 - Placement of the gated netlist reads -0.230 ns at ss on the scan_en broadcast, with the
   copies timed 0.47 ns ahead, worse than 1.1's -0.148 ns by the same measure; the repair
