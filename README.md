@@ -23,7 +23,13 @@ On 1.2's layout with the new testbench, `signoff run signoff/tdi.toml --record` 
 SIGNOFF PASS (30 groups) and left runs/signoff.csv unchanged, and `signoff run
 signoff/tdi.toml --release` at commit 59da1b2 ended in **SIGNOFF PASS** (31 groups passed,
 the record's 17 figures matched, nothing pending), with 27 of 30 mutants and 19 of 20 in
-control logic caught and the twelve bench runs taking 23.8 s.
+control logic caught and the twelve bench runs taking 23.8 s. `make signoff` from a fresh
+clone of commit 119df6b with an empty build/ and HOME on 8 threads passed every step in
+142 min 49 s, its sign-off command ended in SIGNOFF PASS, and it rebuilt 1.2's layout
+(final DEF and netlist equal, GDS equal by geometry; runs/clean_rebuild_119df6b.rst).
+Release 1.2.1 is the commit that records that rebuild, which changes only documents and
+records from 119df6b. To rebuild it, clone the repository, check out that commit and run
+`make signoff` (two to two and a half hours on 8 threads).
 
 Release 1.2 is release 1.1's block with its clk_core registers clock-gated,
 on the same outline, macro places, grid and constraints. Its RTL (commit
@@ -136,7 +142,7 @@ Release 1.2.1 has 1.2's layout, so every figure but the mutants' is the same in 
 | LVS | clean | pass (10 of 10) | pass | signoff lvs, closure_ce4ae8d |
 | Antenna | none | pass, 0 nets | pass | signoff antenna, closure_ce4ae8d |
 | DRC | clean | pass, 0 markers (the deck run leaves density out) | pass | signoff drc, closure_ce4ae8d |
-| Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step, in 111 min 19 s on 8 threads; SIGNOFF PASS; the final DEF, netlist and reports equal to closure_ce4ae8d's (GDS by geometry) | pass | make signoff, clean_rebuild_dc30dcb |
+| Clean rebuild, `make signoff` from a fresh clone | passes | pass, every step: 1.2 in 111 min 19 s (clean_rebuild_dc30dcb) and 1.2.1 in 142 min 49 s beside other runs (clean_rebuild_119df6b), on 8 threads; SIGNOFF PASS; the final DEF, netlist and reports equal to closure_ce4ae8d's (GDS by geometry) | pass | make signoff, clean_rebuild_119df6b |
 | Hand-off view checks | each passes | pass: abstract, constraints of both modes, timing models at ss and ff within 0.1 ps of the flat block | pass | make views-check, closure_ce4ae8d |
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
