@@ -14,7 +14,7 @@ commit 59da1b2 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures
 matched, nothing pending). ``make signoff`` from a fresh clone of commit
 119df6b with an empty build/ and HOME passed every step in 142 min 49 s on
 8 threads and rebuilt 1.2's layout (runs/clean_rebuild_119df6b.rst).
-Release 1.2.1 is the commit that records that rebuild. To rebuild it, clone
+Release 1.2.1 is commit a56238e, which records that rebuild. To rebuild it, clone
 the repository, check out that commit and run ``make signoff``. Release 1.2
 stays commit 712f5a6, 1.1 commit 0b541cd and 1.0 commit 6325839, each
 rebuilt the same way.

@@ -27,7 +27,7 @@ control logic caught and the twelve bench runs taking 23.8 s. `make signoff` fro
 clone of commit 119df6b with an empty build/ and HOME on 8 threads passed every step in
 142 min 49 s, its sign-off command ended in SIGNOFF PASS, and it rebuilt 1.2's layout
 (final DEF and netlist equal, GDS equal by geometry; runs/clean_rebuild_119df6b.rst).
-Release 1.2.1 is the commit that records that rebuild, which changes only documents and
+Release 1.2.1 is commit a56238e, which records that rebuild and changes only documents and
 records from 119df6b. To rebuild it, clone the repository, check out that commit and run
 `make signoff` (two to two and a half hours on 8 threads).
 
