@@ -1,4 +1,4 @@
-# Mulanje-TDI slew ECO on the routed database
+# Mulanje-TDI clock and slew ECO on the routed database
 
 source flow/load.tcl
 source flow/settings.tcl
@@ -79,12 +79,109 @@ proc net_slew {net} {
   return $worst
 }
 
+global_route -start_incremental
+
+# clock ECO: slow the leaf buffers whose registers are clocked too early
+# clk_core's skew is held to 0.6 ns (scripts/clock_report.tcl). The tree builder gives a
+# small group of registers near the clock's root a full leaf buffer on a short wire: in
+# closure_142bb6f two such leaves of tdi_clocking, five registers each on clkbuf_16,
+# arrived at 2.148 and 2.162 ns at ss, against the latest register's 2.769 ns (skew
+# 0.621 ns). Each leaf whose earliest register arrives before the latest less the limit
+# and a margin gets a weaker clock buffer of the same pins, one size at a time, timed on
+# the extracted wires, as long as none of its registers then arrives after the latest.
+# Moving the registers to another leaf would reroute their clock pins as well; a
+# resized driver keeps its place, and only its two nets are routed again below.
+set eco_skew_limit 0.6
+set eco_skew_margin 0.04
+proc clk_core_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} continue
+    set latency [get_property $pin arrival_max_rise]
+    if {$latency eq "" || $latency eq "INF"} continue
+    dict set sinks [get_full_name $pin] $latency
+  }
+  if {![dict size $sinks]} { error "eco: no clk_core register clock pin has an arrival" }
+  return $sinks
+}
+# A cell whose outputs drive no pin and no port.
+proc dummy_load {cell} {
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { return 0 }
+    if {[llength [get_ports -quiet -of_objects $net]]} { return 0 }
+  }
+  return 1
+}
+
+# The latencies of a leaf net's clk_core register pins, or none when the net has any
+# other load. Antenna diodes and the tree builder's dummy loads (clkload*, a buffer
+# with its output open) drive nothing and are passed over.
+proc leaf_latencies {net sinks} {
+  set values {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sky130_fd_sc_hd__diode_* [get_property $cell ref_name]]} continue
+    if {[string match clkload* [get_name $cell]] && [dummy_load $cell]} continue
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} { return {} }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return $values
+}
+set sinks [clk_core_sinks]
+set latest [tcl::mathfunc::max {*}[dict values $sinks]]
+set earliest_allowed [expr {$latest - $eco_skew_limit + $eco_skew_margin}]
+puts [format "flow: clock ECO, clk_core sinks %.3f to %.3f ns, leaves below %.3f ns are slowed" \
+  [tcl::mathfunc::min {*}[dict values $sinks]] $latest $earliest_allowed]
+set early_nets {}
+dict for {pin latency} $sinks {
+  if {$latency < $earliest_allowed} { dict set early_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1 }
+}
+set clock_resized 0
+foreach net_name [dict keys $early_nets] {
+  set net [get_nets $net_name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set values [leaf_latencies $net $sinks]
+  set master [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
+  if {![llength $values] || ![regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} $master -> drive]} {
+    puts "flow: clock ECO leaves $net_name as it is, driven by '$master' or with other than clk_core register loads"
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set before_range [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set chosen ""
+  foreach weaker {8 4 2 1} {
+    if {$weaker >= $drive} continue
+    replace_cell $inst sky130_fd_sc_hd__clkbuf_$weaker
+    set values [leaf_latencies $net $sinks]
+    if {[tcl::mathfunc::max {*}$values] > $latest} break
+    if {[tcl::mathfunc::min {*}$values] >= $earliest_allowed} {
+      set chosen sky130_fd_sc_hd__clkbuf_$weaker
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $inst $master
+    puts "flow: clock ECO found no weaker buffer for $net_name ($before_range ns), left at $master"
+    continue
+  }
+  incr clock_resized
+  puts [format "flow: clock ECO %s %s to %s, %d registers from %s to %.3f to %.3f ns" [get_full_name $inst] \
+    $master $chosen [llength $values] $before_range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set sinks [clk_core_sinks]
+puts [format "flow: after the clock ECO, %d leaves resized, clk_core sinks %.3f to %.3f ns, setup %.3f ns, hold %.3f ns" \
+  $clock_resized [tcl::mathfunc::min {*}[dict values $sinks]] [tcl::mathfunc::max {*}[dict values $sinks]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # resize the drivers
 # In closure_b10ff87 the ECO's repair_design placed long-wire buffers from its own
 # estimate of the new routes, and they drove far more wire than it had planned (up
 # to 4.5 ns of slew at ss). Here each driver of a net over the target is only made
 # stronger, one size at a time, and timed on the extracted wires.
-global_route -start_incremental
 set resized {}
 set unfixed {}
 for {set pass 1} {$pass <= 3} {incr pass} {

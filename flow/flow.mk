@@ -181,7 +181,7 @@ flow-route: $(FLOW_BUILD)/route.odb
 flow-antenna: $(FLOW_BUILD)/antenna.odb
 	grep -h "violations" $(FLOW_LOGS)/antenna.log | tail -2
 
-# slew ECO, after an extraction in a session of its own
+# clock and slew ECO, after an extraction in a session of its own
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.md5
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/eco_extract.tcl \
@@ -190,7 +190,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.md5
 	  > $(FLOW_LOGS)/eco.log 2>&1 || (tail -40 $(FLOW_LOGS)/eco.log; exit 1)
 	@grep -h "^flow:" $(FLOW_LOGS)/eco.log || true
 
-# antenna rounds again on the slew ECO's database
+# antenna rounds again on the ECO's database
 $(FLOW_BUILD)/eco_antenna.odb: $(FLOW_STAMPS)/eco_antenna.md5
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	$(FLOW_ENV) TDI_ANTENNA_FROM=eco TDI_ANTENNA_TO=eco_antenna $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) \
@@ -226,7 +226,7 @@ flow-final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	grep -h "^check_floorplan: \(PASS\|FAIL\)" $(FLOW_LOGS)/check_floorplan_final.log
 	$(call flow_clock_report,$(FLOW_BUILD)/final.odb,clock_final)
 
-# slew ECO on the extracted routed database
+# clock and slew ECO on the extracted routed database
 flow-eco: $(FLOW_BUILD)/eco_antenna.odb
 	grep -h "^flow: ECO\|^flow: after\|^flow: before" $(FLOW_LOGS)/eco.log
 
