@@ -79,20 +79,25 @@ proc net_slew {net} {
   return $worst
 }
 
-global_route -start_incremental
-
 # clock ECO: slow the leaf buffers whose registers are clocked too early
 # clk_core's skew is held to 0.6 ns (scripts/clock_report.tcl). The tree builder gives a
 # small group of registers near the clock's root a full leaf buffer on a short wire: in
 # closure_142bb6f two such leaves of tdi_clocking, five registers each on clkbuf_16,
 # arrived at 2.148 and 2.162 ns at ss, against the latest register's 2.769 ns (skew
 # 0.621 ns). Each leaf whose earliest register arrives before the latest less the limit
-# and a margin gets a weaker clock buffer of the same pins, one size at a time, timed on
-# the extracted wires, as long as none of its registers then arrives after the latest.
+# and a margin gets another clock buffer of the same pins (A, X) in the same place:
+# a weaker clkbuf or a clock delay buffer. Every candidate is timed on the extracted
+# wires, and the one with the least delay is kept whose registers then all arrive
+# between that bound and the latest, with a clock slew at ss within sign-off's 150 ps
+# at typical (ss is the slower, so the bound holds at typical too). In closure_3a77091
+# clkbuf_1 passed the skew, but its 176 ps at typical failed sign-off's clock slew.
 # Moving the registers to another leaf would reroute their clock pins as well; a
 # resized driver keeps its place, and only its two nets are routed again below.
 set eco_skew_limit 0.6
 set eco_skew_margin 0.04
+set eco_clock_slew_limit 0.150
+set eco_leaf_candidates {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1
+  clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
 proc clk_core_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
@@ -105,6 +110,7 @@ proc clk_core_sinks {} {
   if {![dict size $sinks]} { error "eco: no clk_core register clock pin has an arrival" }
   return $sinks
 }
+
 # A cell whose outputs drive no pin and no port.
 proc dummy_load {cell} {
   foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
@@ -116,21 +122,26 @@ proc dummy_load {cell} {
   return 1
 }
 
-# The latencies of a leaf net's clk_core register pins, or none when the net has any
-# other load. Antenna diodes and the tree builder's dummy loads (clkload*, a buffer
-# with its output open) drive nothing and are passed over.
-proc leaf_latencies {net sinks} {
-  set values {}
+# The earliest and latest arrival and the worst slew at a leaf net's clk_core register
+# pins, or nothing when the net has any other load. Antenna diodes and the tree
+# builder's dummy loads (clkload*, a buffer with its output open) drive nothing and
+# are passed over.
+proc leaf_figures {net sinks} {
+  set arrivals {}
+  set slew 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     if {[string match sky130_fd_sc_hd__diode_* [get_property $cell ref_name]]} continue
     if {[string match clkload* [get_name $cell]] && [dummy_load $cell]} continue
-    set name [get_full_name $pin]
-    if {![dict exists $sinks $name]} { return {} }
-    lappend values [get_property $pin arrival_max_rise]
+    if {![dict exists $sinks [get_full_name $pin]]} { return {} }
+    lappend arrivals [get_property $pin arrival_max_rise]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  return $values
+  if {![llength $arrivals]} { return {} }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $slew [llength $arrivals]]
 }
+
+global_route -start_incremental
 set sinks [clk_core_sinks]
 set latest [tcl::mathfunc::max {*}[dict values $sinks]]
 set earliest_allowed [expr {$latest - $eco_skew_limit + $eco_skew_margin}]
@@ -144,36 +155,36 @@ set clock_resized 0
 foreach net_name [dict keys $early_nets] {
   set net [get_nets $net_name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set values [leaf_latencies $net $sinks]
+  set figures [leaf_figures $net $sinks]
   set master [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : ""}]
-  if {![llength $values] || ![regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} $master -> drive]} {
+  if {![llength $figures] || ![string match sky130_fd_sc_hd__clkbuf_* $master]} {
     puts "flow: clock ECO leaves $net_name as it is, driven by '$master' or with other than clk_core register loads"
     continue
   }
   set inst [get_cells -of_objects $driver]
-  set before_range [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set before_figures $figures
   set chosen ""
-  foreach weaker {8 4 2 1} {
-    if {$weaker >= $drive} continue
-    replace_cell $inst sky130_fd_sc_hd__clkbuf_$weaker
-    set values [leaf_latencies $net $sinks]
-    if {[tcl::mathfunc::max {*}$values] > $latest} break
-    if {[tcl::mathfunc::min {*}$values] >= $earliest_allowed} {
-      set chosen sky130_fd_sc_hd__clkbuf_$weaker
-      break
-    }
+  foreach candidate $eco_leaf_candidates {
+    replace_cell $inst sky130_fd_sc_hd__$candidate
+    lassign [leaf_figures $net $sinks] first last slew
+    set fits [expr {$first >= $earliest_allowed && $last <= $latest && $slew <= $eco_clock_slew_limit}]
+    puts [format "flow: clock ECO %s on %s: %.3f to %.3f ns, slew %.3f ns%s" $candidate $net_name $first $last $slew \
+      [expr {$fits ? "" : ", out"}]]
+    if {$fits && ($chosen eq "" || $first < [lindex $chosen 1])} { set chosen [list $candidate $first $last $slew] }
   }
   if {$chosen eq ""} {
     replace_cell $inst $master
-    puts "flow: clock ECO found no weaker buffer for $net_name ($before_range ns), left at $master"
+    puts "flow: clock ECO found no buffer for $net_name, left at $master"
     continue
   }
+  replace_cell $inst sky130_fd_sc_hd__[lindex $chosen 0]
   incr clock_resized
-  puts [format "flow: clock ECO %s %s to %s, %d registers from %s to %.3f to %.3f ns" [get_full_name $inst] \
-    $master $chosen [llength $values] $before_range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  lassign $before_figures first last slew count
+  puts [format "flow: clock ECO %s %s to %s, %d registers from %.3f-%.3f ns to %.3f-%.3f ns, slew %.3f ns" \
+    [get_full_name $inst] $master sky130_fd_sc_hd__[lindex $chosen 0] $count $first $last {*}[lrange $chosen 1 3]]
 }
 set sinks [clk_core_sinks]
-puts [format "flow: after the clock ECO, %d leaves resized, clk_core sinks %.3f to %.3f ns, setup %.3f ns, hold %.3f ns" \
+puts [format "flow: after the clock ECO, %d leaves changed, clk_core sinks %.3f to %.3f ns, setup %.3f ns, hold %.3f ns" \
   $clock_resized [tcl::mathfunc::min {*}[dict values $sinks]] [tcl::mathfunc::max {*}[dict values $sinks]] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
