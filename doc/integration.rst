@@ -8,12 +8,14 @@ frozen with the RTL at commit b10ff87: a die of 2,849.70 by 2,042.72 um
 with the core from (10.12, 10.88) to (2,839.58, 2,031.84) um. The reasons
 behind the figures below are given in the Design plan.
 
-Release 1.3 is laid out but not signed off yet: on its closing run
-(runs/closure_142bb6f.rst) clk_core's skew at ss reads 0.621 ns against
-0.6 ns, and signoff/pending lists that miss. The latest signed-off
-release is 1.2.1 (commit a56238e), which has the two defects that 1.3
-mends: virtual FEC blocks behind the data FEC blocks, and a reset that
-sync pulses can stretch past the demapper port and the clk_dm registers.
+On release 1.3's closing run (runs/closure_fc5b493.rst)
+``signoff run signoff/tdi.toml --release`` ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs), and
+``make signoff`` from a fresh clone rebuilt the layout, with its sign-off
+command in SIGNOFF PASS; its last five project steps, the view checks
+among them, had not ended when this was written
+(runs/clean_rebuild_0e6cddf.rst). It mends two defects of release 1.2.1:
+virtual FEC blocks behind the data FEC blocks, and a reset that sync
+pulses can stretch past the demapper port and the clk_dm registers.
 The figures below are those of release 1.3's closing run unless a release
 is named. The figures of the layout that you receive are in
 ``build/views/tables.rst``, which ``make tables`` writes from the same
@@ -91,11 +93,17 @@ neighbours' clock pins. The skew within each clock is held to 0.6 ns,
 and each divided clock stays within 0.4 ns of clk_core at the registers
 where the two exchange data.
 
-The figures are those of release 1.3's closing run (runs/closure_142bb6f.rst),
+The figures are those of release 1.3's closing run (runs/closure_fc5b493.rst),
 extracted with the kit's rules at each corner and read back by
-scripts/clock_report.tcl. clk_core's skew at ss misses the 0.6 ns by
-0.021 ns, because five registers of the clocking unit sit on an early
-leaf (2.148 ns); release 1.2 read 2.317 to 2.810 ns and 0.493 ns.
+scripts/clock_report.tcl at the rising edge of every register, latch and
+SRAM clock pin. The ECO stage put a clock delay buffer and a clkbuf_4 in
+place of the clkbuf_16 leaves of the clocking unit, which the tree builder
+had placed near the root, so that their registers arrive at 2.203 ns and
+later; release 1.2 read 2.317 to 2.810 ns and 0.493 ns. The lockup latch
+on one of those leaves opens at the falling edge 2.069 ns after it, 0.701
+ns before the latest register's rising edge, and sign-off's recorded
+clock_skew_ns (0.668 ns, early-derated) counts that edge; the latch only
+passes scan data in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +113,11 @@ leaf (2.148 ns); release 1.2 read 2.317 to 2.810 ns and 0.493 ns.
      - Insertion at ff_n40C_1v95 (ns)
      - Skew at ss (ns)
    * - clk_core
-     - 2.148 to 2.769
+     - 2.203 to 2.770
      - 0.818 to 1.020
-     - 0.621
+     - 0.567
    * - clk_eq
-     - 2.245 to 2.261
+     - 2.244 to 2.260
      - 0.833 to 0.840
      - 0.016
    * - clk_dm
@@ -264,7 +272,7 @@ Scan
 
 The block has eight chains of muxed flip-flops, from scan_in[7:0] to
 scan_out[7:0], stitched by location after the clock tree. In release
-1.3 (closure_142bb6f) each chain holds 877 or 878 flops, and 19 lockup
+1.3 (closure_fc5b493) each chain holds 877 or 878 flops, and 19 lockup
 latches (sky130_fd_sc_hd__dlxtn) stand where a chain passes from one clock
 branch to another. In shift mode (scan_en high) both clock gates and every
 register gate (their test enable) are held open, every register runs on
@@ -380,6 +388,6 @@ remain open.
 
 The block is signed off only when one full ``make signoff`` run passes at
 every level and ``signoff run signoff/tdi.toml --release`` ends in SIGNOFF
-PASS with nothing pending, which the README records. Release 1.2.1 did,
-and ``make signoff`` from a fresh clone of its commit 119df6b rebuilt its
-layout (runs/clean_rebuild_119df6b.rst). Release 1.3 has not yet.
+PASS with nothing pending, which the README records. Release 1.2.1 did
+(runs/clean_rebuild_119df6b.rst). Release 1.3's release run passed, and
+its full ``make signoff`` run had not ended (runs/clean_rebuild_0e6cddf.rst).

@@ -43,3 +43,5 @@ cts_by_gate_2,2026-12-23,commit 1784c8e netlist (copy groups drawn and held; pla
 closure_6f0b729,2026-12-23,commit 1784c8e RTL with the flow of 6f0b729 (tree c on cts_by_gate_2; make signoff 8 threads),routed and signed off: SIGNOFF FAIL (slack -0.216 ns; clk_core 2.182-3.523 ns at ss extracted from one detoured branch net; rtl register pairing; views and record not updated),-0.216,-0.247,0.102,0,0,529200,65170
 closure_ce4ae8d,2026-12-23,commit 734ed33 RTL (occupied and the pick registers packed) with the flow of ce4ae8d (arrangement 2 and tree c; wide-rule net cells locked in the route stage; make flow-cts then make signoff 8 threads),routed and signed off: every group but rebuilt and record (views and record of 1.1) passed; clk_core 2.317-2.810 ns skew 0.493 ns at ss extracted; 80.40 mW,0.211,0.000,0.099,0,0,521555,64444
 closure_142bb6f,2026-12-24,commit 00314a1 RTL with the flow of 142bb6f (route stage guide reach 35%; make flow-final 8 threads),routed; clock report misses clk_core skew 0.621 ns at ss; signoff --record: every finished group passed (drc unfinished),-0.049 (flow estimate),-0.205 (flow estimate),0.121,0,0,514830,63416
+closure_3a77091,2026-12-24,commit 00314a1 RTL with the flow of 3a77091 (clock ECO by weaker clkbuf on the routed database of closure_142bb6f; make flow-final 8 threads),routed; clk_core skew 0.567 ns at ss; signoff --record: clocks failed (clock slew 175.89 ps at typical on the clkbuf_1 leaf) and the run was stopped in drc,-0.049 (flow estimate),-0.205 (flow estimate),0.121,0,0,514791,63416
+closure_fc5b493,2026-12-24,commit 00314a1 RTL with the flow of fc5b493 (clock ECO of least delay within the skew and a 150 ps clock slew at ss; make flow-final 8 threads),routed and signed off: signoff --record SIGNOFF PASS (30 groups); clk_core 2.203-2.770 ns skew 0.567 ns at ss extracted; 79.84 mW,0.112,0.000,0.108,0,0,514797,63416

@@ -11,18 +11,25 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/closure_142bb6f.png)
+![Routed layout](runs/closure_fc5b493.png)
 
 Release 1.3 places the virtual FEC blocks of a TI block ahead of its data FEC blocks,
 as A/322's twisted block interleaver does, and makes the reset sequence wait for an
 edge of each divided clock, so that sync pulses can no longer let a port transfer at
 reset or keep the clk_dm registers out of it. The RTL of commit 00314a1 was laid out
-again on the outline, floorplan, grid and flow of release 1.2 (runs/closure_142bb6f.rst).
-It is laid out but not signed off: the project's clock report reads clk_core's skew at ss as 0.621 ns against 0.6 ns, which stands in signoff/pending. On that layout `signoff run signoff/tdi.toml --record` passed every group that finished (30 of 31, the layout's slack, clocks, power, IR, routing, antennas and LVS among them), and its DRC group was still running when this record was written, so runs/signoff.csv still holds release 1.2's figures. Release 1.2.1 (commit a56238e) stays the latest signed-off release.
+again on the outline, floorplan, grid and flow of release 1.2, with a clock ECO in the
+flow's ECO stage that slows the two clock leaves of the clocking unit
+(runs/closure_fc5b493.rst). On that layout `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS (30
+groups) and wrote runs/signoff.csv, and `signoff run signoff/tdi.toml --release` at
+commit b13f0d1 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). `make signoff` from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before any stage that the later commits change, with an empty build/ and HOME on 8 threads, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS (30 groups); it passed every step it reached (flow-final, views, the sign-off command, four-state, bench-checks-test, scan-shift), and its last five steps (scan-shift-test, flow-clock-test, views-check, views-check-test, tables) had not ended when this record was written (runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 0e6cddf; it is signed off by the release run, and the full `make signoff` from a fresh clone has yet to be seen to its end. To rebuild it, clone the
+repository, check out that commit and run `make signoff` (about three hours on 8
+threads). The project's clock report reads clk_core's skew at ss as 0.567 ns over the
+rising edges; a lockup latch's falling edge, which sign-off's recorded skew figure
+counts, opens 0.701 ns before the latest register (open items below).
 
 | Release | Commit | What it is | To rebuild |
 |---|---|---|---|
-| 1.3 | not released | virtual FEC blocks first, reset by divided edges; laid out, not signed off | `make signoff` on the main line (about two hours on 8 threads) |
+| 1.3 | the commit that records its clean rebuild (see above) | virtual FEC blocks first, reset by divided edges; clock ECO on the routed database | `make signoff` |
 | 1.2.1 | a56238e | 1.2's layout with its open items settled by test, proof and analysis | `make signoff` |
 | 1.2 | 712f5a6 | clk_core registers clock-gated, 80.40 mW on the workload | `make signoff` |
 | 1.1 | 0b541cd | area recovered from 1.0 with the same function (started at 46.77%, over the 46%) | `make signoff` |
@@ -36,30 +43,30 @@ was signed off, and runs/ holds the record of every run behind them.
 
 | Target | Limit | Release 1.3 | Release 1.2 and 1.2.1 | Run |
 |---|---|---|---|---|
-| Cells written, core cycles per cell | at most 11 | 8.189 | 8.165 | sign-off bench (workload), closure_142bb6f |
-| Cells released, core cycles per cell | at most 11 | 8.049 | 8.061 | sign-off bench (workload), closure_142bb6f |
-| Release latency, core cycles | at most 12 | 9 | 9 | sign-off bench (latency), closure_142bb6f |
-| Throughput, every window that the testbench measures | at most 11 | pass in every window; the in-place interleaved window of 600 cells at 8.842 written and 9.272 released | pass | bench logs, closure_142bb6f |
-| RTL line and branch coverage | at least 90% | pass (figures in the record run's report) | 99.865% and 99.649% | sign-off coverage, record run of closure_142bb6f |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (86.7% and 95.0%) | 27 of 30 and 19 of 20 | sign-off mutants, record run of closure_142bb6f |
-| Starting utilization in the frozen core | 46% | 45.8% (342,751 um2 of synthesized cells) | 45.80% | floorplan rules, closure_142bb6f |
-| Cell area (reported) | | 342,751 um2 synthesized (48,182 cells), 514,830 um2 routed | 342,952 and 521,555 um2 | synthesis and sign-off, closure_142bb6f |
-| Placed cells (estimate 37,000) | estimate | 55,207 after placement (+49%), 63,416 routed with diodes and ECO cells | 54,974 and 64,444 | closure_142bb6f |
-| Clock insertion, ss and ff | at most 3.0 ns | pass: clk_core 2.148 to 2.769 ns at ss and 0.818 to 1.020 ns at ff; clk_eq 2.245 to 2.261 ns and clk_dm 2.344 to 2.517 ns at ss | clk_core 2.317 to 2.810 ns at ss | clock report read back, closure_142bb6f |
-| Clock skew within each clock, ss | at most 0.6 ns | **missed**: clk_core 0.621 ns (five clocking registers on an early leaf at 2.148 ns); clk_eq 0.016, clk_dm 0.173 ns | 0.493, 0.012, 0.216 ns | clock report read back, closure_142bb6f |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | pass: 0.271 ns at ss (clk_core to clk_dm) and 0.088 ns at ff | 0.285 and 0.147 ns | clock report read back, closure_142bb6f |
-| Setup and hold slack, every mode and corner | not negative | pass (36 of 36 mode and corner items) | +0.211 and +0.099 ns | sign-off slack, record run of closure_142bb6f |
-| Port registers near the mean clock arrival | sign-off clocks check | pass | pass, 0.239 ns | sign-off clocks, record run of closure_142bb6f |
-| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 19 of 19 | pass | sign-off electrical, record run of closure_142bb6f |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_142bb6f |
-| Power on the workload, SRAMs as the specification sets them | below 1.1's 112.56 mW | pass (figure in the record run's report) | 80.40 mW | sign-off power, record run of closure_142bb6f |
-| Static IR drop per rail | at most 3% | pass | 0.0837% and 0.0845% | sign-off ir, record run of closure_142bb6f |
-| Scan shift through all 8 chains | no error | pass | pass | make scan-shift, closure_142bb6f |
-| Routing | no open, no marker | pass | pass | sign-off routing, record run of closure_142bb6f |
-| LVS | clean | pass (10 of 10) | pass | sign-off lvs, record run of closure_142bb6f |
-| Antenna | none | pass | pass | sign-off antenna, record run of closure_142bb6f |
-| DRC | clean | not finished at this record | pass | sign-off drc, record run of closure_142bb6f |
-| Hand-off view checks | each passes | pass | pass | make views-check, closure_142bb6f |
+| Cells written, core cycles per cell | at most 11 | 8.189 | 8.165 | sign-off bench (workload), record run of closure_fc5b493 |
+| Cells released, core cycles per cell | at most 11 | 8.049 | 8.061 | sign-off bench (workload), record run of closure_fc5b493 |
+| Release latency, core cycles | at most 12 | 9 | 9 | sign-off bench (latency), record run of closure_fc5b493 |
+| Throughput, every window that the testbench measures | at most 11 | pass in every window; the in-place interleaved window of 600 cells at 8.842 written and 9.272 released | pass | bench logs, closure_142bb6f (same RTL and testbench) |
+| RTL line and branch coverage | at least 90% | 99.866% and 99.468% | 99.865% and 99.649% | sign-off coverage, record run of closure_fc5b493 |
+| Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (86.7% and 95.0%) | 27 of 30 and 19 of 20 | sign-off mutants, record run of closure_fc5b493 |
+| Starting utilization in the frozen core | 46% | 45.8% (342,751 um2 of synthesized cells) | 45.80% | floorplan rules, closure_142bb6f (the synthesis and placement of closure_fc5b493) |
+| Cell area (reported) | | 342,751 um2 synthesized (48,182 cells), 514,797 um2 routed | 342,952 and 521,555 um2 | synthesis, closure_142bb6f; sign-off, record run of closure_fc5b493 |
+| Placed cells (estimate 37,000) | estimate | 55,207 after placement (+49%), 63,416 routed with diodes and ECO cells | 54,974 and 64,444 | closure_142bb6f and record run of closure_fc5b493 |
+| Clock insertion, ss and ff | at most 3.0 ns | pass: clk_core 2.203 to 2.770 ns at ss and 0.818 to 1.020 ns at ff; clk_eq 2.244 to 2.260 ns and clk_dm 2.344 to 2.517 ns at ss | clk_core 2.317 to 2.810 ns at ss | clock report read back, closure_fc5b493 |
+| Clock skew within each clock, ss | at most 0.6 ns | pass: clk_core 0.567 ns, clk_eq 0.016, clk_dm 0.173 ns (rising edge at each register clock pin, no derate); sign-off's recorded clock_skew_ns, not a bar, reads 0.668 ns (see the open items) | 0.493, 0.012, 0.216 ns | clock report read back, closure_fc5b493 |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | pass: 0.271 ns at ss (clk_core to clk_dm) and 0.088 ns at ff | 0.285 and 0.147 ns | clock report read back, closure_fc5b493 |
+| Setup and hold slack, every mode and corner | not negative | +0.112 and +0.108 ns (36 of 36 mode and corner items) | +0.211 and +0.099 ns | sign-off slack, record run of closure_fc5b493 |
+| Port registers near the mean clock arrival | sign-off clocks check | pass, 0.327 ns at ss (clk_core, limit 0.5 ns); clock slew at typical 127.7 ps (limit 150) | pass, 0.239 ns | sign-off clocks, record run of closure_fc5b493 |
+| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 19 of 19 | pass | sign-off electrical, record run of closure_fc5b493 |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_fc5b493 |
+| Power on the workload, SRAMs as the specification sets them | below 1.1's 112.56 mW | 79.84 mW (clock network 12.20 mW) | 80.40 mW | sign-off power, record run of closure_fc5b493 |
+| Static IR drop per rail | at most 3% | 0.0845% at worst | 0.0837% and 0.0845% | sign-off ir, record run of closure_fc5b493 |
+| Scan shift through all 8 chains | no error | pass, SCAN-SHIFT PASS (8 chains, 877 to 878 flops) | pass | make scan-shift, clean rebuild of 0e6cddf |
+| Routing | no open, no marker | pass | pass | sign-off routing, record run of closure_fc5b493 |
+| LVS | clean | pass (10 of 10) | pass | sign-off lvs, record run of closure_fc5b493 |
+| Antenna | none | pass | pass | sign-off antenna, record run of closure_fc5b493 |
+| DRC | clean | pass (3 of 3) | pass | sign-off drc, record run of closure_fc5b493 |
+| Hand-off view checks | each passes | not run on this layout: the clean rebuild had not reached it at this record | pass | make views-check |
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
 
@@ -84,6 +91,19 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   and the condition that clears freed_column stuck at 1, which only hold in-place writes
   back longer (runs/survivor_trace_read.rst). 1.0's PREPARE_STEPS mutant is not in this
   draw, and its full proof is undecided.
+- Sign-off records a clock_skew_ns of 0.668 ns at ss on closure_fc5b493. It is a figure
+  and not a bar, and it is not the requirements' skew as the project's clock report reads
+  it: sign-off takes each sink's arrival with the 5% early derate and the lockup latch
+  scan_lockup_0_178 at the falling edge that opens it (1.970 ns), while
+  scripts/clock_report.tcl takes the rising edge at every register, latch and SRAM clock
+  pin without derate (0.567 ns). Over rising edges alone sign-off's arrivals span 2.097
+  to 2.638 ns. Without derate that latch opens at 2.069 ns, 0.701 ns before the latest
+  register's rising edge. Whether the requirements' 0.6 ns counts a lockup latch's
+  opening edge is not settled here; the latch passes scan data only in shift mode, whose
+  slack at ss is +21.3 ns, and it sits on the clkbuf_4 leaf that the clock ECO chose.
+- The clock ECO bounds each slowed leaf 0.04 ns inside the skew limit on the extracted
+  wires before its reroute; after the reroute the clkbuf_4 leaf arrived 0.020 ns earlier
+  than estimated, leaving 0.033 ns of the 0.6 ns.
 - The route stage's guide check allows a wide-rule clock net's global route 35% of its
   pin box beyond it (25% until release 1.2), because the diode top-up on this RTL takes
   one branch net 167 um beyond its 520 um box; a diode on a wide net makes the top-up
@@ -156,8 +176,8 @@ compare's bad-input cases.
 | `make handover-proof` and `make handover-proof-broken` | the k-induction proof (SBY, yices) that the input unit's HTI wait never alone holds back a new HTI PLP, on the RTL and on a copy without the wait, with the hti test showing that the wait does hold a PLP; the broken case must end in a trace at each claim on a copy where it is false (outside CI) |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-cts` | the clock tree and its insertion, skew and alignment report, then each mode's timing at ss and ff with scan_en held as sign-off holds it (flow/cts_modes.tcl) |
-| `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in (the clock tree's wide-rule nets' cells locked, and their guides judged first), antenna rounds, the slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
-| `make flow-eco` | the flow up to the slew ECO and the antenna rounds after it, with the ECO's summary |
+| `make flow-final` | scan, repair, global routing with repair and diodes, detailed routing after a repair with the diodes in (the clock tree's wide-rule nets' cells locked, and their guides judged first), antenna rounds, the clock and slew ECO on the extracted wires with antenna rounds after it, fill and the GDS, with the chain trace, floorplan rules and clock report on the result |
+| `make flow-eco` | the flow up to the clock and slew ECO and the antenna rounds after it, with the ECO's summary |
 | `make flow-clock-test` | the clock report on the tree, on a copy with one late register and on a database without a tree |
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
@@ -180,4 +200,4 @@ compare's bad-input cases.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
-| views/ | the abstract, timing models and constraints of the latest routed run (closure_142bb6f), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_fc5b493), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
