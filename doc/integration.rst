@@ -11,7 +11,7 @@ behind the figures below are given in the Design plan.
 On release 1.3's closing run (runs/closure_fc5b493.rst)
 ``signoff run signoff/tdi.toml --release`` ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs), and
 ``make signoff`` from a fresh clone rebuilt the layout, with its sign-off
-command in SIGNOFF PASS; its last five project steps, the view checks
+command in SIGNOFF PASS; its last four project steps, the view checks
 among them, had not ended when this was written
 (runs/clean_rebuild_0e6cddf.rst). It mends two defects of release 1.2.1:
 virtual FEC blocks behind the data FEC blocks, and a reset that sync

@@ -40,8 +40,10 @@ Not reached. The steps that ended passed::
   signoff: bench-checks-test passed     (bench_checks: 10 passed, 0 failed)
   signoff: scan-shift passed            (SCAN-SHIFT PASS, 8 chains, 877 to 878 flops)
 
-scan-shift-test had run from 19:55:45 and had not ended at 20:15;
-flow-clock-test, views-check, views-check-test and tables had not started.
+  signoff: scan-shift-test passed       (19:55:45 to 20:14:22)
+
+flow-clock-test started at 20:14:22; views-check, views-check-test and
+tables had not started when this record was written.
 The lock is not applicable in a clone without the lock beside it; the
 release run in the project's checkout passed it.
 
