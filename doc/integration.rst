@@ -11,8 +11,8 @@ behind the figures below are given in the Design plan.
 On release 1.3's closing run (runs/closure_fc5b493.rst)
 ``signoff run signoff/tdi.toml --release`` ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs), and
 ``make signoff`` from a fresh clone rebuilt the layout, with its sign-off
-command in SIGNOFF PASS; its last four project steps, the view checks
-among them, had not ended when this was written
+command in SIGNOFF PASS; every later project step passed but the
+last, tables, which was stopped at landing
 (runs/clean_rebuild_0e6cddf.rst). It mends two defects of release 1.2.1:
 virtual FEC blocks behind the data FEC blocks, and a reset that sync
 pulses can stretch past the demapper port and the clk_dm registers.
@@ -390,4 +390,5 @@ The block is signed off only when one full ``make signoff`` run passes at
 every level and ``signoff run signoff/tdi.toml --release`` ends in SIGNOFF
 PASS with nothing pending, which the README records. Release 1.2.1 did
 (runs/clean_rebuild_119df6b.rst). Release 1.3's release run passed, and
-its full ``make signoff`` run had not ended (runs/clean_rebuild_0e6cddf.rst).
+its full ``make signoff`` run passed every step but the last, tables,
+which was stopped at landing (runs/clean_rebuild_0e6cddf.rst).

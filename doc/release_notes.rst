@@ -13,8 +13,8 @@ groups) and wrote runs/signoff.csv, and ``signoff run signoff/tdi.toml
 --release`` at commit b13f0d1 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). ``make signoff``
 from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before
 any stage that the later commits change, rebuilt this layout and its
-sign-off command ended in SIGNOFF PASS; its last four project steps
-(flow-clock-test, views-check, views-check-test and tables) had not ended when this record was written
+sign-off command ended in SIGNOFF PASS; every later project step passed
+(views-check among them) but the last, tables, which was stopped at landing
 (runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records
 that run. Sign-off's recorded
 clock skew figure (0.668 ns) counts a scan lockup latch at the falling

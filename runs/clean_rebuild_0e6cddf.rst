@@ -24,8 +24,8 @@ What was run
   ran on CPUs 8 to 14 beside it, and the first ECO attempt's flow and
   views for a while on all CPUs.
 
-It started at 15:31:08 UTC on 2026-12-24 and had not ended at 20:15,
-when this record was written.
+It started at 15:31:08 UTC on 2026-12-24 and was stopped at 20:24 in its last
+step, tables, when the session landed.
 
 Verdict
 -------
@@ -42,8 +42,13 @@ Not reached. The steps that ended passed::
 
   signoff: scan-shift-test passed       (19:55:45 to 20:14:22)
 
-flow-clock-test started at 20:14:22; views-check, views-check-test and
-tables had not started when this record was written.
+  signoff: flow-clock-test passed       (to 20:15:45)
+  VIEWS-CHECK PASS
+  signoff: views-check passed
+  signoff: views-check-test passed      (20:17:20 to 20:21:56)
+
+tables started at 20:21:56 and was stopped at 20:24, when the session
+landed, so the run printed no final verdict.
 The lock is not applicable in a clone without the lock beside it; the
 release run in the project's checkout passed it.
 

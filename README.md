@@ -21,7 +21,7 @@ again on the outline, floorplan, grid and flow of release 1.2, with a clock ECO 
 flow's ECO stage that slows the two clock leaves of the clocking unit
 (runs/closure_fc5b493.rst). On that layout `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS (30
 groups) and wrote runs/signoff.csv, and `signoff run signoff/tdi.toml --release` at
-commit b13f0d1 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). `make signoff` from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before any stage that the later commits change, with an empty build/ and HOME on 8 threads, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS (30 groups); it passed every step it reached (flow-final, views, the sign-off command, four-state, bench-checks-test, scan-shift, scan-shift-test), and its last four steps (flow-clock-test, views-check, views-check-test, tables) had not ended when this record was written (runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 0e6cddf; it is signed off by the release run, and the full `make signoff` from a fresh clone has yet to be seen to its end. To rebuild it, clone the
+commit b13f0d1 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). `make signoff` from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before any stage that the later commits change, with an empty build/ and HOME on 8 threads, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS (30 groups); it passed every step it reached (flow-final, views, the sign-off command, four-state, bench-checks-test, scan-shift, scan-shift-test, flow-clock-test, views-check, views-check-test); its last step, tables, was stopped at landing (runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 0e6cddf; it is signed off by the release run, and the full `make signoff` from a fresh clone has yet to be seen to its end. To rebuild it, clone the
 repository, check out that commit and run `make signoff` (about three hours on 8
 threads). The project's clock report reads clk_core's skew at ss as 0.567 ns over the
 rising edges; a lockup latch's falling edge, which sign-off's recorded skew figure
@@ -66,7 +66,7 @@ was signed off, and runs/ holds the record of every run behind them.
 | LVS | clean | pass (10 of 10) | pass | sign-off lvs, record run of closure_fc5b493 |
 | Antenna | none | pass | pass | sign-off antenna, record run of closure_fc5b493 |
 | DRC | clean | pass (3 of 3) | pass | sign-off drc, record run of closure_fc5b493 |
-| Hand-off view checks | each passes | not run on this layout: the clean rebuild had not reached it at this record | pass | make views-check |
+| Hand-off view checks | each passes | pass, VIEWS-CHECK PASS; views-check-test passed | pass | make views-check, clean rebuild of 0e6cddf |
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
 
