@@ -50,6 +50,22 @@ proc clock_branch {inst pin} {
   return ""
 }
 
+# The net that clocks a lockup latch, above a clock buffer that drives its GATE_N alone
+# (the clock ECO delays an early latch so).
+proc latch_clock_net {inst} {
+  set net [[$inst findITerm GATE_N] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(clkbuf|clkdlybuf)} [[[$driver getInst] getMaster] getName]]} break
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] != 1} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # read the chain order
 set listed {}
 set handle [open $chain_file]
@@ -106,7 +122,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           [clock_branch $previous CLK] ne [clock_branch $inst CLK]} {
         fail "chain $chain passes from [clock_branch $previous CLK] to [clock_branch $inst CLK] without a lockup latch at $position"
       }
-    } elseif {$previous ne "" && [[$inst findITerm GATE_N] getNet] ne [[$previous findITerm CLK] getNet]} {
+    } elseif {$previous ne "" && [latch_clock_net $inst] ne [[$previous findITerm CLK] getNet]} {
       fail "lockup latch [$inst getName] is not clocked by the flop before it"
     }
     set previous $inst

@@ -98,13 +98,15 @@ set eco_skew_margin 0.04
 set eco_clock_slew_limit 0.150
 set eco_leaf_candidates {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1
   clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+source scripts/clock_edges.tcl
+# Each clk_core register clock pin with its latency at the edge that opens it.
 proc clk_core_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk_core"} continue
-    set latency [get_property $pin arrival_max_rise]
-    if {$latency eq "" || $latency eq "INF"} continue
+    set latency [tdi_sink_latency $pin]
+    if {$latency eq ""} continue
     dict set sinks [get_full_name $pin] $latency
   }
   if {![dict size $sinks]} { error "eco: no clk_core register clock pin has an arrival" }
@@ -122,10 +124,11 @@ proc dummy_load {cell} {
   return 1
 }
 
-# The earliest and latest arrival and the worst slew at a leaf net's clk_core register
-# pins, or nothing when the net has any other load. Antenna diodes and the tree
-# builder's dummy loads (clkload*, a buffer with its output open) drive nothing and
-# are passed over.
+# The earliest and latest arrival and the worst slew at a leaf net's clk_core flip-flop
+# and SRAM clock pins, or nothing when the net has any other load. Antenna diodes and
+# the tree builder's dummy loads (clkload*, a buffer with its output open) drive nothing
+# and are passed over. Lockup latches are passed over too: they are brought into the
+# bound one by one below, after their leaf has its driver.
 proc leaf_figures {net sinks} {
   set arrivals {}
   set slew 0.0
@@ -134,6 +137,7 @@ proc leaf_figures {net sinks} {
     if {[string match sky130_fd_sc_hd__diode_* [get_property $cell ref_name]]} continue
     if {[string match clkload* [get_name $cell]] && [dummy_load $cell]} continue
     if {![dict exists $sinks [get_full_name $pin]]} { return {} }
+    if {[tdi_opening_edge $pin] ne "rise"} continue
     lappend arrivals [get_property $pin arrival_max_rise]
     set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
@@ -149,7 +153,8 @@ puts [format "flow: clock ECO, clk_core sinks %.3f to %.3f ns, leaves below %.3f
   [tcl::mathfunc::min {*}[dict values $sinks]] $latest $earliest_allowed]
 set early_nets {}
 dict for {pin latency} $sinks {
-  if {$latency < $earliest_allowed} { dict set early_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1 }
+  if {$latency >= $earliest_allowed || [tdi_opening_edge [get_pins $pin]] ne "rise"} continue
+  dict set early_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
 }
 set clock_resized 0
 foreach net_name [dict keys $early_nets] {
@@ -183,9 +188,56 @@ foreach net_name [dict keys $early_nets] {
   puts [format "flow: clock ECO %s %s to %s, %d registers from %.3f-%.3f ns to %.3f-%.3f ns, slew %.3f ns" \
     [get_full_name $inst] $master sky130_fd_sc_hd__[lindex $chosen 0] $count $first $last {*}[lrange $chosen 1 3]]
 }
+
+# clock ECO: delay the enable of each lockup latch that opens too early
+# A lockup latch (dlxtn) opens at the falling edge, which reaches it earlier than the
+# rising edge: in closure_fc5b493 scan_lockup_0_178 opened at 2.069 ns at ss on the
+# clkbuf_4 leaf whose flip-flops rise at 2.203 ns, 0.701 ns before the latest register,
+# and no weaker driver of that leaf met the clock slew limit. Each latch whose opening
+# edge comes before the bound gets a clock buffer of its own, placed at the latch and
+# driving its GATE_N alone. The buffer is timed as each candidate in turn, and the one
+# with the least delay is kept that opens the latch between the bound and the latest
+# register with a slew at GATE_N within the limit. The latch then also closes later by
+# the buffer's delay; its data comes from the flip-flop on the same leaf (scan.tcl), so
+# hold at the latch loses that delay, which sign-off's shift mode times.
+set eco_latch_candidates {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+set latches_delayed 0
 set sinks [clk_core_sinks]
-puts [format "flow: after the clock ECO, %d leaves changed, clk_core sinks %.3f to %.3f ns, setup %.3f ns, hold %.3f ns" \
-  $clock_resized [tcl::mathfunc::min {*}[dict values $sinks]] [tcl::mathfunc::max {*}[dict values $sinks]] \
+set latest [tcl::mathfunc::max {*}[dict values $sinks]]
+dict for {pin_name latency} $sinks {
+  set pin [get_pins $pin_name]
+  if {[tdi_opening_edge $pin] ne "fall" || $latency >= $earliest_allowed} continue
+  set latch [get_cells -of_objects $pin]
+  set leaf [get_full_name [get_nets -of_objects $pin]]
+  lassign [[sta::sta_to_db_inst $latch] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  # insert_buffer appends a number to the names that it is given, and returns the buffer.
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__[lindex $eco_latch_candidates 0] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_latch_$latches_delayed -net_name eco_latch_${latches_delayed}_net]
+  set name [get_full_name $buffer]
+  set driven [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  if {[get_full_name [get_nets -of_objects $pin]] ne [get_full_name $driven]} { error "eco: $name does not drive $pin_name" }
+  set chosen ""
+  foreach candidate $eco_latch_candidates {
+    replace_cell $buffer sky130_fd_sc_hd__$candidate
+    set opening [tdi_sink_latency $pin]
+    set slew [get_property $pin slew_max]
+    set fits [expr {$opening >= $earliest_allowed && $opening <= $latest && $slew <= $eco_clock_slew_limit}]
+    puts [format "flow: clock ECO %s before %s: opens at %.3f ns, slew %.3f ns%s" $candidate $pin_name $opening $slew \
+      [expr {$fits ? "" : ", out"}]]
+    if {$fits && ($chosen eq "" || $opening < [lindex $chosen 1])} { set chosen [list $candidate $opening $slew] }
+  }
+  if {$chosen eq ""} { error "eco: no buffer opens $pin_name between [format %.3f $earliest_allowed] and [format %.3f $latest] ns" }
+  replace_cell $buffer sky130_fd_sc_hd__[lindex $chosen 0]
+  incr latches_delayed
+  puts [format "flow: clock ECO %s (%s) on %s drives %s, which opens at %.3f ns instead of %.3f ns, slew %.3f ns" \
+    $name sky130_fd_sc_hd__[lindex $chosen 0] $leaf $pin_name [lindex $chosen 1] $latency [lindex $chosen 2]]
+}
+
+set sinks [clk_core_sinks]
+puts [format "flow: after the clock ECO, %d leaves changed, %d latches delayed, clk_core sinks %.3f to %.3f ns, setup %.3f ns, hold %.3f ns" \
+  $clock_resized $latches_delayed [tcl::mathfunc::min {*}[dict values $sinks]] [tcl::mathfunc::max {*}[dict values $sinks]] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # resize the drivers

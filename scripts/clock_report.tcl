@@ -70,13 +70,13 @@ if {$port_loads > 16} {
   exit 1
 }
 
-# collect sink latencies by clock
+# collect sink latencies by clock, each at the edge that opens the register
+source [file join [file dirname [info script]] clock_edges.tcl]
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} continue
-  set latency [get_property $pin arrival_max_rise]
-  if {$latency eq "" || $latency eq "INF"} continue
+  set latency [tdi_sink_latency $pin]
+  if {$latency eq ""} continue
   dict lappend sinks [get_name [lindex $clocks 0]] [list [get_full_name $pin] $latency]
 }
 
@@ -94,10 +94,11 @@ foreach clock {clk_core clk_eq clk_dm} {
   set earliest [tcl::mathfunc::min {*}$values]
   set latest [tcl::mathfunc::max {*}$values]
   set skew [expr {$latest - $earliest}]
-  set result ok
-  if {$latest > $insertion_limit} { set result "insertion over $insertion_limit" }
-  if {$skew > $skew_limit} { append result ", skew over $skew_limit" }
-  if {$result ne "ok"} { incr failures }
+  set missed {}
+  if {$latest > $insertion_limit} { lappend missed "insertion over $insertion_limit" }
+  if {$skew > $skew_limit} { lappend missed "skew over $skew_limit" }
+  set result [expr {[llength $missed] ? [join $missed ", "] : "ok"}]
+  if {[llength $missed]} { incr failures }
   lappend lines [format "%-9s %6d %9.3f %9.3f %9.3f  %s" $clock [llength $values] $earliest $latest $skew $result]
   dict set latency_of $clock [dict create {*}[concat {*}[dict get $sinks $clock]]]
   set ranked [lsort -real -index 1 [dict get $sinks $clock]]
@@ -145,6 +146,7 @@ puts $text
 if {$report_file ne ""} {
   set handle [open $report_file w]
   puts $handle "corner $corner, database $database, parasitics $parasitics"
+  puts $handle "latency at the opening edge: rising at flip-flops and SRAMs, falling at lockup latches"
   puts $handle $text
   puts $handle "\nearliest and latest sinks"
   puts $handle [join $extremes "\n"]
