@@ -237,6 +237,13 @@ runs/hold_back.rst):
   blocks this is more than a buffer can take, so stall the source or
   leave a gap in the stream at such markers.
 
+A PLP that has entered CTI is drained only once the clear of the pointer
+table that its start began has ended, 483 core cycles after that marker
+(Interface specification, Settings changes). A marker that changes such a
+PLP before then holds in_ready low for the rest of the clear and the
+PLP's checks, up to about 483 + 175 core cycles, even when the PLP holds
+no cell.
+
 cfg_error[3:0] holds one bit for each PLP whose last configuration was
 refused, and changes only at a frame marker. Every port has the drive of a sky130_fd_sc_hd__buf_4 and a load of 20 fF
 in the block's own timing, so a longer wire on the chip side counts
@@ -377,6 +384,14 @@ remain open.
   generator, no FEC block of any ATSC cell count is placed the same
   (runs/cell_interleaver_generator.rst). With the cell interleaver on, do
   not expect the block to restore the cells of an A/322 transmitter.
+- The interleaving units are the Interface specification's *U* contiguous
+  units of a TI block, not checked against A/322's convolutional delay
+  line, whose text was not available. A third-party test-signal generator
+  sends groups of *F* cells through the branches in turn, and a
+  third-party receiver's documentation takes A/322's unit as a row of
+  *N_FEC_TI* consecutive cells of the twisted block read-out; neither
+  reading is checked against a signal. With *U* greater than 1, do not
+  expect the block to restore the cells of an A/322 transmitter.
 - Every figure on an SRAM path is an estimate from the typical view.
 - The read data at ss tolerates a clock-to-output time of 3.280 ns, below
   the 5.56 ns that the kit's 100 C view of another macro of the same

@@ -288,7 +288,9 @@ Settings changes
 
 A PLP is drained when its staging buffer is empty, no cell is partly
 handled, every complete TI block has been read, every request of the PLP
-has left the bank queues, and every cell that was read has been released.
+has left the bank queues, every cell that was read has been released, and,
+after the PLP has entered CTI, the clear of the pointer table that its
+start begins (483 core cycles) has ended.
 While the block waits at a marker it takes no further word, so in_ready
 falls once its input buffer is full. Draining needs no further input,
 only dm_ready. Cells of an incomplete TI block, and cells still in CTI

@@ -76,8 +76,10 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   The only implementation found, a third-party ATSC 3.0 test-signal generator whose own
   documentation calls its reading unverified, instead cuts the twisted block
   interleaver's output into *N* groups of *F* cells and sends group *g* through branch
-  *g* mod *U*, with no divisibility condition. With *U* greater than 1 the block may not
-  restore such a stream.
+  *g* mod *U*, with no divisibility condition. A third-party receiver's documentation
+  takes A/322's unit as a row of *N_FEC_TI* consecutive cells of the twisted block
+  read-out, which is not checked against a signal either. With *U* greater than 1 the
+  block may not restore such a stream.
 - The cell interleaver follows the Interface specification, not A/322: against a
   third-party transmitter's statement of A/322's generator no FEC block of any ATSC cell
   count is placed the same (runs/cell_interleaver_generator.rst).
