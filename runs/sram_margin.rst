@@ -240,3 +240,39 @@ missing path report, on a read arc that is not the typical table with the
 10% derate, and on a confirmation run that does not end at zero slack.
 It was not run at tt, and it does not time the shift mode, in which every
 macro is deselected.
+
+Release 1.3 (closure_a86b79c)
+-----------------------------
+
+``make sram-margin THREADS=2`` on the final database of closure_a86b79c
+(63,417 cells, 514,801 um2, 8 macros), with the parasitics of that
+layout's ``signoff run --record`` (``build/signoff/tdi/parasitics``).
+The design's worst slack read +0.1119 ns of setup at ss and +0.1094 ns
+of hold at ff in the session.
+
+Its first run ended in SRAM-MARGIN FAIL: the read_zero confirmation, at
+the delay derate computed from the worst read path (9.0551), left
+-0.0112 ns, because at that derate another read path is the worst. The
+script now steps the derate by the secant through its last two trials
+until the read class's worst slack is within 1 ps of zero (at most six
+trials), and takes the read data's tolerance as the typical arc times
+that derate. The second run took one more trial (9.0276, +0.0007 ns) and
+ended in SRAM-MARGIN PASS; ``make sram-margin-test`` failed both bad
+inputs as before.
+
+================================ ============ ========= ================================
+Figure                           Typical view Tolerated Derate at zero slack
+================================ ============ ========= ================================
+Read data, clock to output, ss   0.408        3.679     delay, late 9.0276
+Inputs, setup at ss              0.103        0.971     check, late 9.4291
+Inputs, hold at ff               -0.056       +0.223    check, early -3.9749
+================================ ============ ========= ================================
+
+Worst slack by class: read data +3.242 ns at ss (u_staging_2 dout0[27]
+to u_input/captured_data[91]) and +6.571 ns at ff; address +0.868 and
++0.298 ns; data in +1.818 and +0.279 ns; select +1.130 and +0.718 ns;
+write enable +0.883 and +0.506 ns. The tolerated read time of 3.679 ns is
+below the 5.373 ns that the kit's 100 C view of sram_1rw1r_32_256_8_sky130
+implies at this path's typical arc, which stays an open item; the like
+cells' ratios (0.793 ns for read data, 0.231 ns for setup, -0.036 ns for
+hold) are covered.

@@ -335,8 +335,6 @@ def tables(arguments):
     low, high = figures["macro"][0], figures["macro"][1]
     if not low - 0.001 <= typical <= high + 0.001:
         fail(f"the read arc {read_arc:.4f} ns at ss is not the typical table ({low} to {high} ns) with the 10% derate")
-    tolerated_read = read_arc + read_slack
-    read_multiple = tolerated_read / typical
     inputs = [name for name in timed if not name.startswith("read")]
     setup_name = min(inputs, key=lambda name: float(slow["class"][name][4]))
     hold_name = min(inputs, key=lambda name: float(fast["class"][name][4]))
@@ -357,6 +355,12 @@ def tables(arguments):
             fail(f"the {step} run at a {kind_name} derate of {derate} left {slack:.4f} ns, not zero")
         confirmations[step] = (kind_name, sense, derate, slack)
         print(f"sram_margin: {step}: {kind_name} {sense} {derate} gives {slack:.4f} ns on {name}")
+
+    # The read data tolerate the typical arc times the delay derate of zero slack, which
+    # the read_zero runs find on the whole class (equal to read_arc + read_slack while
+    # the worst read path stays the worst).
+    read_multiple = float(confirmations["read_zero"][2])
+    tolerated_read = typical * read_multiple
 
     # like cells and the other macro
     ss_ratio = max(row[5] for row in figures["cell"])

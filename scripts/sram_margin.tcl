@@ -247,21 +247,25 @@ dict for {class name} $classes {
 }
 
 # Time every class again under trial derates on the macro's cell, then put back the constraints' own.
+# Returns each class's worst slack, or nothing when the derate is refused.
 proc trial {step kind sense value} {
   global sram_lib_cell timed_pins side corner
   if {[catch { set_timing_derate -$sense -$kind $value $sram_lib_cell } message]} {
     row step $corner $step $kind $sense $value refused [string map {\t { } \n { }} $message]
     puts "sram_margin: $step: $kind $sense derate $value refused: $message"
-    return
+    return {}
   }
+  set slacks {}
   dict for {class pins} $timed_pins {
     set path_end [worst_path $class $pins $side]
+    dict set slacks $class [get_property $path_end slack]
     row step $corner $step $kind $sense $value $class [format %.4f [get_property $path_end slack]]
     puts [format "sram_margin: %-12s %s %s %.4f, %-8s slack %.4f ns" $step $kind $sense $value $class \
             [get_property $path_end slack]]
   }
   set restore [dict get {cell_delay {late 1.10 early 0.90} cell_check {late 1.0 early 1.0}} $kind $sense]
   set_timing_derate -$sense -$kind $restore $sram_lib_cell
+  return $slacks
 }
 
 # split the classes
@@ -283,7 +287,23 @@ if {$corner eq "slow"} {
   # Every input has the same flat setup table, so the input with the least slack stays the first.
   set read_derate [expr {1.10 * ($read_arc + $read_slack) / $read_arc}]
   set setup_derate [expr {($input_margin + $input_slack) / $input_margin}]
-  trial read_zero cell_delay late [format %.4f $read_derate]
+  # At a large delay derate another read path can become the worst: on release 1.3's
+  # layout the first estimate, 9.0551, left -0.0112 ns. Step on by the secant through
+  # the last two trials until the class's worst slack is within 1 ps of zero; the last
+  # read_zero row is the one that the tables take.
+  set previous_derate 1.10
+  set previous_slack $read_slack
+  for {set round 0} {$round < 6} {incr round} {
+    set read_derate [format %.4f $read_derate]
+    set slacks [trial read_zero cell_delay late $read_derate]
+    if {![dict exists $slacks read0]} break
+    set slack [dict get $slacks read0]
+    if {abs($slack) <= 0.001 || $slack == $previous_slack} break
+    set next [expr {$read_derate - $slack * ($read_derate - $previous_derate) / ($slack - $previous_slack)}]
+    set previous_derate $read_derate
+    set previous_slack $slack
+    set read_derate $next
+  }
   trial setup_zero cell_check late [format %.4f $setup_derate]
 } else {
   trial delay_trial cell_delay early 0.5
