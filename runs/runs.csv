@@ -45,3 +45,4 @@ closure_ce4ae8d,2026-12-23,commit 734ed33 RTL (occupied and the pick registers p
 closure_142bb6f,2026-12-24,commit 00314a1 RTL with the flow of 142bb6f (route stage guide reach 35%; make flow-final 8 threads),routed; clock report misses clk_core skew 0.621 ns at ss; signoff --record: every finished group passed (drc unfinished),-0.049 (flow estimate),-0.205 (flow estimate),0.121,0,0,514830,63416
 closure_3a77091,2026-12-24,commit 00314a1 RTL with the flow of 3a77091 (clock ECO by weaker clkbuf on the routed database of closure_142bb6f; make flow-final 8 threads),routed; clk_core skew 0.567 ns at ss; signoff --record: clocks failed (clock slew 175.89 ps at typical on the clkbuf_1 leaf) and the run was stopped in drc,-0.049 (flow estimate),-0.205 (flow estimate),0.121,0,0,514791,63416
 closure_fc5b493,2026-12-24,commit 00314a1 RTL with the flow of fc5b493 (clock ECO of least delay within the skew and a 150 ps clock slew at ss; make flow-final 8 threads),routed and signed off: signoff --record SIGNOFF PASS (30 groups); clk_core 2.203-2.770 ns skew 0.567 ns at ss extracted; 79.84 mW,0.112,0.000,0.108,0,0,514797,63416
+closure_a86b79c,2026-12-25,commit 00314a1 RTL with the flow of a86b79c (clock ECO also counts lockup latches at their opening edge and gives an early one its own clkbuf_1; make flow-final 8 threads),routed and signed off: signoff --record SIGNOFF PASS (30 groups); clk_core 2.202-2.769 ns skew 0.567 ns at ss extracted with latches at their opening edge; sign-off clock_skew_ns 0.549; 79.84 mW,0.112,0.000,0.108,0,0,514801,63417
