@@ -284,7 +284,9 @@ scan_en, which is held low in the func mode and high in the shift mode.
 
 The clock table gives, for clk_core, clk_eq and clk_dm at both corners, the
 number of register clock pins and their earliest and latest insertion delay
-from the clk_core pin. It compares the latest with the 3.0 ns cap, and the
+from the clk_core pin, each taken at the edge that opens the register: the
+rising edge at flip-flops and SRAMs, the falling edge at the lockup
+latches. It compares the latest with the 3.0 ns cap, and the
 spread with the 0.6 ns skew limit within each clock. A second table gives,
 for each pair of clocks that exchange data, the worst difference between
 the capture and the launch register's latency, which must stay within

@@ -133,7 +133,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay is counted from the clk_core pin to the clock pin of every
-register, through the divider gates for clk_eq and clk_dm. The cap is 3.0 ns
+register, through the divider gates for clk_eq and clk_dm, at the edge that
+opens the register: rising at flip-flops and SRAMs, falling at lockup latches. The cap is 3.0 ns
 and the skew limit 0.6 ns in each clock. The figures were measured by
 scripts/clock_report.tcl in the func mode, with parasitics ${clock_parasitics:-unknown}.
 
