@@ -1,7 +1,7 @@
 Hand-off timing tables
 ======================
 
-These tables were written by scripts/handoff_tables.sh at commit cd719a607a4e,
+These tables were written by scripts/handoff_tables.sh at commit 0be0dbc0edbd,
 from build/flow/final.odb. Parasitics are read from tdi_ss_100C_1v60.spef at ss_100C_1v60 and
 read from tdi_ff_n40C_1v95.spef at ff_n40C_1v95. Each mode and corner was timed in its own
 session with propagated clocks, 5% OCV and the uncertainty of the constraints.
@@ -117,7 +117,8 @@ Clock insertion delay and skew
 ------------------------------
 
 Insertion delay is counted from the clk_core pin to the clock pin of every
-register, through the divider gates for clk_eq and clk_dm. The cap is 3.0 ns
+register, through the divider gates for clk_eq and clk_dm, at the edge that
+opens the register: rising at flip-flops and SRAMs, falling at lockup latches. The cap is 3.0 ns
 and the skew limit 0.6 ns in each clock. The figures were measured by
 scripts/clock_report.tcl in the func mode, with parasitics read from tdi_ss_100C_1v60.spef.
 
