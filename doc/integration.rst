@@ -8,12 +8,11 @@ frozen with the RTL at commit b10ff87: a die of 2,849.70 by 2,042.72 um
 with the core from (10.12, 10.88) to (2,839.58, 2,031.84) um. The reasons
 behind the figures below are given in the Design plan.
 
-On release 1.3's closing run (runs/closure_fc5b493.rst)
-``signoff run signoff/tdi.toml --release`` ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs), and
-``make signoff`` from a fresh clone rebuilt the layout, with its sign-off
-command in SIGNOFF PASS; every later project step passed but the
-last, tables, which was stopped at landing
-(runs/clean_rebuild_0e6cddf.rst). It mends two defects of release 1.2.1:
+On release 1.3's closing run (runs/closure_a86b79c.rst)
+``signoff run signoff/tdi.toml --release`` ended in SIGNOFF PASS (31 groups
+passed, the record's 17 figures matched, nothing pending), and ``make
+signoff`` from a fresh clone rebuilt the layout and passed every step
+(runs/clean_rebuild_a86b79c.rst). It mends two defects of release 1.2.1:
 virtual FEC blocks behind the data FEC blocks, and a reset that sync
 pulses can stretch past the demapper port and the clk_dm registers.
 The figures below are those of release 1.3's closing run unless a release
@@ -93,17 +92,18 @@ neighbours' clock pins. The skew within each clock is held to 0.6 ns,
 and each divided clock stays within 0.4 ns of clk_core at the registers
 where the two exchange data.
 
-The figures are those of release 1.3's closing run (runs/closure_fc5b493.rst),
+The figures are those of release 1.3's closing run (runs/closure_a86b79c.rst),
 extracted with the kit's rules at each corner and read back by
-scripts/clock_report.tcl at the rising edge of every register, latch and
-SRAM clock pin. The ECO stage put a clock delay buffer and a clkbuf_4 in
-place of the clkbuf_16 leaves of the clocking unit, which the tree builder
-had placed near the root, so that their registers arrive at 2.203 ns and
-later; release 1.2 read 2.317 to 2.810 ns and 0.493 ns. The lockup latch
-on one of those leaves opens at the falling edge 2.069 ns after it, 0.701
-ns before the latest register's rising edge, and sign-off's recorded
-clock_skew_ns (0.668 ns, early-derated) counts that edge; the latch only
-passes scan data in shift mode.
+scripts/clock_report.tcl, which takes each register, latch and SRAM clock
+pin at the edge that opens it: the rising edge at flip-flops and SRAMs,
+the falling edge at the lockup latches (sky130_fd_sc_hd__dlxtn, open
+while GATE_N is low). The ECO stage put a clock delay buffer and a
+clkbuf_4 in place of the clkbuf_16 leaves of the clocking unit, which the
+tree builder had placed near the root, and gave the one lockup latch that
+opened too early a clkbuf_1 of its own, so that every clk_core sink opens
+at 2.202 ns or later; release 1.2 read 2.317 to 2.810 ns and 0.493 ns over
+rising edges. Sign-off's recorded clock_skew_ns, with the 5% early
+derate, is 0.549 ns.
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +113,17 @@ passes scan data in shift mode.
      - Insertion at ff_n40C_1v95 (ns)
      - Skew at ss (ns)
    * - clk_core
-     - 2.203 to 2.770
-     - 0.818 to 1.020
+     - 2.202 to 2.769
+     - 0.818 to 1.019
      - 0.567
    * - clk_eq
-     - 2.244 to 2.260
-     - 0.833 to 0.840
-     - 0.016
+     - 2.192 to 2.260
+     - 0.833 to 0.843
+     - 0.068
    * - clk_dm
-     - 2.344 to 2.517
+     - 2.333 to 2.517
      - 0.844 to 0.916
-     - 0.173
+     - 0.184
 
 At the registers where the clocks exchange data, clk_eq and clk_dm are
 within 0.271 ns of clk_core at ss (clk_core to clk_dm) and 0.088 ns at ff,
@@ -279,7 +279,7 @@ Scan
 
 The block has eight chains of muxed flip-flops, from scan_in[7:0] to
 scan_out[7:0], stitched by location after the clock tree. In release
-1.3 (closure_fc5b493) each chain holds 877 or 878 flops, and 19 lockup
+1.3 (closure_a86b79c) each chain holds 877 or 878 flops, and 19 lockup
 latches (sky130_fd_sc_hd__dlxtn) stand where a chain passes from one clock
 branch to another. In shift mode (scan_en high) both clock gates and every
 register gate (their test enable) are held open, every register runs on
@@ -370,12 +370,10 @@ shift of each FEC block (runs/cell_interleaver_generator.rst).
 Known limitations and open items
 --------------------------------
 
-The sign-off runs of release 1.2, on the closing run of the netlist of
-commit 734ed33 (runs/closure_ce4ae8d.rst), passed every layout and
-netlist group:
-routing, LVS, DRC, antennas, parasitics, slew, setup and hold in both modes
-at every corner, the clocks check, power and static drop. These items
-remain open.
+The sign-off runs of release 1.3, on its closing run closure_a86b79c
+(runs/closure_a86b79c.rst), passed every group, among them routing, LVS,
+DRC, antennas, parasitics, slew, setup and hold in both modes at every
+corner, the clocks check, power and static drop. These items remain open.
 
 - A second in-place HTI PLP is refused with cfg_error (case R7 of the
   Design review).
@@ -393,8 +391,8 @@ remain open.
   reading is checked against a signal. With *U* greater than 1, do not
   expect the block to restore the cells of an A/322 transmitter.
 - Every figure on an SRAM path is an estimate from the typical view.
-- The read data at ss tolerates a clock-to-output time of 3.280 ns, below
-  the 5.56 ns that the kit's 100 C view of another macro of the same
+- The read data at ss tolerates a clock-to-output time of 3.679 ns, below
+  the 5.373 ns that the kit's 100 C view of another macro of the same
   compiler (sram_1rw1r_32_256_8_sky130, 13.2 times its typical figure)
   would give this macro. That view is doubtful, but nothing in the kit
   rules it out (runs/sram_margin.rst).
@@ -404,6 +402,5 @@ remain open.
 The block is signed off only when one full ``make signoff`` run passes at
 every level and ``signoff run signoff/tdi.toml --release`` ends in SIGNOFF
 PASS with nothing pending, which the README records. Release 1.2.1 did
-(runs/clean_rebuild_119df6b.rst). Release 1.3's release run passed, and
-its full ``make signoff`` run passed every step but the last, tables,
-which was stopped at landing (runs/clean_rebuild_0e6cddf.rst).
+(runs/clean_rebuild_119df6b.rst). Release 1.3 did
+(runs/clean_rebuild_a86b79c.rst).

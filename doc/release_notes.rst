@@ -7,20 +7,9 @@ Release 1.3
 Release 1.3 mends two defects of release 1.2.1 in the RTL and lays the
 block out again on the frozen outline, floorplan, grid and flow of
 release 1.2, with a clock ECO added to the flow's ECO stage
-(runs/closure_fc5b493.rst). ``signoff run
-signoff/tdi.toml --record`` on that layout ended in SIGNOFF PASS (30
-groups) and wrote runs/signoff.csv, and ``signoff run signoff/tdi.toml
---release`` at commit b13f0d1 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). ``make signoff``
-from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before
-any stage that the later commits change, rebuilt this layout and its
-sign-off command ended in SIGNOFF PASS; every later project step passed
-(views-check among them) but the last, tables, which was stopped at landing
-(runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records
-that run. Sign-off's recorded
-clock skew figure (0.668 ns) counts a scan lockup latch at the falling
-edge that opens it, 0.701 ns before the latest register's rising edge
-without derate; the project's clock report, over rising edges, reads
-0.567 ns. Whether the 0.6 ns of the requirements counts that edge is open.
+(runs/closure_a86b79c.rst). ``signoff run signoff/tdi.toml --record`` on
+that layout ended in SIGNOFF PASS (30 groups) and wrote runs/signoff.csv,
+and ``signoff run signoff/tdi.toml --release`` at commit cd719a6 ended in SIGNOFF PASS (31 groups passed, the record's 17 figures matched, nothing pending; 88 minutes on 4 jobs). ``make signoff`` from a fresh clone of commit a86b79c, fast-forwarded to 3a9537c before any step that the later commits change, with an empty build/ and HOME on 8 threads, passed every step in 268 minutes beside the other runs, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS with the lock and the record (runs/clean_rebuild_a86b79c.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 3a9537c.
 
 What changed
 ~~~~~~~~~~~~
@@ -55,13 +44,20 @@ What changed
   each clock leaf that arrives more than 0.56 ns before the latest
   register and puts another buffer of the same pins in its driver's place:
   here a clock delay buffer (clkdlybuf4s18_2) and a clkbuf_4 in place of
-  two clkbuf_16. The skew at ss reads 0.567 ns.
+  two clkbuf_16. A lockup latch opens at the falling edge, which reaches
+  it earlier: the one on the clkbuf_4 leaf opened 0.701 ns before the
+  latest register, and sign-off's clock_skew_ns read 0.668 ns. The clock
+  report and the ECO now count each latch at the edge that opens it, and
+  the ECO gives such a latch a clock buffer of its own (here a clkbuf_1).
+  The skew at ss reads 0.567 ns with the latches counted, and sign-off's
+  clock_skew_ns 0.549 ns.
 - Documents. The Interface specification states the reset edges with sync
   pulses in the way, the release bound per sync pulse, the time from a
   drained marker to the next word, the window of the throughput figure,
   how long in_ready can stay low, when a PLP counts as ready at the
-  release, the fields of 0 after reset, and that every setting holds until
-  a marker. Its interleaving units are not checked against A/322's
+  release, the fields of 0 after reset, that every setting holds until
+  a marker, and that a PLP that has entered CTI is drained only once the
+  pointer table's clear has ended. Its interleaving units are not checked against A/322's
   convolutional delay line, which was not available, and it says so.
 
 =================================== ==================== ====================
@@ -70,8 +66,8 @@ figure                              release 1.2          release 1.3 run
 workload, write and release         8.165, 8.061         8.189, 8.049
 latency, core cycles                9                    9
 synthesized area, cells             342,952, 48,052      342,751, 48,182
-final cells, cell area              64,444, 521,555      63,416, 514,797
-clk_core at ss, skew                2.317-2.810, 0.493   2.203-2.770, 0.567
+final cells, cell area              64,444, 521,555      63,417, 514,801
+clk_core at ss, skew                2.317-2.810, 0.493   2.202-2.769, 0.567
 mutants, all and control            27/30, 19/20         26/30, 19/20
 power on the workload, clock        80.40, 12.76 mW      79.84, 12.20 mW
 setup and hold slack                +0.211, +0.099 ns    +0.112, +0.108 ns

@@ -169,3 +169,22 @@ sinks at ss func, with the 5% early derate, now span 2.097 ns
 bench's workload figures are those of closure_142bb6f (8.189 and 8.049
 core cycles per cell, latency 9), and the mutant survivors are the same
 five (0, 2, 4, 6 and 97).
+
+``signoff run signoff/tdi.toml -j 4 --release --out build/signoff/release``
+at commit cd719a6 (the record committed; the document edits of later
+commits were in the working tree or not yet made, and no check reads
+them), from 01:16 to 02:44 UTC on CPUs 8 to 11, ended in **SIGNOFF
+PASS**:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  rebuilt      5 of 5 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS tdi: 31 passed; not applicable: frozen, levels, faults
+
+CI (``.ci/run`` on a clean clone of cd719a6 with CI=true and an empty
+HOME, on CPUs 12 to 14) passed 11 of 11 steps in 79 min 44 s.

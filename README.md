@@ -11,21 +11,21 @@ way in and out. Cells arrive from the equalizer at 40 MHz and leave for the
 demapper at 20 MHz in FEC-block order. The design is one flat level, `tdi`,
 with eight sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/closure_fc5b493.png)
+![Routed layout](runs/closure_a86b79c.png)
 
 Release 1.3 places the virtual FEC blocks of a TI block ahead of its data FEC blocks,
 as A/322's twisted block interleaver does, and makes the reset sequence wait for an
 edge of each divided clock, so that sync pulses can no longer let a port transfer at
 reset or keep the clk_dm registers out of it. The RTL of commit 00314a1 was laid out
 again on the outline, floorplan, grid and flow of release 1.2, with a clock ECO in the
-flow's ECO stage that slows the two clock leaves of the clocking unit
-(runs/closure_fc5b493.rst). On that layout `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS (30
-groups) and wrote runs/signoff.csv, and `signoff run signoff/tdi.toml --release` at
-commit b13f0d1 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending; 89 minutes on 4 jobs). `make signoff` from a fresh clone of commit cc52a36, fast-forwarded to 0e6cddf before any stage that the later commits change, with an empty build/ and HOME on 8 threads, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS (30 groups); it passed every step it reached (flow-final, views, the sign-off command, four-state, bench-checks-test, scan-shift, scan-shift-test, flow-clock-test, views-check, views-check-test); its last step, tables, was stopped at landing (runs/clean_rebuild_0e6cddf.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 0e6cddf; it is signed off by the release run, and the full `make signoff` from a fresh clone has yet to be seen to its end. To rebuild it, clone the
-repository, check out that commit and run `make signoff` (about three hours on 8
-threads). The project's clock report reads clk_core's skew at ss as 0.567 ns over the
-rising edges; a lockup latch's falling edge, which sign-off's recorded skew figure
-counts, opens 0.701 ns before the latest register (open items below).
+flow's ECO stage that slows the two clock leaves of the clocking unit and gives the one
+lockup latch that opened too early a clock buffer of its own (runs/closure_a86b79c.rst).
+On that layout `signoff run signoff/tdi.toml --record` ended in SIGNOFF PASS (30 groups)
+and wrote runs/signoff.csv, and `signoff run signoff/tdi.toml --release` at commit cd719a6 ended in **SIGNOFF PASS** (31 groups passed, the record's 17 figures matched, nothing pending; 88 minutes on 4 jobs). `make signoff` from a fresh clone of commit a86b79c, fast-forwarded to 3a9537c before any step that the later commits change, with an empty build/ and HOME on 8 threads, passed every step in 268 minutes beside the other runs, rebuilt this layout (final DEF and netlist equal, GDS equal by geometry), and its sign-off command ended in SIGNOFF PASS with the lock and the record (runs/clean_rebuild_a86b79c.rst). Release 1.3 is the commit that records that run, which changes only documents and records from 3a9537c. To rebuild it, clone the
+repository, check out that commit and run `make signoff` (268 minutes on 8 threads
+here, beside other runs). The project's clock report counts each register at the edge that opens it
+(a lockup latch at its falling edge) and reads clk_core's skew at ss as 0.567 ns;
+sign-off's recorded clock_skew_ns reads 0.549 ns.
 
 | Release | Commit | What it is | To rebuild |
 |---|---|---|---|
@@ -43,30 +43,30 @@ was signed off, and runs/ holds the record of every run behind them.
 
 | Target | Limit | Release 1.3 | Release 1.2 and 1.2.1 | Run |
 |---|---|---|---|---|
-| Cells written, core cycles per cell | at most 11 | 8.189 | 8.165 | sign-off bench (workload), record run of closure_fc5b493 |
-| Cells released, core cycles per cell | at most 11 | 8.049 | 8.061 | sign-off bench (workload), record run of closure_fc5b493 |
-| Release latency, core cycles | at most 12 | 9 | 9 | sign-off bench (latency), record run of closure_fc5b493 |
+| Cells written, core cycles per cell | at most 11 | 8.189 | 8.165 | sign-off bench (workload), record run of closure_a86b79c |
+| Cells released, core cycles per cell | at most 11 | 8.049 | 8.061 | sign-off bench (workload), record run of closure_a86b79c |
+| Release latency, core cycles | at most 12 | 9 | 9 | sign-off bench (latency), record run of closure_a86b79c |
 | Throughput, every window that the testbench measures | at most 11 | pass in every window; the in-place interleaved window of 600 cells at 8.842 written and 9.272 released | pass | bench logs, closure_142bb6f (same RTL and testbench) |
-| RTL line and branch coverage | at least 90% | 99.866% and 99.468% | 99.865% and 99.649% | sign-off coverage, record run of closure_fc5b493 |
-| Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (86.7% and 95.0%) | 27 of 30 and 19 of 20 | sign-off mutants, record run of closure_fc5b493 |
-| Starting utilization in the frozen core | 46% | 45.8% (342,751 um2 of synthesized cells) | 45.80% | floorplan rules, closure_142bb6f (the synthesis and placement of closure_fc5b493) |
-| Cell area (reported) | | 342,751 um2 synthesized (48,182 cells), 514,797 um2 routed | 342,952 and 521,555 um2 | synthesis, closure_142bb6f; sign-off, record run of closure_fc5b493 |
-| Placed cells (estimate 37,000) | estimate | 55,207 after placement (+49%), 63,416 routed with diodes and ECO cells | 54,974 and 64,444 | closure_142bb6f and record run of closure_fc5b493 |
-| Clock insertion, ss and ff | at most 3.0 ns | pass: clk_core 2.203 to 2.770 ns at ss and 0.818 to 1.020 ns at ff; clk_eq 2.244 to 2.260 ns and clk_dm 2.344 to 2.517 ns at ss | clk_core 2.317 to 2.810 ns at ss | clock report read back, closure_fc5b493 |
-| Clock skew within each clock, ss | at most 0.6 ns | pass: clk_core 0.567 ns, clk_eq 0.016, clk_dm 0.173 ns (rising edge at each register clock pin, no derate); sign-off's recorded clock_skew_ns, not a bar, reads 0.668 ns (see the open items) | 0.493, 0.012, 0.216 ns | clock report read back, closure_fc5b493 |
-| Divided clocks against clk_core at exchange registers | within 0.4 ns | pass: 0.271 ns at ss (clk_core to clk_dm) and 0.088 ns at ff | 0.285 and 0.147 ns | clock report read back, closure_fc5b493 |
-| Setup and hold slack, every mode and corner | not negative | +0.112 and +0.108 ns (36 of 36 mode and corner items) | +0.211 and +0.099 ns | sign-off slack, record run of closure_fc5b493 |
-| Port registers near the mean clock arrival | sign-off clocks check | pass, 0.327 ns at ss (clk_core, limit 0.5 ns); clock slew at typical 127.7 ps (limit 150) | pass, 0.239 ns | sign-off clocks, record run of closure_fc5b493 |
-| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 19 of 19 | pass | sign-off electrical, record run of closure_fc5b493 |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_fc5b493 |
-| Power on the workload, SRAMs as the specification sets them | below 1.1's 112.56 mW | 79.84 mW (clock network 12.20 mW) | 80.40 mW | sign-off power, record run of closure_fc5b493 |
-| Static IR drop per rail | at most 3% | 0.0845% at worst | 0.0837% and 0.0845% | sign-off ir, record run of closure_fc5b493 |
-| Scan shift through all 8 chains | no error | pass, SCAN-SHIFT PASS (8 chains, 877 to 878 flops) | pass | make scan-shift, clean rebuild of 0e6cddf |
-| Routing | no open, no marker | pass | pass | sign-off routing, record run of closure_fc5b493 |
-| LVS | clean | pass (10 of 10) | pass | sign-off lvs, record run of closure_fc5b493 |
-| Antenna | none | pass | pass | sign-off antenna, record run of closure_fc5b493 |
-| DRC | clean | pass (3 of 3) | pass | sign-off drc, record run of closure_fc5b493 |
-| Hand-off view checks | each passes | pass, VIEWS-CHECK PASS; views-check-test passed | pass | make views-check, clean rebuild of 0e6cddf |
+| RTL line and branch coverage | at least 90% | 99.866% and 99.468% | 99.865% and 99.649% | sign-off coverage, record run of closure_a86b79c |
+| Mutants caught, all and control | 85% and 70% | 26 of 30 and 19 of 20 (86.7% and 95.0%) | 27 of 30 and 19 of 20 | sign-off mutants, record run of closure_a86b79c |
+| Starting utilization in the frozen core | 46% | 45.8% (342,751 um2 of synthesized cells) | 45.80% | floorplan rules, closure_142bb6f (the synthesis and placement of closure_a86b79c) |
+| Cell area (reported) | | 342,751 um2 synthesized (48,182 cells), 514,801 um2 routed | 342,952 and 521,555 um2 | synthesis, closure_142bb6f; sign-off, record run of closure_a86b79c |
+| Placed cells (estimate 37,000) | estimate | 55,207 after placement (+49%), 63,417 routed with diodes and ECO cells | 54,974 and 64,444 | closure_142bb6f and record run of closure_a86b79c |
+| Clock insertion, ss and ff | at most 3.0 ns | pass: clk_core 2.202 to 2.769 ns at ss and 0.818 to 1.019 ns at ff; clk_eq 2.192 to 2.260 ns and clk_dm 2.333 to 2.517 ns at ss | clk_core 2.317 to 2.810 ns at ss | clock report read back, closure_a86b79c |
+| Clock skew within each clock, ss | at most 0.6 ns | pass: clk_core 0.567 ns, clk_eq 0.068, clk_dm 0.184 ns (each register at the edge that opens it, a lockup latch at its falling edge; no derate); sign-off's recorded clock_skew_ns, not a bar, reads 0.549 ns | 0.493, 0.012, 0.216 ns (rising edges only) | clock report read back, closure_a86b79c |
+| Divided clocks against clk_core at exchange registers | within 0.4 ns | pass: 0.271 ns at ss (clk_core to clk_dm) and 0.088 ns at ff | 0.285 and 0.147 ns | clock report read back, closure_a86b79c |
+| Setup and hold slack, every mode and corner | not negative | +0.112 and +0.108 ns (36 of 36 mode and corner items) | +0.211 and +0.099 ns | sign-off slack, record run of closure_a86b79c |
+| Port registers near the mean clock arrival | sign-off clocks check | pass, 0.325 ns at ss (clk_core, limit 0.5 ns); clock slew at typical 127.7 ps (limit 150) | pass, 0.239 ns | sign-off clocks, record run of closure_a86b79c |
+| Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 19 of 19 | pass | sign-off electrical, record run of closure_a86b79c |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_a86b79c |
+| Power on the workload, SRAMs as the specification sets them | below 1.1's 112.56 mW | 79.84 mW (clock network 12.20 mW) | 80.40 mW | sign-off power, record run of closure_a86b79c |
+| Static IR drop per rail | at most 3% | 0.0845% at worst | 0.0837% and 0.0845% | sign-off ir, record run of closure_a86b79c |
+| Scan shift through all 8 chains | no error | pass, SCAN-SHIFT PASS (8 chains, 877 to 878 flops) | pass | make scan-shift, clean rebuild of a86b79c |
+| Routing | no open, no marker | pass | pass | sign-off routing, record run of closure_a86b79c |
+| LVS | clean | pass (10 of 10) | pass | sign-off lvs, record run of closure_a86b79c |
+| Antenna | none | pass | pass | sign-off antenna, record run of closure_a86b79c |
+| DRC | clean | pass (3 of 3) | pass | sign-off drc, record run of closure_a86b79c |
+| Hand-off view checks | each passes | pass, VIEWS-CHECK PASS; views-check-test passed | pass | make views-check, clean rebuild of a86b79c |
 
 Open items (signoff/pending is empty; none is a check of the sign-off command):
 
@@ -93,19 +93,11 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   and the condition that clears freed_column stuck at 1, which only hold in-place writes
   back longer (runs/survivor_trace_read.rst). 1.0's PREPARE_STEPS mutant is not in this
   draw, and its full proof is undecided.
-- Sign-off records a clock_skew_ns of 0.668 ns at ss on closure_fc5b493. It is a figure
-  and not a bar, and it is not the requirements' skew as the project's clock report reads
-  it: sign-off takes each sink's arrival with the 5% early derate and the lockup latch
-  scan_lockup_0_178 at the falling edge that opens it (1.970 ns), while
-  scripts/clock_report.tcl takes the rising edge at every register, latch and SRAM clock
-  pin without derate (0.567 ns). Over rising edges alone sign-off's arrivals span 2.097
-  to 2.638 ns. Without derate that latch opens at 2.069 ns, 0.701 ns before the latest
-  register's rising edge. Whether the requirements' 0.6 ns counts a lockup latch's
-  opening edge is not settled here; the latch passes scan data only in shift mode, whose
-  slack at ss is +21.3 ns, and it sits on the clkbuf_4 leaf that the clock ECO chose.
-- The clock ECO bounds each slowed leaf 0.04 ns inside the skew limit on the extracted
-  wires before its reroute; after the reroute the clkbuf_4 leaf arrived 0.020 ns earlier
-  than estimated, leaving 0.033 ns of the 0.6 ns.
+- The clock ECO bounds each slowed leaf and each delayed lockup latch 0.04 ns inside the
+  skew limit on the extracted wires before its reroute. After the reroute the earliest
+  clk_core sink is scan_lockup_0_256, which was not below the bound in the ECO's estimate
+  and was left alone; it opens at 2.202 ns, and the clkbuf_4 leaf arrives at 2.205 ns:
+  0.033 ns of the 0.6 ns remain.
 - The route stage's guide check allows a wide-rule clock net's global route 35% of its
   pin box beyond it (25% until release 1.2), because the diode top-up on this RTL takes
   one branch net 167 um beyond its 520 um box; a diode on a wide net makes the top-up
@@ -114,8 +106,10 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   ahead, worse than 1.1's -0.148 ns by the same measure; the repair after the tree
   reaches +0.121 ns.
 - A second in-place PLP is still refused by the RTL (case R7 of the Design review).
-- Every figure on an SRAM path is an estimate from the macro's typical-only view
-  (on release 1.2's layout the read data tolerated 3.280 ns of clock to output at ss, below the 5.56 ns that the kit's doubtful 100 C view of another macro of the same compiler would give; `make sram-margin` was not run on 1.3's layout (runs/sram_margin.rst)).
+- Every figure on an SRAM path is an estimate from the macro's typical-only view.
+  On release 1.3's layout the read data tolerate 3.679 ns of clock to output at ss,
+  below the 5.373 ns that the kit's doubtful 100 C view of another macro of the same
+  compiler would give (`make sram-margin`, runs/sram_margin.rst).
 - The timing models refer the cell input and the demapper output to clk_core edges, so
   the chip sets their divided edges with multicycle paths (Integration notes).
 - The proof that the HTI wait of the handover fix never alone holds back a new HTI PLP
@@ -202,4 +196,4 @@ compare's bad-input cases.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
-| views/ | the abstract, timing models and constraints of the latest routed run (closure_fc5b493), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
+| views/ | the abstract, timing models and constraints of the latest routed run (closure_a86b79c), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
