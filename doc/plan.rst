@@ -1123,7 +1123,10 @@ take less than 40 seconds.
      - five FEC blocks per TI block, with virtual FEC blocks
    * - reset
      - reset mid-traffic, with an access in the first cycle after it,
-       then resets with sync pulses that stretch clk_dm and clk_eq
+       then resets with sync pulses that stretch clk_dm and clk_eq, then
+       24 resets sampled at consecutive offsets from the last cell of a
+       TI block, across the start of its reads, none of which may reach
+       dm_data
    * - sync
      - sync realignment mid-traffic
    * - queues

@@ -178,7 +178,7 @@ compare's bad-input cases.
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
 | `make views-check` and `make views-check-test` | the project's checks of the abstract, timing models and constraints, and their bad-input cases |
-| `make bench-checks-test` | shows that the bench's demapper-turn, marker-order and dm_last checks fail on a corrupted view |
+| `make bench-checks-test` | shows that the bench's demapper-turn, marker-order and dm_last checks fail on a corrupted view, that the reset run's span check fails when its resets come too late, and that its resets during reads fail the read engine with load_valid left out of its reset |
 | `make signoff` | rebuilds everything from a clean checkout and runs the full sign-off |
 | `make gds-compare A=.. B=..` and `make gds-compare-test` | compares two GDS files by geometry (KLayout's LayoutDiff: database unit, cells, layers, shapes, texts and instances), since a rebuilt GDS differs byte-wise in its dates; the test shows it failing on a removed shape, a moved instance, a renamed cell, another layer, another database unit and a missing file |
 
