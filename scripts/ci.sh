@@ -36,7 +36,7 @@ signoff_verdict() {
 mkdir -p build/ci
 
 step lock signoff lock
-step design-bench signoff_verdict build/ci/bench.log --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step design-bench signoff_verdict build/ci/bench.log --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function
 step model python3 -m pytest -q model
 step four-state make -s four-state
 step four-state-bad-input make -s four-state-broken

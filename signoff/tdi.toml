@@ -73,3 +73,13 @@ built = "build/views/handoff/tdi_*.lib"
 [[rebuilt]]
 committed = "views/tdi_*.sdc"
 built = "build/views/handoff/tdi_*.sdc"
+
+# faults that the testbench must catch
+# The read engine with load_valid left out of its reset carries a read picked
+# at the edge where the reset is asserted through the reset and releases it
+# after; the reset run's resets at 24 offsets from the last cell of a TI block
+# put the reset on such a pick.
+[[fault]]
+name = "load_valid_reset"
+patch = "tests/faults/load_valid_reset.patch"
+fails = "bench:run/test=reset"

@@ -41,43 +41,32 @@ design = json.load(open("design.json"))
 print("\n".join(design["files"] + design["bench"]["files"]))')
 bench_top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-# Build the bench from the given sources into the given folder
+# Build the bench
 # The kit files are read as libraries, so only the clock gate cell is taken.
 # The generated C++ is compiled without optimization, because one function
 # holds every test and takes minutes to optimize, longer than all the runs.
-build_bench() {
-  local obj=$1
-  shift
-  echo "bench_checks: building $bench_top from $# files into $obj"
-  local started
-  started=$(date +%s)
-  if ! verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-      --top-module "$bench_top" --Mdir "$obj" -o bench \
-      "$sram_model" -v "$cells_dir/primitives.v" -v "$cells_dir/sky130_fd_sc_hd.v" "$@" \
-      > "$obj.log" 2>&1 \
-    || ! make -s -C "$obj" -f "V$bench_top.mk" -j "$threads" OPT_FAST=-O0 OPT_GLOBAL=-O1 \
-      >> "$obj.log" 2>&1; then
-    echo "bench_checks: the bench did not build"
-    tail -20 "$obj.log"
-    return 1
-  fi
-  echo "bench_checks: built in $(( $(date +%s) - started )) s"
-}
-
-build_bench "$out/obj" "${sources[@]}" || exit 1
+echo "bench_checks: building $bench_top from ${#sources[@]} files"
+started=$(date +%s)
+if ! verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+    --top-module "$bench_top" --Mdir "$out/obj" -o bench \
+    "$sram_model" -v "$cells_dir/primitives.v" -v "$cells_dir/sky130_fd_sc_hd.v" "${sources[@]}" \
+    > "$out/build.log" 2>&1 \
+  || ! make -s -C "$out/obj" -f "V$bench_top.mk" -j "$threads" OPT_FAST=-O0 OPT_GLOBAL=-O1 \
+    >> "$out/build.log" 2>&1; then
+  echo "bench_checks: the bench did not build"
+  tail -20 "$out/build.log"
+  exit 1
+fi
+echo "bench_checks: built in $(( $(date +%s) - started )) s"
 
 # Run one case, which must end as expected and print the expected line
 run_case() {
-  run_case_in "$out/obj" "$@"
-}
-
-run_case_in() {
-  local obj=$1 name=$2 verdict=$3 expected=$4
-  shift 4
+  local name=$1 verdict=$2 expected=$3
+  shift 3
   local log="$out/$name.log"
   echo "bench_checks: $name ($*)"
-  "$obj/bench" "$@" +period_ns=12.5 > "$log" 2>&1
+  "$out/obj/bench" "$@" +period_ns=12.5 > "$log" 2>&1
   local last
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if [[ "$last" == "BENCH $verdict"* ]] && grep -q "$expected" "$log"; then
@@ -119,30 +108,6 @@ run_case reset_reads PASS "resets while PLPs are read settled" +test=reset_reads
 
 # Move every reset 100 cycles later, so that no pass resets before the reads
 run_case reset_span FAIL "do not span the start of the reads" +test=reset_reads +bench_fault=reset_span
-
-# The read engine with load_valid left out of its reset
-# A read that the engine picked in the cycle before the reset is asserted is
-# then carried through the reset and released after it, which the resets at
-# 24 offsets must show on dm_data.
-fault_rtl="$out/fault_rtl"
-mkdir -p "$fault_rtl"
-engine=rtl/tdi_read_engine.sv
-sed 's/^\(      \)load_valid    <= 1'"'"'b0;$/\1;/' "$engine" > "$fault_rtl/tdi_read_engine.sv"
-changed=$(diff "$engine" "$fault_rtl/tdi_read_engine.sv" | grep -c '^<')
-if [ "$changed" -ne 1 ]; then
-  echo "bench_checks: the load_valid reset line of $engine was not found once ($changed lines changed)"
-  failed=$((failed + 1))
-else
-  fault_sources=()
-  for source in "${sources[@]}"; do
-    if [ "$source" = "$engine" ]; then fault_sources+=("$fault_rtl/tdi_read_engine.sv"); else fault_sources+=("$source"); fi
-  done
-  if build_bench "$out/obj_load_valid" "${fault_sources[@]}"; then
-    run_case_in "$out/obj_load_valid" load_valid_reset FAIL "with nothing due" +test=reset_reads
-  else
-    failed=$((failed + 1))
-  fi
-fi
 
 echo "bench_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

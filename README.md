@@ -151,8 +151,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with pytest, all as
 installed on the project's machines, and the sky130A PDK in `$PDK_ROOT`. The
 protocol models need rumur, which `make model` installs.
 
-The test command is `make ci`. It runs the lock, the testbench, coverage and
-mutants through `signoff run --only`, the reference model's self-test, the
+The test command is `make ci`. It runs the lock, the testbench, coverage,
+mutants and the planted faults through `signoff run --only`, the reference model's self-test, the
 four-state reset check and its bad-input case, the CTI handover check and its
 bad-input case, the flow from synthesis through
 global placement with its constraint and supply checks, `signoff run --early`
@@ -178,7 +178,7 @@ compare's bad-input cases.
 | `make scan-shift` | shifts patterns through every scan chain of the final netlist |
 | `make views` and `make tables` | the hand-off views and the two tables for the chip team |
 | `make views-check` and `make views-check-test` | the project's checks of the abstract, timing models and constraints, and their bad-input cases |
-| `make bench-checks-test` | shows that the bench's demapper-turn, marker-order and dm_last checks fail on a corrupted view, that the reset run's span check fails when its resets come too late, and that its resets during reads fail the read engine with load_valid left out of its reset |
+| `make bench-checks-test` | shows that the bench's demapper-turn, marker-order and dm_last checks fail on a corrupted view, and that the reset run's span check fails when its resets come too late |
 | `make signoff` | rebuilds everything from a clean checkout and runs the full sign-off |
 | `make gds-compare A=.. B=..` and `make gds-compare-test` | compares two GDS files by geometry (KLayout's LayoutDiff: database unit, cells, layers, shapes, texts and instances), since a rebuilt GDS differs byte-wise in its dates; the test shows it failing on a removed shape, a moved instance, a renamed cell, another layer, another database unit and a missing file |
 
@@ -196,4 +196,5 @@ compare's bad-input cases.
 | signoff/ | the sign-off configuration and the locked limits |
 | runs/ | the run table and a record of each run that decided something |
 | tests/cases/ | test inputs that the project writes |
+| tests/faults/ | faults that sign-off's faults check plants in a copy of the project; each must fail the check that signoff/tdi.toml names |
 | views/ | the abstract, timing models and constraints of the latest routed run (closure_a86b79c), copied by `make views-copy`; sign-off's rebuilt check compares them with `make views` |
