@@ -107,6 +107,35 @@ seed 1 and passed. In the 24 passes load_valid was 1 at that edge for
 *k* = 1, 4, 7, 10, 13, 16, 19 and 22, and 0 for the other 16: the reset
 falls on a pick in every third pass.
 
+Sign-off at release
+-------------------
+
+``signoff run signoff/tdi.toml --release -j 8`` at commit 8134ca3, on the
+layout that ``make flow-final`` rebuilt from an empty build folder (clock
+report and views equal to closure_a86b79c's), ended in SIGNOFF PASS: 32
+groups passed, frozen and levels not applicable, nothing pending, in
+about 55 minutes. Excerpt:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 862 s
+   PASS  coverage     3 of 3 items passed, 883 s
+   PASS  gatesim      24 of 24 items passed, 1105 s
+   PASS  mutants      2 of 2 items passed, 1302 s
+   PASS  faults       1 of 1 items passed, 279 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tdi: 32 passed; not applicable: frozen, levels
+
+Gatesim ran the longer reset run on the synthesized and the final netlists
+from three random starts and from all ones. Coverage (99.866% of lines,
+99.468% of branches) and the mutant draw (26 of 30 and 19 of 20, survivors
+0, 2, 4, 6 and 97) are as in the record run of closure_a86b79c, so
+runs/signoff.csv was not written again. The draw does not hold the lost
+load_valid reset; the faults check carries it.
+
+``.ci/run`` on a clean clone of commit 8134ca3, with CI=true and an empty
+HOME: 11 passed, 0 failed, in 35 min 9 s.
+
 Not covered
 -----------
 

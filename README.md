@@ -58,7 +58,7 @@ was signed off, and runs/ holds the record of every run behind them.
 | Setup and hold slack, every mode and corner | not negative | +0.112 and +0.108 ns (36 of 36 mode and corner items) | +0.211 and +0.099 ns | sign-off slack, record run of closure_a86b79c |
 | Port registers near the mean clock arrival | sign-off clocks check | pass, 0.325 ns at ss (clk_core, limit 0.5 ns); clock slew at typical 127.7 ps (limit 150) | pass, 0.239 ns | sign-off clocks, record run of closure_a86b79c |
 | Slew, capacitance and fanout, every corner | 0.75 ns of slew | pass, 19 of 19 | pass | sign-off electrical, record run of closure_a86b79c |
-| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_a86b79c |
+| Netlist checks | size, structure, crossings, equiv, rtl, gatesim | all pass | all pass | sign-off, record run of closure_a86b79c; gatesim with the reset run's resets during reads, release run at commit 8134ca3 (runs/reset_reads.rst) |
 | Power on the workload, SRAMs as the specification sets them | below 1.1's 112.56 mW | 79.84 mW (clock network 12.20 mW) | 80.40 mW | sign-off power, record run of closure_a86b79c |
 | Static IR drop per rail | at most 3% | 0.0845% at worst | 0.0837% and 0.0845% | sign-off ir, record run of closure_a86b79c |
 | Scan shift through all 8 chains | no error | pass, SCAN-SHIFT PASS (8 chains, 877 to 878 flops) | pass | make scan-shift, clean rebuild of a86b79c |
@@ -117,6 +117,10 @@ Open items (signoff/pending is empty; none is a check of the sign-off command):
   other units are argued, not proved. The RTL keeps the wait.
 - `make hold-back` measures one PLP at full input rate with dm_ready high; the bounds in
   the Interface specification for several PLPs are derived, not measured.
+- The reset run's resets during reads (runs/reset_reads.rst) read one PLP at a time,
+  with one block shape and dm_ready high. The bench sees the reads only on the store
+  port; that the reset falls on a read engine pick (in 8 of the 24 passes) was seen only
+  in an instrumented copy of the RTL outside the repository.
 - The Murphi scheduler model covers a QUEUE_DEPTH of 2 only.
 - Repeated code stands: a duplicate-code scan of this tree (`duplicates`) listed 78 pairs
   of places in release 1.2.1, the most in tb/tdi_tb.sv and between the read and write
