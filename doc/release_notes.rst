@@ -1,6 +1,18 @@
 Release notes
 =============
 
+After release 1.3
+-----------------
+
+The RTL and the layout are release 1.3's. The testbench's reset run ends
+with 24 resets sampled at consecutive offsets from the last cell of a TI
+block, across the start of its reads, and the sign-off configuration
+plants the read engine with load_valid left out of its reset as a fault
+that the reset run must catch (runs/reset_reads.rst). CI runs the faults
+check. ``signoff run signoff/tdi.toml --release`` at commit 8134ca3, on the
+layout rebuilt from an empty build folder, ended in SIGNOFF PASS (32
+groups passed, the record's 17 figures matched, nothing pending).
+
 Release 1.3
 -----------
 
